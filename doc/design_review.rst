@@ -1,0 +1,107 @@
+Design review
+=============
+
+The plan was checked against the requirements before design work, by working concrete cases through it.
+Each row gives the failing case, its severity, the fix now in the design, and the bench run, assertion or layout run that covers it.
+Bench runs are named by their ``+test`` argument and are described in the verification plan.
+
+Review of the first plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Center, radius, apex, axis, cutoff and two counts need 365 bits against a 256-bit beat.
+     - high
+     - Beats are framed by ``ms_kind`` and ``ms_last``, so the descriptor carries no counts. Axis and cutoff are signed 8-bit fractions, which fills exactly 256 bits. Each triangle has a valid bit for padding.
+     - Bench run ``malformed`` (smallest and largest meshlets, partly filled beats)
+   * - DR-2
+     - The lanes took the new cull mode while the previous meshlet's last triangles were still in flight, and a rejected meshlet left the shadow bank locked.
+     - high
+     - Two active banks and a bank tag on every meshlet and triangle. A commit copies into the idle bank once no meshlet holds its tag, and a rejected meshlet releases its tag at once.
+     - Bench run ``commit``
+   * - DR-3
+     - ``presetn`` during a commit reset the shadow bank after part of the state had been copied, so the lanes took reset values.
+     - high
+     - The copy takes the whole bank in one ``clk`` cycle, and ``presetn`` leaves the shadow bank and the request alone while a commit is pending.
+     - Bench run ``apb_reset``
+   * - DR-4
+     - Sixteen triangle beats back to back hold the index memory for 16 cycles and starve the fetch and the packer.
+     - high
+     - The index memory serves the packer, then the fetch, then the writes. A waiting write holds ``ms_ready`` low, and the fetch keeps a four-word index buffer.
+     - Bench runs ``workload`` (``cycles_per_meshlet``) and ``order`` (only the last four triangles survive)
+   * - DR-5
+     - ``rst_n`` fell just before an edge with ``ms_ready`` high, the exporter counted a beat that the block dropped, and later beats were decoded out of frame.
+     - medium
+     - Beats are framed by kind, the input discards beats after a reset until a descriptor, and the setup unit is reset with the block.
+     - Bench run ``core_reset``
+   * - DR-6
+     - A 16-triangle meshlet behind a fully surviving 124-triangle one sees its first beat 29 cycles after its last survivor bit.
+     - medium
+     - The fetch holds a meshlet's last triangle pair until the previous meshlet's beats will leave within the bound, and the prefix array waits for the previous meshlet's last renumbered beat.
+     - RTL assertions on the bound, the compaction unit bench, bench run ``order``
+   * - DR-7
+     - A clock gate's enable powers up at 0, the bank behind it never sees its synchronous reset, and a slot that reads full holds ``ms_ready`` low.
+     - medium
+     - Every bank's synchronous clear forces its clock gate's enable.
+     - Four-state simulation after reset, gate-level runs from random and all-ones starts
+   * - DR-8
+     - The exact cone compare needs d·d and cutoff²·s, while all three multipliers are busy in every issue cycle.
+     - low
+     - The compare stage has its own multiplier and works during the next meshlet's tests.
+     - Bench run ``fp_corners`` and the cluster-cull unit bench
+   * - DR-9
+     - An SRAM clock 110 ps early at SS leaves about 590 ps on every SRAM input path.
+     - low
+     - SRAM input paths are budgeted at 590 ps, and every SRAM input is registered beside its column.
+     - Placed timing report of the SRAM input paths at SS
+   * - DR-10
+     - The exact sum with three multipliers comes to about 18,000 cells before the subtract stage, the compare multiplier and operand selection.
+     - low
+     - The cluster cull is budgeted at 25,000 cells and the block at about 60,000 placed cells.
+     - Cell count by unit at the first synthesis
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - At power-up the commit request flop holds 1 and the shadow bank holds random bits. ``presetn`` protects a pending commit, so the random bank becomes current after the reset.
+     - high
+     - A copy of ``rst_n`` is synchronized into ``pclk``. While both resets are asserted, the request and the shadow bank are cleared unconditionally. Both resets must overlap at power-up.
+     - Bench run ``core_reset`` (both resets), gate-level runs from all-ones starts
+   * - R2-2
+     - ``rst_n`` asserted asynchronously drops ``ms_ready`` inside the exporter's setup window, and ``presetn`` reaches some shadow flops a cycle before the request flop.
+     - medium
+     - Each reset synchronizer is followed by two plain flops, so every internal reset and every port gate asserts on a clock edge.
+     - Sign-off crossing check of the reset scheme, bench run ``core_reset``
+   * - R2-3
+     - With a commit held pending by back-pressure, ``presetn`` forced the shadow bank's clock gates open while the clear was suppressed, so every shadow word loaded ``apb_pwdata``.
+     - high
+     - A shadow gate's enable is forced only while the shadow bank's clear is applied.
+     - Bench run ``apb_reset`` (``presetn`` during a held commit with changing write data)
+   * - R2-4
+     - Axis (0, 0, 0) with apex at the camera gives d = s = 0, and 0 ≥ 0 rejects a visible meshlet. An underflowing s does the same.
+     - medium
+     - The cone test never rejects when s is zero or infinite after rounding.
+     - Bench run ``fp_corners``, cluster-cull unit bench
+   * - R2-5
+     - A meshlet whose triangles are all culled had no defined output, and a closing beat on one stream alone would pair the streams wrongly.
+     - medium
+     - A meshlet without survivors sends no beat on either output, frees its slot and is exempt from the latency bound.
+     - Bench run ``malformed``
