@@ -54,4 +54,14 @@ package mcp_pkg;
     logic signed [COORD_BITS-1:0] y_max;
   } lane_view_t;
 
+  // Tag carried by a triangle through a lane
+  typedef struct packed {
+    logic last;
+    logic [1:0] slot;
+    logic [6:0] triangle;
+    logic [2:0][5:0] index;
+  } lane_tag_t;
+
+  localparam int LANE_TAG_BITS = $bits(lane_tag_t);
+
 endpackage
