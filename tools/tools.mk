@@ -1,0 +1,13 @@
+# Tool commands
+
+# Synthesis
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_SCRIPT = tools/synth.tcl
+
+# Equivalence
+PROVE_EQUAL = bash tools/equiv.sh
+EQUIV_SCRIPT = tools/equiv.sh
+
+# Layout, the ORFS flow run by the router in place of openroad
+ROUTER = $(shell command -v laypnr)
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(ROUTER)
