@@ -1,0 +1,257 @@
+// Survivor packer
+module mcp_compact_packer (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+
+  // Slot status
+  input  logic [3:0] pack_start,
+  input  logic [3:0] pack_drop,
+  input  logic [3:0] slot_tested,
+  input  logic [3:0] survivors,
+  input  logic [3:0][4:0] slot_triangle_beats,
+  input  logic [3:0][127:0] survivor_mask,
+
+  // Lane progress through the meshlet in the lanes
+  input  logic progress_valid,
+  input  logic [1:0] progress_slot,
+  input  logic [5:0] progress_half,
+
+  // Packer position
+  output logic pack_pass,
+  output logic [1:0] pack_slot,
+  output logic pack_ready,
+  output logic pack_leave,
+  output logic prefix_request,
+  input  logic prefix_loaded,
+
+  // Index reads
+  output logic pack_read,
+  output logic [5:0] pack_address,
+  input  logic pack_return,
+  input  logic [255:0] index_rdata,
+
+  // Beats for the renumbering
+  input  logic beat_room,
+  output logic beat_push,
+  output logic [3:0][25:0] beat_triangles,
+  output logic [2:0] beat_count,
+  output logic beat_last
+);
+
+  logic active;
+  logic [5:0] half;
+  logic [2:0] staged;
+  logic [3:0][25:0] staging;
+  logic [4:0] read_word;
+  logic [3:0] last_word;
+  logic [1:0] inflight;
+  logic emitted;
+
+  // Meshlet of the packer
+
+  logic [127:0] mask;
+  logic [31:0] nonempty;
+  logic tested;
+  logic rest_empty;
+  logic half_final;
+  logic at_end;
+  logic start;
+  logic skip;
+
+  assign mask = survivor_mask[pack_slot];
+  assign tested = slot_tested[pack_slot];
+
+  always_comb begin
+    for (int i = 0; i < 32; i++)
+      nonempty[i] = |mask[4 * i +: 4];
+  end
+
+  // Look for survivors at or after the current half word
+  always_comb begin
+    rest_empty = 1'b1;
+    for (int i = 0; i < 32; i++)
+      if (nonempty[i] && 6'(i) >= half)
+        rest_empty = 1'b0;
+  end
+
+  // A half word is final once the lanes have passed it
+  assign half_final = tested || (progress_valid && progress_slot == pack_slot && half < progress_half);
+  assign at_end = active && tested && rest_empty;
+
+  assign start = !active && pack_start[pack_slot];
+  assign skip = !active && pack_drop[pack_slot];
+
+  // Word buffer
+
+  logic [1:0][255:0] word_data;
+  logic [1:0] word_count;
+  logic word_write;
+  logic word_read;
+  logic word_pop;
+
+  assign pack_read = active && !at_end && read_word <= {1'b0, last_word} && 3'(word_count) + 3'(inflight) < 3'd2;
+  assign pack_address = {pack_slot, read_word[3:0]};
+
+  for (genvar e = 0; e < 2; e++) begin : word_entry
+    logic entry_clk;
+    logic [255:0] data;
+
+    mcp_clock_gate gate (
+      .clk(clk),
+      .enable(pack_return && word_write == 1'(e)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= index_rdata;
+    end
+
+    assign word_data[e] = data;
+  end
+
+  // Half-word step
+
+  logic [3:0] nibble;
+  logic [3:0][31:0] triangle;
+  logic [3:0][25:0] incoming;
+  logic [3:0][2:0] position;
+  logic [7:0][25:0] merged;
+  logic [2:0] survivor_count;
+  logic [3:0] total;
+  logic emit_full;
+  logic available;
+  logic step;
+  logic flush;
+
+  assign nibble = mask[4 * half[4:0] +: 4];
+  assign triangle = word_data[word_read][128 * half[0] +: 128];
+
+  // Keep the flags and the low six bits of each index
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      incoming[k] = {triangle[k][31:24], triangle[k][21:16], triangle[k][13:8], triangle[k][5:0]};
+  end
+
+  // Place each survivor after the staged ones
+  always_comb begin
+    survivor_count = '0;
+    for (int k = 0; k < 4; k++) begin
+      position[k] = staged + survivor_count;
+      survivor_count = survivor_count + 3'(nibble[k]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      merged[i] = '0;
+      if (3'(i) < staged && i < 4)
+        merged[i] = staging[i % 4];
+      for (int k = 0; k < 4; k++)
+        if (nibble[k] && position[k] == 3'(i))
+          merged[i] = merged[i] | incoming[k];
+    end
+  end
+
+  assign total = {1'b0, staged} + {1'b0, survivor_count};
+  assign emit_full = total > 4'd4;
+  assign available = active && !at_end && word_count != 2'd0 && half_final;
+  assign step = available && (!emit_full || beat_room);
+  assign flush = at_end && staged != 3'd0 && beat_room;
+  assign word_pop = step && half[0];
+
+  // Leave once every survivor is out and the prefix array has been formed
+  assign pack_leave = at_end && staged == 3'd0 && inflight == 2'd0 && (!survivors[pack_slot] || prefix_loaded);
+  assign pack_pass = skip || pack_leave;
+  assign prefix_request = active && tested && survivors[pack_slot];
+
+  // Let the fetch send the last triangles once the packer has caught up with the lanes
+  assign pack_ready = active && (emitted || !half_final);
+
+  assign beat_push = (step && emit_full) || flush;
+  assign beat_count = flush ? staged : 3'd4;
+  assign beat_last = flush;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      beat_triangles[i] = flush ? staging[i] : merged[i];
+  end
+
+  // Packer state
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      pack_slot <= '0;
+      half <= '0;
+      staged <= '0;
+      read_word <= '0;
+      emitted <= 1'b0;
+    end else if (start) begin
+      active <= 1'b1;
+      half <= '0;
+      staged <= '0;
+      read_word <= '0;
+      emitted <= 1'b0;
+    end else if (skip || pack_leave) begin
+      active <= 1'b0;
+      pack_slot <= pack_slot + 2'd1;
+    end else begin
+      if (pack_read)
+        read_word <= read_word + 5'd1;
+      if (step) begin
+        half <= half + 6'd1;
+        staged <= emit_full ? 3'(total - 4'd4) : 3'(total);
+      end
+      if (flush)
+        staged <= '0;
+      if (beat_push)
+        emitted <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start)
+      last_word <= slot_triangle_beats[pack_slot][3:0] - 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pack_leave) begin
+      word_count <= '0;
+      word_write <= 1'b0;
+      word_read <= 1'b0;
+    end else begin
+      if (pack_return)
+        word_write <= !word_write;
+      if (word_pop)
+        word_read <= !word_read;
+      word_count <= word_count + 2'(pack_return) - 2'(word_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      inflight <= '0;
+    else
+      inflight <= inflight + 2'(pack_read) - 2'(pack_return);
+  end
+
+  logic staging_clk;
+
+  mcp_clock_gate staging_gate (
+    .clk(clk),
+    .enable(step),
+    .test_enable(scan_en),
+    .gated_clk(staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    for (int i = 0; i < 4; i++)
+      staging[i] <= emit_full ? merged[i + 4] : merged[i];
+  end
+
+  // Check the word buffer
+  assert property (@(posedge clk) disable iff (rst) 3'(word_count) + 3'(inflight) <= 3'd2)
+    else $error("packer word buffer overrun");
+  assert property (@(posedge clk) disable iff (rst) pack_return |-> active)
+    else $error("index data returned to a packer without a meshlet");
+
+endmodule
