@@ -1,0 +1,47 @@
+// Leading-digit anticipation
+module mcp_cluster_lza (
+  input  logic [559:0] propagate,
+  input  logic [559:0] generated,
+  output logic [9:0]   position
+);
+
+  // The sum stays below 2^556 in magnitude, so no leading digit lies above bit 555
+  localparam int TOP = 556;
+
+  logic [1023:0] indicator;
+
+  // Mark where the sum may leave its sign extension
+  always_comb begin
+    indicator = '0;
+    for (int bit_index = 0; bit_index <= TOP; bit_index++) begin
+      logic select;
+      logic below_generate;
+      logic below_nonzero;
+      select = propagate[bit_index + 1] ^ generated[bit_index];
+      below_generate = (bit_index > 0) ? generated[bit_index - 1] : 1'b0;
+      below_nonzero = (bit_index > 0) ? (propagate[bit_index - 1] | generated[bit_index - 1]) : 1'b0;
+      indicator[bit_index] = ~propagate[bit_index] & (select ? ~below_generate : below_nonzero);
+    end
+  end
+
+  // Find the highest mark
+  for (genvar level = 1; level <= 10; level++) begin : tree
+    localparam int NODES = 1024 >> level;
+    logic [NODES-1:0] found;
+    logic [level-1:0] index [NODES];
+    for (genvar node = 0; node < NODES; node++) begin : merge
+      if (level == 1) begin : leaf
+        assign found[node] = indicator[2 * node + 1] | indicator[2 * node];
+        assign index[node] = indicator[2 * node + 1];
+      end else begin : inner
+        assign found[node] = tree[level - 1].found[2 * node + 1] | tree[level - 1].found[2 * node];
+        assign index[node] = tree[level - 1].found[2 * node + 1] ?
+                             {1'b1, tree[level - 1].index[2 * node + 1]} :
+                             {1'b0, tree[level - 1].index[2 * node]};
+      end
+    end
+  end
+
+  assign position = tree[10].index[0];
+
+endmodule
