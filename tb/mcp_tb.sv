@@ -1,0 +1,671 @@
+// Top-level testbench
+`timescale 1ns/1ps
+
+module mcp_tb;
+  import mcp_tb_pkg::*;
+  import mcp_tb_scoreboard_pkg::*;
+
+  // Clocks
+  real period_ns = 0.889;
+  int period_ps = 889;
+  int clk_high_ps = 444;
+  int clk_low_ps = 445;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  // Ports of the block
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic ms_valid = 1'b0;
+  wire ms_ready;
+  logic [255:0] ms_data = '0;
+  logic [1:0] ms_kind = '0;
+  logic ms_last = 1'b0;
+  wire prim_valid;
+  logic prim_ready = 1'b0;
+  wire [127:0] prim_data;
+  wire [2:0] prim_count;
+  wire prim_last;
+  wire vtx_valid;
+  logic vtx_ready = 1'b0;
+  wire [63:0] vtx_data;
+  wire vtx_last;
+  wire apb_psel;
+  wire apb_penable;
+  wire apb_pwrite;
+  wire [11:0] apb_paddr;
+  wire [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  mcp dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .ms_valid(ms_valid),
+    .ms_ready(ms_ready),
+    .ms_data(ms_data),
+    .ms_kind(ms_kind),
+    .ms_last(ms_last),
+    .prim_valid(prim_valid),
+    .prim_ready(prim_ready),
+    .prim_data(prim_data),
+    .prim_count(prim_count),
+    .prim_last(prim_last),
+    .vtx_valid(vtx_valid),
+    .vtx_ready(vtx_ready),
+    .vtx_data(vtx_data),
+    .vtx_last(vtx_last),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Case files
+  string test_name = "";
+  logic [31:0] seed = 32'd1;
+  logic [31:0] config_words [0:15];
+  logic [259:0] stimulus [0:MAX_BEATS-1];
+  logic [63:0] script [0:MAX_SCRIPT-1];
+  logic [15:0] table_words [0:MAX_TABLE-1];
+  logic [63:0] segment_words [0:MAX_SEGMENTS-1];
+  logic [131:0] primitive_words [0:MAX_PRIMITIVE-1];
+  logic [64:0] vertex_words [0:MAX_VERTEX-1];
+  int meshlet_of_beat [0:MAX_BEATS-1];
+  int beat_count = 0;
+  int meshlet_count = 0;
+  int state_count = 0;
+  int script_count = 0;
+  bit workload = 1'b0;
+  longint watchdog_cycles = 400000;
+
+  mcp_tb_scoreboard scoreboard;
+
+  // Run state
+  longint cycle = 0;
+  int send_limit = 0;
+  int accepted_beats = 0;
+  int input_gap = 0;
+  int prim_mode = READY_HIGH;
+  int vtx_mode = READY_HIGH;
+  int ready_probability = 128;
+  int quiet_cycles = 0;
+  int bench_errors = 0;
+  bit stream_checks = 1'b0;
+  bit apb_checks = 1'b0;
+  bit finishing = 1'b0;
+  logic [31:0] input_noise = 32'h0;
+  logic [31:0] ready_noise = 32'h0;
+  int stream_errors;
+  int apb_errors;
+
+  // APB requests
+  int apb_requests = 0;
+  logic apb_request_write = 1'b0;
+  logic [11:0] apb_request_address = '0;
+  logic [31:0] apb_request_data = '0;
+  int apb_done;
+  logic [31:0] apb_read_data;
+  logic apb_error;
+  realtime apb_done_time;
+
+  mcp_tb_apb_master apb_master (
+    .pclk(pclk),
+    .presetn(presetn),
+    .enable(apb_checks),
+    .seed(seed),
+    .request_count(apb_requests),
+    .request_write(apb_request_write),
+    .request_address(apb_request_address),
+    .request_data(apb_request_data),
+    .done_count(apb_done),
+    .read_data(apb_read_data),
+    .slave_error(apb_error),
+    .done_time(apb_done_time),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .errors(apb_errors)
+  );
+
+  mcp_tb_stream_check stream_check (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(stream_checks),
+    .ms_ready(ms_ready),
+    .prim_valid(prim_valid),
+    .prim_ready(prim_ready),
+    .prim_data(prim_data),
+    .prim_count(prim_count),
+    .prim_last(prim_last),
+    .vtx_valid(vtx_valid),
+    .vtx_ready(vtx_ready),
+    .vtx_data(vtx_data),
+    .vtx_last(vtx_last),
+    .errors(stream_errors)
+  );
+
+  // Clock generators, the APB clock with an offset that keeps the two unrelated
+  always begin
+    #(clk_low_ps * 1ps) clk = 1'b1;
+    #(clk_high_ps * 1ps) clk = 1'b0;
+  end
+
+  initial begin
+    #1.337ns;
+    forever begin
+      pclk = 1'b1;
+      #2.5ns pclk = 1'b0;
+      #2.5ns;
+    end
+  end
+
+  // Errors
+
+  function automatic int total_errors();
+    return bench_errors + stream_errors + apb_errors + (scoreboard == null ? 0 : scoreboard.errors);
+  endfunction
+
+  task automatic fail(string message);
+    bench_errors++;
+    $display("[%0t] BENCH FAIL %s", $realtime, message);
+  endtask
+
+  task automatic finish_run();
+    if (finishing) return;
+    finishing = 1'b1;
+    $display("[%0t] %s: %0d meshlets, %0d primitive and %0d vertex beats checked, %0d meshlets in commit windows, %0d cycles",
+             $realtime, test_name, scoreboard.checked_meshlets, scoreboard.checked_primitive, scoreboard.checked_vertex,
+             scoreboard.ambiguous_meshlets, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors (bench %0d, scoreboard %0d, streams %0d, APB %0d)", test_name, total_errors(),
+               bench_errors, scoreboard.errors, stream_errors, apb_errors);
+    end
+    $finish;
+
+    // Hold the caller until the simulator stops
+    forever @(posedge clk);
+  endtask
+
+  // Stop early once the errors pile up, and on the watchdog
+  always @(posedge clk) begin
+    if (!finishing && total_errors() >= 10) finish_run();
+    if (!finishing && cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", cycle));
+      finish_run();
+    end
+  end
+
+  // Export driver: beats in order up to send_limit, held until accepted, noise while idle
+  always @(posedge clk) begin
+    logic [259:0] beat;
+    if (ms_valid === 1'b1 && ms_ready === 1'b1) begin
+      if (ms_kind == 2'd0) scoreboard.descriptor_accepted(meshlet_of_beat[accepted_beats], $realtime);
+      accepted_beats++;
+    end
+    input_noise = next_random(input_noise);
+    if (!(ms_valid === 1'b1 && ms_ready !== 1'b1)) begin
+      if (accepted_beats < send_limit && int'(input_noise[7:0]) >= input_gap) begin
+        beat = stimulus[accepted_beats];
+        ms_valid <= 1'b1;
+        ms_last <= beat[258];
+        ms_kind <= beat[257:256];
+        ms_data <= beat[255:0];
+      end else begin
+        ms_valid <= 1'b0;
+        ms_last <= input_noise[8];
+        ms_kind <= input_noise[10:9];
+        ms_data <= {8{input_noise ^ 32'h5a5a_0f0f}};
+      end
+    end
+  end
+
+  // Output readies by mode
+  function automatic logic ready_value(int mode, logic [7:0] draw);
+    if (mode == READY_HIGH) return 1'b1;
+    if (mode == READY_LOW) return 1'b0;
+    return int'(draw) < ready_probability;
+  endfunction
+
+  always @(posedge clk) begin
+    ready_noise = next_random(ready_noise);
+    prim_ready <= ready_value(prim_mode, ready_noise[7:0]);
+    vtx_ready <= ready_value(vtx_mode, ready_noise[15:8]);
+  end
+
+  // Output monitor
+  always @(posedge clk) begin
+    cycle++;
+    if (prim_valid === 1'b1 && prim_ready === 1'b1) scoreboard.primitive_accepted({prim_last, prim_count, prim_data}, cycle);
+    if (vtx_valid === 1'b1 && vtx_ready === 1'b1) scoreboard.vertex_accepted({vtx_last, vtx_data});
+    quiet_cycles = (prim_valid === 1'b1 || vtx_valid === 1'b1) ? 0 : quiet_cycles + 1;
+  end
+
+  // Judge outputs only once the power-on reset has acted on them
+  initial begin
+    repeat (6) @(posedge clk);
+    stream_checks = 1'b1;
+  end
+
+  initial begin
+    repeat (6) @(posedge pclk);
+    apb_checks = 1'b1;
+  end
+
+  // APB access through the master
+
+  task automatic apb_start(input bit write, input logic [11:0] address, input logic [31:0] data);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_requests++;
+  endtask
+
+  task automatic apb_finish(output logic [31:0] data, output bit error, output realtime when);
+    while (apb_done != apb_requests) @(posedge pclk);
+    data = apb_read_data;
+    error = apb_error;
+    when = apb_done_time;
+    if (apb_request_address == ADDR_COMMIT && !apb_request_write && !error && data[0] == 1'b0)
+      scoreboard.commit_done(when);
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output realtime when);
+    apb_start(write, address, data);
+    apb_finish(read_data, error, when);
+  endtask
+
+  // Check one scripted access once it has completed
+  task automatic apb_check(input logic [63:0] word, input logic [31:0] alternative, input logic [31:0] read_data,
+                           input bit error);
+    logic [7:0] flags;
+    logic [11:0] address;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit agrees;
+    flags = word[55:48];
+    address = word[43:32];
+    expected = word[31:0];
+    if (word[63:56] == OP_APB_WRITE) begin
+      if (flags & APB_EITHER)
+        $display("[%0t] write to %h %s while the commit completes", $realtime, address, error ? "refused" : "taken");
+      else if (error !== flags[0])
+        fail($sformatf("write of %h to %h: apb_pslverr %b, expected %b", expected, address, error, flags[0]));
+      return;
+    end
+    if (error !== flags[0]) begin
+      fail($sformatf("read of %h: apb_pslverr %b, expected %b", address, error, flags[0]));
+      return;
+    end
+    if (error) return;
+    if (flags & APB_EITHER) begin
+      $display("[%0t] read of %h gives %h", $realtime, address, read_data);
+      return;
+    end
+    mask = address == ADDR_COMMIT ? 32'h1 : 32'hffff_ffff;
+    agrees = (read_data & mask) == (expected & mask);
+    if ((flags & APB_OR_ZERO) && read_data == '0) agrees = 1'b1;
+    if ((flags & APB_OR_NEXT) && read_data == alternative) agrees = 1'b1;
+    if (!agrees)
+      fail($sformatf("read of %h gives %h, expected %h%s%s", address, read_data, expected,
+                     (flags & APB_OR_ZERO) ? " or zero" : "", (flags & APB_OR_NEXT) ? $sformatf(" or %h", alternative) : ""));
+  endtask
+
+  task automatic apb_operation(input logic [63:0] word, input logic [31:0] alternative);
+    logic [31:0] read_data;
+    bit error;
+    realtime when;
+    apb_access(word[63:56] == OP_APB_WRITE, word[43:32], word[31:0], read_data, error, when);
+    apb_check(word, alternative, read_data, error);
+  endtask
+
+  // Commit and poll
+
+  task automatic commit(input logic [7:0] flags, input int state);
+    logic [31:0] read_data;
+    bit error;
+    realtime when;
+    apb_access(1'b1, ADDR_COMMIT, 32'h1, read_data, error, when);
+    if (flags[0]) begin
+      if (!error) fail("a commit request while one is pending was taken");
+      return;
+    end
+    if (error) begin
+      fail($sformatf("commit request of view state %0d refused", state));
+      return;
+    end
+    scoreboard.commit_requested(state, when);
+    $display("[%0t] commit of view state %0d requested", $realtime, state);
+  endtask
+
+  task automatic poll(input bit bounded, input int limit);
+    logic [31:0] read_data;
+    bit error;
+    realtime when;
+    realtime requested;
+    realtime bound;
+    requested = scoreboard.request_time.size() > 0 ? scoreboard.request_time[scoreboard.request_time.size() - 1] : 0.0;
+
+    // Allow 20 clk and 10 pclk cycles, and one more pclk cycle for the read that sees it
+    bound = 20.0 * period_ns + 11.0 * 5.0;
+    for (int n = 1; n <= limit; n++) begin
+      apb_access(1'b0, ADDR_COMMIT, '0, read_data, error, when);
+      if (error) fail("read of COMMIT refused");
+      if (!error && read_data[0] == 1'b0) begin
+        $display("[%0t] commit complete after %0d reads, %0.1f ns after the request", $realtime, n, when - requested);
+        return;
+      end
+      if (bounded && when - requested > bound) begin
+        fail($sformatf("commit with no meshlet in flight still pending %0.1f ns after the request", when - requested));
+        bounded = 1'b0;
+      end
+    end
+    fail($sformatf("commit still pending after %0d reads", limit));
+  endtask
+
+  // Waits
+
+  task automatic wait_sent(input int count);
+    int stalled;
+    int last;
+    stalled = 0;
+    last = accepted_beats;
+    while (accepted_beats < count) begin
+      @(posedge clk);
+      if (accepted_beats != last) begin
+        last = accepted_beats;
+        stalled = 0;
+      end else if (++stalled == 20000) begin
+        fail($sformatf("input stalled at beat %0d of %0d for 20000 cycles", accepted_beats, count));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(input int cycles);
+    int waited;
+    waited = 0;
+    while (!(accepted_beats >= send_limit && quiet_cycles >= cycles)) begin
+      @(posedge clk);
+      if (++waited == 200000) begin
+        fail($sformatf("outputs did not go quiet (beat %0d of %0d accepted)", accepted_beats, send_limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_primitive(input int count);
+    int waited;
+    waited = 0;
+    while (scoreboard.primitive_seen.size() < count) begin
+      @(posedge clk);
+      if (++waited == 50000) begin
+        fail($sformatf("only %0d primitive beats of %0d arrived", scoreboard.primitive_seen.size(), count));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Resets
+
+  task automatic core_reset_assert(input int before_edge_ps);
+    @(posedge clk);
+    if (before_edge_ps <= 0 || before_edge_ps >= period_ps) #(clk_low_ps * 1ps);
+    else #((period_ps - before_edge_ps) * 1ps);
+    rst_n = 1'b0;
+    $display("[%0t] rst_n asserted with beat %0d of %0d next, %0d primitive beats out", $realtime, accepted_beats,
+             send_limit, scoreboard.primitive_seen.size());
+  endtask
+
+  task automatic core_reset_release(input bit first_cycle_check);
+    @(posedge clk);
+    #(clk_low_ps * 1ps);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    scoreboard.next_epoch(1'b1, $realtime);
+    if (first_cycle_check) begin
+      @(posedge clk);
+      if (ms_valid !== 1'b1 || ms_ready !== 1'b1)
+        fail($sformatf("beat %0d offered in the first cycle after the core reset was not taken (ms_valid %b, ms_ready %b)",
+                       accepted_beats, ms_valid, ms_ready));
+      else
+        $display("[%0t] beat %0d (kind %0d) taken in the first cycle after the core reset", $realtime, accepted_beats,
+                 ms_kind);
+    end
+  endtask
+
+  task automatic apb_reset(input bit held, input int cycles, input int delay_ps, input logic [63:0] held_word);
+    logic [31:0] read_data;
+    bit error;
+    realtime when;
+    realtime released;
+    #(delay_ps * 1ps);
+    presetn = 1'b0;
+    $display("[%0t] presetn asserted %0d ps after the last access%s", $realtime, delay_ps,
+             scoreboard.commit_pending() ? ", commit requested" : "");
+
+    // Start an access that must wait for the end of the reset
+    repeat (5) @(posedge pclk);
+    if (held) apb_start(held_word[63:56] == OP_APB_WRITE, held_word[43:32], held_word[31:0]);
+    repeat (cycles > 5 ? cycles - 5 : 1) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    released = $realtime;
+    if (held) begin
+      apb_finish(read_data, error, when);
+      apb_check(held_word, '0, read_data, error);
+      $display("[%0t] access waiting in the APB reset completed %0.1f ns after its release", $realtime, when - released);
+    end
+  endtask
+
+  task automatic both_resets(input int cycles);
+    @(negedge pclk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    $display("[%0t] rst_n and presetn asserted together", $realtime);
+    repeat (5) @(posedge pclk);
+    scoreboard.commit_cleared($realtime);
+    repeat (cycles > 5 ? cycles - 5 : 1) @(posedge pclk);
+    @(negedge pclk);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        scoreboard.next_epoch(1'b1, $realtime);
+      end
+      repeat (4) @(posedge pclk);
+    join
+  endtask
+
+  // Load the case files of the run
+
+  task automatic load_cases();
+    string folder;
+    int meshlet;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test given");
+      finish_run();
+    end
+    folder = {"tests/cases/", test_name, "/"};
+    $readmemh({folder, "config.hex"}, config_words);
+    if (config_words[9] !== CASE_MAGIC) begin
+      fail($sformatf("case files of test %s not found in %s", test_name, folder));
+      finish_run();
+    end
+    beat_count = int'(config_words[0]);
+    meshlet_count = int'(config_words[1]);
+    state_count = int'(config_words[2]);
+    script_count = int'(config_words[3]);
+    workload = config_words[7][0];
+    watchdog_cycles = longint'(config_words[8]);
+    if (beat_count > MAX_BEATS || script_count > MAX_SCRIPT || meshlet_count * state_count > MAX_TABLE ||
+        int'(config_words[4]) > MAX_SEGMENTS || int'(config_words[5]) > MAX_PRIMITIVE || int'(config_words[6]) > MAX_VERTEX) begin
+      fail("case files larger than the bench's memories");
+      finish_run();
+    end
+    $readmemh({folder, "stimulus.hex"}, stimulus);
+    $readmemh({folder, "script.hex"}, script);
+    $readmemh({folder, "table.hex"}, table_words);
+    $readmemh({folder, "segments.hex"}, segment_words);
+    if (config_words[5] != 0) $readmemh({folder, "primitive.hex"}, primitive_words);
+    if (config_words[6] != 0) $readmemh({folder, "vertex.hex"}, vertex_words);
+
+    // Hand the expected output to the scoreboard
+    scoreboard.states = state_count;
+    scoreboard.meshlets = meshlet_count;
+    scoreboard.table_entries = new[meshlet_count * state_count];
+    foreach (scoreboard.table_entries[i]) scoreboard.table_entries[i] = table_words[i];
+    scoreboard.segments = new[config_words[4]];
+    foreach (scoreboard.segments[i]) scoreboard.segments[i] = segment_words[i];
+    scoreboard.primitive_expected = new[config_words[5]];
+    foreach (scoreboard.primitive_expected[i]) scoreboard.primitive_expected[i] = primitive_words[i];
+    scoreboard.vertex_expected = new[config_words[6]];
+    foreach (scoreboard.vertex_expected[i]) scoreboard.vertex_expected[i] = vertex_words[i];
+
+    // Number the meshlets by their descriptor beats
+    scoreboard.first_beat_of_meshlet = new[meshlet_count];
+    meshlet = 0;
+    for (int i = 0; i < beat_count; i++) begin
+      meshlet_of_beat[i] = meshlet;
+      if (stimulus[i][257:256] == 2'd0) begin
+        if (meshlet < meshlet_count) scoreboard.first_beat_of_meshlet[meshlet] = i;
+        meshlet++;
+      end
+    end
+    if (meshlet != meshlet_count) fail($sformatf("stimulus holds %0d descriptors, expected %0d", meshlet, meshlet_count));
+    $display("test %s: %0d beats, %0d meshlets, %0d view states, %0d script words, clk %0d ps, seed %0d", test_name,
+             beat_count, meshlet_count, state_count, script_count, period_ps, seed);
+  endtask
+
+  // Script
+
+  initial begin
+    logic [63:0] word;
+    logic [7:0] op;
+    logic [7:0] a;
+    logic [15:0] b;
+    logic [31:0] c;
+    scoreboard = new();
+    stream_errors = 0;
+    apb_errors = 0;
+
+    // Set the clock period and the seeds
+    if ($value$plusargs("period_ns=%f", period_ns)) period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    if (period_ps < 2) period_ps = 889;
+    period_ns = period_ps / 1000.0;
+    clk_high_ps = period_ps / 2;
+    clk_low_ps = period_ps - clk_high_ps;
+    void'($value$plusargs("seed=%d", seed));
+    input_noise = seed ^ 32'h1f2e_3d4c;
+    ready_noise = seed ^ 32'h7a69_5b4d;
+    load_cases();
+
+    // Power-on: both resets together, the overlap held for 10 pclk cycles
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (10) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    #0.37ns;
+    rst_n = 1'b1;
+    fork
+      repeat (4) @(posedge clk);
+      repeat (4) @(posedge pclk);
+    join
+    scoreboard.epoch_start = $realtime;
+    $display("[%0t] power-on reset released", $realtime);
+
+    for (int pc = 0; pc < script_count; pc++) begin
+      word = script[pc];
+      op = word[63:56];
+      a = word[55:48];
+      b = word[47:32];
+      c = word[31:0];
+      case (int'(op))
+        OP_SEND: send_limit = int'(c);
+        OP_WAIT_SENT: wait_sent(int'(c));
+        OP_WAIT_CLK: repeat (int'(c)) @(posedge clk);
+        OP_WAIT_QUIET: wait_quiet(int'(c));
+        OP_APB_WRITE: apb_operation(word, '0);
+        OP_APB_READ: begin
+          if (a & APB_OR_NEXT) begin
+            pc++;
+            apb_operation(word, script[pc][31:0]);
+          end else begin
+            apb_operation(word, '0);
+          end
+        end
+        OP_COMMIT: commit(a, int'(c));
+        OP_POLL: poll(a[0], int'(c));
+        OP_READY: begin
+          prim_mode = int'(a[1:0]);
+          vtx_mode = int'(a[3:2]);
+          ready_probability = int'(b);
+          input_gap = int'(c);
+        end
+        OP_CORE_RESET_ASSERT: core_reset_assert(int'(c));
+        OP_CORE_RESET_RELEASE: core_reset_release(a[0]);
+        OP_APB_RESET: begin
+          if (a[0]) begin
+            pc++;
+            apb_reset(1'b1, int'(b), int'(c), script[pc]);
+          end else begin
+            apb_reset(1'b0, int'(b), int'(c), '0);
+          end
+        end
+        OP_BOTH_RESETS: both_resets(int'(b));
+        OP_WAIT_PRIM: wait_primitive(int'(c));
+        OP_END: begin
+          wait_quiet(200);
+          scoreboard.next_epoch(1'b0, $realtime);
+          if (scoreboard.commit_pending()) fail("a commit is still pending at the end of the run");
+          if (workload) report_rate();
+          finish_run();
+        end
+        default: fail($sformatf("unknown script operation %0d at word %0d", op, pc));
+      endcase
+    end
+    fail("script ended without END");
+    finish_run();
+  end
+
+  // Sustained rate: first primitive beats of the fifth and the last meshlet
+  task automatic report_rate();
+    int count;
+    real rate;
+    count = scoreboard.first_beat_cycle.size();
+    if (count < 6) begin
+      fail($sformatf("only %0d meshlets sent primitive beats, too few to measure the rate", count));
+      return;
+    end
+    rate = real'(scoreboard.first_beat_cycle[count - 1] - scoreboard.first_beat_cycle[4]) / real'(count - 5);
+    $display("FIGURE cycles_per_meshlet %0.2f", rate);
+  endtask
+
+endmodule
