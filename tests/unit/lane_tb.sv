@@ -173,6 +173,10 @@ module lane_tb;
 
   // Compare each result with its entry
   always @(posedge clk) begin
+    if (!rst && $isunknown({out_valid, out_survive})) begin
+      $display("ERROR cycle %0d: unknown result", cycle);
+      errors++;
+    end
     if (!rst && out_valid) begin
       if (expected.size() == 0) begin
         $display("ERROR cycle %0d: result with no triangle in flight", cycle);

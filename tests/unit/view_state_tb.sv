@@ -252,10 +252,10 @@ module view_state_tb;
     now_bank[1] = bank1;
     if (monitor_on) begin
       if (last_rst) begin
-        if (bank0 != 0 || bank1 != 0 || current_bank != 1'b0)
+        if (bank0 !== '0 || bank1 !== '0 || current_bank !== 1'b0)
           fail("banks or current bank not cleared by the core reset");
       end else begin
-        if (current_bank != last_current) begin
+        if (current_bank !== last_current) begin
           copies++;
           last_copy_time = $realtime;
           if (!outstanding)
@@ -266,7 +266,7 @@ module view_state_tb;
             fail($sformatf("bank %0d took other values than the committed ones", current_bank));
           if (now_bank[!current_bank] != last_bank[!current_bank])
             fail("the bank that stopped being current changed");
-        end else if (bank0 != last_bank[0] || bank1 != last_bank[1]) begin
+        end else if (bank0 !== last_bank[0] || bank1 !== last_bank[1]) begin
           fail("a bank changed without becoming current");
         end
       end
@@ -320,7 +320,9 @@ module view_state_tb;
     presetn = 1'b1;
     rst_n = 1'b1;
     wait_pclk(6);
-    if (bank0 != 0 || bank1 != 0 || current_bank != 1'b0)
+    if ($isunknown({current_bank, bank0, bank1, pready, pslverr, prdata}))
+      fail("an output is unknown after power-up");
+    if (bank0 !== '0 || bank1 !== '0 || current_bank !== 1'b0)
       fail("active state not cleared at power-up");
     monitor_on = 1'b1;
     check_shadow("after power-up");
@@ -485,7 +487,7 @@ module view_state_tb;
     wait_clk(100);
     if (copies != copies_before)
       fail("copy after both resets cleared the request");
-    if (bank0 != 0 || bank1 != 0 || current_bank != 1'b0)
+    if (bank0 !== '0 || bank1 !== '0 || current_bank !== 1'b0)
       fail("active state not cleared by both resets");
 
     $display("view_state_tb: presetn, then rst_n, with a commit pending");
@@ -584,7 +586,7 @@ module view_state_tb;
     wait_clk(12);
     rst_n = 1'b1;
     wait_clk(6);
-    if (bank0 != 0 || bank1 != 0 || current_bank != 1'b0)
+    if (bank0 !== '0 || bank1 !== '0 || current_bank !== 1'b0)
       fail("rst_n left the active state");
     check_shadow("after rst_n with no commit");
     write_register(COMMIT, 32'h1);
