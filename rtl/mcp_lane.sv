@@ -28,8 +28,9 @@ module mcp_lane
     $error("mcp_lane has three stages but LANE_LATENCY is %0d", LANE_LATENCY);
   end
 
-  // Stage 1: edge vectors, bounding box and screen edges
+  // Edge vectors, bounding box and screen edges
 
+  // Unpack the vertices
   logic signed [COORD_BITS-1:0] x [3];
   logic signed [COORD_BITS-1:0] y [3];
   logic [2:0] behind;
@@ -169,7 +170,7 @@ module mcp_lane
     s1_tag <= in_tag;
   end
 
-  // Stage 2: edge products and pixel centers
+  // Edge products and pixel centers
 
   // Split the second factor of each product
   logic signed [LOW_BITS:0] y2_low;
@@ -183,7 +184,7 @@ module mcp_lane
   assign x2_high = s1_delta_x2[DELTA_BITS-1:LOW_BITS];
 
   // Multiply the edge vectors crosswise in halves
-  // The halves are added in stage 3, because one full 23-bit product leaves no margin in this stage.
+  // The halves are summed in the last stage, because a full 23-bit product leaves too little margin here at SS.
   logic signed [LOW_PRODUCT_BITS-1:0] product_x1_y2_low;
   logic signed [HIGH_PRODUCT_BITS-1:0] product_x1_y2_high;
   logic signed [LOW_PRODUCT_BITS-1:0] product_y1_x2_low;
@@ -248,7 +249,7 @@ module mcp_lane
     s2_tag <= s1_tag;
   end
 
-  // Stage 3: signed area and the decision
+  // Signed area and decision
 
   // Add the four partial products exactly
   logic signed [AREA_BITS-1:0] area;
