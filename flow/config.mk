@@ -1,0 +1,49 @@
+# Moncalieri-MCP layout settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export LAYOUT_DIR = $(PROJECT_DIR)/flow
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = mcp
+export DESIGN_NICKNAME = mcp
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/mcp/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/mcp_func.sdc
+export CONSTRAINT_FILES ?= $(PROJECT_DIR)/constraints/mcp_func.sdc $(PROJECT_DIR)/constraints/mcp_shift.sdc
+export NUM_CORES ?= 8
+
+# Libraries and corners
+# Flops and clock buffers are LVT; repair may use SLVT.
+export ASAP7_USE_VT ?= LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/layer_rc.tcl
+
+# Floorplan
+export OUTLINE_UTILIZATION = 50
+export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/floorplan.tcl
+export PRE_MACRO_PLACE_TCL = $(LAYOUT_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(LAYOUT_DIR)/tapcell.tcl
+export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LAYOUT_DIR)/pins.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/supplies.tcl
+export PLACE_DENSITY = 0.55
+export EAST_ARM_DENSITY = 40
+export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/east_arm.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/detail_place.tcl

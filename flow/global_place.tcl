@@ -1,0 +1,40 @@
+# After global placement
+
+# Lift the east arm screen
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Stitch the scan chains on the first placement
+source $::env(LAYOUT_DIR)/scan_stitch.tcl
+
+# Move the clock pin along the south edge to the centroid of its flops
+set centroid_x 0.0
+foreach flop $core_flops {
+  set centroid_x [expr {$centroid_x + [lindex $flop 1]}]
+}
+set centroid_x [expr {$centroid_x / [llength $core_flops] / $dbu}]
+place_pin -pin_name clk -layer M5 -location [list $centroid_x 0] -force_to_die_boundary
+puts [format "global place: clk pin moved to x %.2f um" $centroid_x]
+
+# Report setup slack in functional mode
+# Setup is worst at the slow corner, whose paths the report shows.
+estimate_parasitics -placement
+set report $::env(REPORTS_DIR)/3_3_place_gp_timing.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -max -digits 1 >> $report
+report_checks -path_delay max -corner slow -group_path_count 10 -format end >> $report
+report_checks -path_delay max -corner slow -digits 1 >> $report
+puts "global place: [exec head -2 $report | tr \n { }]"
+
+# Fail on an endpoint that no constraint times
+set unconstrained $::env(REPORTS_DIR)/3_3_place_gp_unconstrained.rpt
+check_setup -unconstrained_endpoints -verbose > $unconstrained
+if {[file size $unconstrained] > 0} {
+  puts "global place: unconstrained endpoints, listed in $unconstrained"
+  puts [exec head -20 $unconstrained]
+  exit 1
+}

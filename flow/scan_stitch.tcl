@@ -1,0 +1,110 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Collect the scan flops of each clock with their placed centres
+proc scan_flops_of {block clock} {
+  set flops {}
+  foreach register [all_registers -clock $clock -edge_triggered] {
+    set inst [$block findInst [get_full_name $register]]
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $flops
+}
+set core_flops [scan_flops_of $block clk]
+set apb_flops [scan_flops_of $block pclk]
+puts "scan stitch: [llength $core_flops] scan flops on clk, [llength $apb_flops] on pclk"
+
+# Order a group of flops in strips 20 um wide, up the first strip, down the next and so on
+proc serpentine {flops dbu} {
+  set strip_width [expr {20 * $dbu}]
+  set west [lindex [lsort -integer -index 1 $flops] 0 1]
+  set strips [dict create]
+  foreach flop $flops {
+    dict lappend strips [expr {([lindex $flop 1] - $west) / $strip_width}] $flop
+  }
+  set ordered {}
+  set upward 1
+  foreach strip [lsort -integer [dict keys $strips]] {
+    if {$upward} {
+      lappend ordered {*}[lsort -integer -index 2 [dict get $strips $strip]]
+    } else {
+      lappend ordered {*}[lsort -integer -decreasing -index 2 [dict get $strips $strip]]
+    }
+    set upward [expr {!$upward}]
+  }
+  return $ordered
+}
+
+# Split the clk flops into seven stripes of equal count from west to east, and give pclk the eighth chain
+set core_chains 7
+set per_chain [expr {int(ceil(double([llength $core_flops]) / $core_chains))}]
+set sorted [lsort -integer -index 1 $core_flops]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lappend chains [serpentine [lrange $sorted [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] $dbu]
+}
+lappend chains [serpentine $apb_flops $dbu]
+
+# Connect scan_in to the first flop, each QN to the next SI, and the last QN to scan_out
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set chain_index 0
+foreach chain $chains {
+  set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain_index\]"]
+    $scan_in connect $previous
+  }
+  set length 0.0
+  set last_x 0
+  set last_y 0
+  set position 0
+  foreach flop $chain {
+    lassign $flop inst x y
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $previous
+    }
+    if {$position > 0} {
+      set length [expr {$length + (abs($x - $last_x) + abs($y - $last_y)) / double($dbu)}]
+    }
+    set last_x $x
+    set last_y $y
+    puts $report "$chain_index $position [$inst getName]"
+    incr position
+  }
+
+  # Take scan_out off its tie cell and onto the last flop
+  set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
+  set tie_net [$scan_out getNet]
+  $scan_out connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set loads 0
+    set drivers {}
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach driver $drivers {
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  puts [format "scan stitch: chain %d, %d flops, %.0f um between flops" $chain_index [llength $chain] $length]
+  incr chain_index
+}
+close $report
