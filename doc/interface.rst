@@ -413,7 +413,7 @@ APB accesses take no wait states.
 ``apb_prdata`` holds the register's value during a read's access phase and is zero at all other times.
 ``apb_pslverr`` is raised with ``apb_pready`` for an unmapped address, an address with bits 1:0 not zero, and a write to a shadow register or to COMMIT while a commit is pending.
 An access that raises ``apb_pslverr`` changes nothing.
-A write to COMMIT with bit 0 clear changes nothing and raises no error.
+A write to COMMIT with bit 0 clear changes nothing, and raises no error unless a commit is pending.
 
 Commit
 ------
@@ -436,6 +436,7 @@ Resets
    Both active banks take their reset values and bank 0 becomes current.
    After the reset the input stage discards beats until a descriptor beat.
    The shadow bank keeps its contents, and a pending commit completes after the reset, with the committed values.
+   A commit whose copy was made before the internal reset asserted is lost with the active banks, although COMMIT can still read 1 for up to three ``pclk`` cycles after the copy.
    The setup unit must be reset together with the block, since an output stream cut by the reset ends without its last beat.
 
 ``presetn`` alone
