@@ -66,6 +66,7 @@ module mcp_slot_control (
 );
 
   logic [3:0] busy;
+  logic [3:0] closed;
   logic [3:0] filled;
   logic [3:0] drop;
   logic [3:0] cluster_done;
@@ -82,8 +83,8 @@ module mcp_slot_control (
   // Allocate and release in ring order
   assign free_slot = allocate_pointer;
   assign slot_free = !busy[allocate_pointer];
-  // Release once every unit has passed the slot and its primitive beats have left
-  assign release_slot = busy[release_pointer] && cluster_done[release_pointer] && fetch_passed[release_pointer] && pack_passed[release_pointer] && vertex_passed[release_pointer] && (prim_sent[release_pointer] || !survivors[release_pointer]);
+  // Release once the input has closed the slot, every unit has passed it and its primitive beats have left
+  assign release_slot = busy[release_pointer] && closed[release_pointer] && cluster_done[release_pointer] && fetch_passed[release_pointer] && pack_passed[release_pointer] && vertex_passed[release_pointer] && (prim_sent[release_pointer] || !survivors[release_pointer]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -107,6 +108,7 @@ module mcp_slot_control (
     always_ff @(posedge clk) begin
       if (clear) begin
         busy[s] <= 1'b0;
+        closed[s] <= 1'b0;
         filled[s] <= 1'b0;
         drop[s] <= 1'b0;
         cluster_done[s] <= 1'b0;
@@ -119,6 +121,8 @@ module mcp_slot_control (
       end else begin
         if (allocate && allocate_pointer == 2'(s))
           busy[s] <= 1'b1;
+        if ((complete || malformed) && open_slot == 2'(s))
+          closed[s] <= 1'b1;
         if (complete && open_slot == 2'(s))
           filled[s] <= 1'b1;
         if ((malformed && open_slot == 2'(s)) || (result_valid && result_reject && result_slot == 2'(s)))
