@@ -44,18 +44,18 @@ module mcp_cluster_compare (
   // s, held from the s cycle
   logic        s_infinite;
   logic        s_zero;
-  logic [7:0]  s_exponent;
 
   // Products and the exponent distance
   logic        square_valid;
   logic        scaled_valid;
   logic [47:0] d_square;
-  logic [37:0] scaled_s;
   logic signed [10:0] distance;
   logic        far_above;
   logic        far_below;
   logic [5:0]  shift;
   logic        ready;
+  logic        ready_far_above;
+  logic        ready_far_below;
   logic        ready_plane;
   logic        ready_plane_enable;
   logic        ready_cone_enable;
@@ -67,7 +67,11 @@ module mcp_cluster_compare (
   logic        ready_cutoff_zero;
 
   // Final decision
-  logic [85:0] scaled_shifted;
+  logic [47:0] square_scaled;
+  logic        square_rest;
+  logic [47:0] scaled_square;
+  logic        square_inexact;
+  logic [37:0] scaled_s;
   logic        square_greater;
   logic        square_equal;
   logic        at_least;
@@ -107,7 +111,6 @@ module mcp_cluster_compare (
     if (s_valid) begin
       s_infinite <= infinite;
       s_zero <= zero;
-      s_exponent <= exponent;
     end
   end
 
@@ -123,18 +126,31 @@ module mcp_cluster_compare (
     end
   end
 
-  // d^2 = d_square * 2^(2 Ed - 300) and k^2 s = scaled_s * 2^(Es - 164)
-  assign distance = 11'sd2 * $signed({3'b000, d_exponent}) - $signed({3'b000, s_exponent}) - 11'sd136;
+  // d^2 = d_square * 2^(2 Ed - 300) and k^2 s = scaled_s * 2^(Es - 164), so d^2 / k^2 s scales by 2^distance
+  assign distance = 11'sd2 * $signed({3'b000, d_exponent}) - $signed({3'b000, exponent}) - 11'sd136;
 
   always_ff @(posedge clk) begin
-    if (square_valid) begin
-      d_square <= product;
-    end
-    if (scaled_valid) begin
-      scaled_s <= product[37:0];
+    if (s_valid) begin
       far_above <= (distance >= 11'sd0);
       far_below <= (distance <= -11'sd48);
       shift <= 6'(-distance);
+    end
+    if (square_valid) begin
+      d_square <= product;
+    end
+  end
+
+  // Scale d^2 down by 2^shift while k^2 s is added up, keeping whether any bit was lost
+  assign square_scaled = d_square >> shift;
+  assign square_rest = |(d_square & ~(48'hFFFF_FFFF_FFFF << shift));
+
+  always_ff @(posedge clk) begin
+    if (scaled_valid) begin
+      scaled_square <= square_scaled;
+      square_inexact <= square_rest;
+      scaled_s <= product[37:0];
+      ready_far_above <= far_above;
+      ready_far_below <= far_below;
       ready_plane <= hold_plane;
       ready_plane_enable <= hold_plane_enable;
       ready_cone_enable <= hold_cone_enable;
@@ -148,11 +164,10 @@ module mcp_cluster_compare (
   end
 
   // Compare d^2 with k^2 s exactly
-  assign scaled_shifted = 86'(scaled_s) << shift;
-  assign square_greater = 86'(d_square) > scaled_shifted;
-  assign square_equal = 86'(d_square) == scaled_shifted;
-  assign at_least = far_above | (~far_below & (square_greater | square_equal));
-  assign at_most = far_below | (~far_above & ~square_greater);
+  assign square_greater = (scaled_square > 48'(scaled_s)) | ((scaled_square == 48'(scaled_s)) & square_inexact);
+  assign square_equal = (scaled_square == 48'(scaled_s)) & ~square_inexact;
+  assign at_least = ready_far_above | (~ready_far_below & (square_greater | square_equal));
+  assign at_most = ready_far_below | (~ready_far_above & ~square_greater);
 
   // Reject when d >= k sqrt(s)
   always_comb begin

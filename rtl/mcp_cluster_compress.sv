@@ -7,8 +7,8 @@ module mcp_cluster_compress (
   input  logic [559:0] addend0,
   input  logic [559:0] addend1,
   input  logic [2:0]   increment,
-  output logic [559:0] propagate,
-  output logic [559:0] generated
+  output logic [559:0] sum_row,
+  output logic [559:0] carry_row
 );
 
   logic [559:0] sum1;
@@ -33,8 +33,8 @@ module mcp_cluster_compress (
   assign carry3 = {majority(sum2, carry2, addend1)[558:0], increment[2]};
 
   always_ff @(posedge clk) begin
-    propagate <= sum3 ^ carry3;
-    generated <= sum3 & carry3;
+    sum_row <= sum3;
+    carry_row <= carry3;
   end
 
 endmodule

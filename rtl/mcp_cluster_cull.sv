@@ -65,6 +65,8 @@ module mcp_cluster_cull
   logic [2:0][31:0] apex;
   logic [2:0][7:0] axis;
   logic [7:0]   cutoff;
+  logic [31:0]  apex_component;
+  logic [31:0]  camera_component;
 
   // Cone vector
   logic         subtract_valid;
@@ -94,7 +96,7 @@ module mcp_cluster_cull
   tag_t         issue_tag;
 
   // Pipeline registers
-  tag_t         tag [1:7];
+  tag_t         tag [1:8];
   logic [2:0][23:0] left_q;
   logic [2:0][23:0] right_q;
   logic [2:0][8:0] product_shift_q;
@@ -108,11 +110,10 @@ module mcp_cluster_cull
   logic [1:0][8:0] addend_shift2;
   logic [2:0][47:0] product;
   logic [2:0]   product_fill;
-  logic [1:0]   addend_fill;
   logic [559:0] product_field [3];
   logic [559:0] addend_field [2];
-  logic [559:0] propagate;
-  logic [559:0] generated;
+  logic [559:0] sum_row;
+  logic [559:0] carry_row;
   logic [559:0] total;
   logic [9:0]   anticipated;
   logic [559:0] total_q;
@@ -200,13 +201,30 @@ module mcp_cluster_cull
   assign cutoff = active_descriptor[255:248];
 
   // Subtract camera from apex, one component a cycle in the first three passes
+  always_comb begin
+    case (active_pass[1:0])
+      2'd1: begin
+        apex_component = apex[1];
+        camera_component = view.camera[1];
+      end
+      2'd2: begin
+        apex_component = apex[2];
+        camera_component = view.camera[2];
+      end
+      default: begin
+        apex_component = apex[0];
+        camera_component = view.camera[0];
+      end
+    endcase
+  end
+
   mcp_cluster_subtract u_subtract (
     .clk             (clk),
     .rst             (rst),
     .in_valid        (active_valid & (active_pass < 3'd3)),
     .in_index        (active_pass[1:0]),
-    .minuend         (apex[active_pass[1:0]]),
-    .subtrahend      (view.camera[active_pass[1:0]]),
+    .minuend         (apex_component),
+    .subtrahend      (camera_component),
     .out_valid       (subtract_valid),
     .out_index       (subtract_index),
     .out_sign        (subtract_sign),
@@ -347,7 +365,7 @@ module mcp_cluster_cull
       .data   (addend_value2[term]),
       .sign   (addend_value2[term][24]),
       .shift  (addend_shift2[term]),
-      .sign_q (addend_fill[term]),
+      .sign_q (),
       .field  (addend_field[term])
     );
   end
@@ -361,16 +379,16 @@ module mcp_cluster_cull
     .addend0   (addend_field[0]),
     .addend1   (addend_field[1]),
     .increment (product_fill),
-    .propagate (propagate),
-    .generated (generated)
+    .sum_row   (sum_row),
+    .carry_row (carry_row)
   );
 
   // Add and anticipate the leading digit
-  assign total = propagate + {generated[558:0], 1'b0};
+  assign total = sum_row + carry_row;
 
   mcp_cluster_lza u_lza (
-    .propagate (propagate),
-    .generated (generated),
+    .sum_row   (sum_row),
+    .carry_row (carry_row),
     .position  (anticipated)
   );
 
@@ -422,6 +440,7 @@ module mcp_cluster_cull
     tag[6] <= tag[5];
     tag[6].plane_any <= plane_accumulated;
     tag[7] <= tag[6];
+    tag[8] <= tag[7];
     if (rst) begin
       tag[1].valid <= 1'b0;
       tag[2].valid <= 1'b0;
@@ -430,6 +449,7 @@ module mcp_cluster_cull
       tag[5].valid <= 1'b0;
       tag[6].valid <= 1'b0;
       tag[7].valid <= 1'b0;
+      tag[8].valid <= 1'b0;
     end
   end
 
@@ -437,19 +457,19 @@ module mcp_cluster_cull
   mcp_cluster_compare u_compare (
     .clk           (clk),
     .rst           (rst),
-    .d_valid       (tag[7].valid & (tag[7].pass == PASS_D)),
-    .s_valid       (tag[7].valid & (tag[7].pass == PASS_S)),
+    .d_valid       (tag[8].valid & (tag[8].pass == PASS_D)),
+    .s_valid       (tag[8].valid & (tag[8].pass == PASS_S)),
     .sign          (round_sign),
     .exponent      (round_exponent),
     .fraction      (round_fraction),
     .infinite      (round_infinite),
     .zero          (round_zero),
-    .cone_ok       (tag[7].usable),
-    .cutoff        (tag[7].cutoff),
-    .plane_any     (tag[7].plane_any),
-    .plane_enable  (tag[7].plane_enable),
-    .cone_enable   (tag[7].cone_enable),
-    .slot          (tag[7].slot),
+    .cone_ok       (tag[8].usable),
+    .cutoff        (tag[8].cutoff),
+    .plane_any     (tag[8].plane_any),
+    .plane_enable  (tag[8].plane_enable),
+    .cone_enable   (tag[8].cone_enable),
+    .slot          (tag[8].slot),
     .result_valid  (result_valid),
     .result_slot   (result_slot),
     .result_reject (result_reject)

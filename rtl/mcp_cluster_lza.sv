@@ -1,26 +1,28 @@
 // Leading-digit anticipation
 module mcp_cluster_lza (
-  input  logic [559:0] propagate,
-  input  logic [559:0] generated,
+  input  logic [559:0] sum_row,
+  input  logic [559:0] carry_row,
   output logic [9:0]   position
 );
 
   // The sum stays below 2^556 in magnitude, so no leading digit lies above bit 555
   localparam int TOP = 556;
 
+  logic [559:0]  propagate;
   logic [1023:0] indicator;
 
+  assign propagate = sum_row ^ carry_row;
+
   // Mark where the sum may leave its sign extension
+  // With t = a ^ b, g = a & b and z = ~(a | b) at each bit, the mark at bit i is
+  // ~t(i) & (t(i+1) ^ g(i) ? ~g(i-1) : ~z(i-1)), which reduces to the form below.
   always_comb begin
     indicator = '0;
-    for (int bit_index = 0; bit_index <= TOP; bit_index++) begin
-      logic select;
-      logic below_generate;
-      logic below_nonzero;
-      select = propagate[bit_index + 1] ^ generated[bit_index];
-      below_generate = (bit_index > 0) ? generated[bit_index - 1] : 1'b0;
-      below_nonzero = (bit_index > 0) ? (propagate[bit_index - 1] | generated[bit_index - 1]) : 1'b0;
-      indicator[bit_index] = ~propagate[bit_index] & (select ? ~below_generate : below_nonzero);
+    indicator[0] = ~propagate[0] & (propagate[1] ^ sum_row[0]);
+    for (int bit_index = 1; bit_index <= TOP; bit_index++) begin
+      indicator[bit_index] = ~propagate[bit_index] &
+                             (propagate[bit_index - 1] |
+                              (propagate[bit_index + 1] ^ sum_row[bit_index] ^ sum_row[bit_index - 1]));
     end
   end
 

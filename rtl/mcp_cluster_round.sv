@@ -16,6 +16,12 @@ module mcp_cluster_round (
   logic               all_zero;
   logic [1:0]         lead_shift;
   logic [26:0]        normalized;
+  logic [26:0]        normalized_q;
+  logic               all_zero_q;
+  logic               low_zero_q;
+  logic               negative_q;
+  logic signed [11:0] base_q;
+  logic [1:0]         lead_shift_q;
   logic [23:0]        significand;
   logic               round_bit;
   logic               sticky;
@@ -41,22 +47,31 @@ module mcp_cluster_round (
 
   assign normalized = magnitude << lead_shift;
 
+  // Bit 0 of the field weighs 2^-298, so a leading one at bit q gives the biased exponent q - 171
+  always_ff @(posedge clk) begin
+    normalized_q <= normalized;
+    all_zero_q <= all_zero;
+    low_zero_q <= low_zero;
+    negative_q <= negative;
+    lead_shift_q <= lead_shift;
+    base_q <= 12'(position) - 12'sd170;
+  end
+
   // Round to nearest, ties to even
-  assign significand = normalized[26:3];
-  assign round_bit = normalized[2];
-  assign sticky = (|normalized[1:0]) | ~low_zero;
+  assign significand = normalized_q[26:3];
+  assign round_bit = normalized_q[2];
+  assign sticky = (|normalized_q[1:0]) | ~low_zero_q;
   assign round_up = round_bit & (sticky | significand[0]);
   assign rounded = {1'b0, significand} + 25'(round_up);
 
-  // Bit 0 of the field weighs 2^-298, so a leading one at bit q gives the biased exponent q - 171
-  assign biased = 12'(position) + 12'sd1 - 12'(lead_shift) + 12'(rounded[24]) - 12'sd171;
+  assign biased = base_q - 12'(lead_shift_q) + 12'(rounded[24]);
 
   always_ff @(posedge clk) begin
-    sign <= negative;
+    sign <= negative_q;
     exponent <= biased[7:0];
     fraction <= rounded[24] ? 23'd0 : rounded[22:0];
-    infinite <= ~all_zero & (biased >= 12'sd255);
-    zero <= all_zero | (biased <= 12'sd0);
+    infinite <= ~all_zero_q & (biased >= 12'sd255);
+    zero <= all_zero_q | (biased <= 12'sd0);
   end
 
 endmodule

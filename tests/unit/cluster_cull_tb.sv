@@ -53,6 +53,7 @@ module cluster_cull_tb;
   int           group_cycles;
   int           closest_pair;
   int           longest_latency;
+  int           shortest_latency;
 
   // Meshlets in order of acceptance
   int           result_queue [$];
@@ -212,6 +213,9 @@ module cluster_cull_tb;
         if (latency > longest_latency) begin
           longest_latency = latency;
         end
+        if (latency < shortest_latency) begin
+          shortest_latency = latency;
+        end
         if (latency > MAX_LATENCY) begin
           report_error($sformatf("meshlet %0d took %0d cycles", index, latency));
         end
@@ -272,7 +276,7 @@ module cluster_cull_tb;
       end
     end
 
-    if (!rst && dut.tag[7].valid && dut.tag[7].pass >= 3'd6) begin
+    if (!rst && dut.tag[8].valid && dut.tag[8].pass >= 3'd6) begin
       if (pass_queue.size() == 0) begin
         report_error("cone pass without a request");
       end else begin
@@ -282,8 +286,8 @@ module cluster_cull_tb;
         string name;
         index = pass_queue[0];
         expected = expect_of(index);
-        name = (dut.tag[7].pass == 3'd6) ? "d" : "s";
-        value = (dut.tag[7].pass == 3'd6) ? records[index][D_LSB +: 32] : records[index][S_LSB +: 32];
+        name = (dut.tag[8].pass == 3'd6) ? "d" : "s";
+        value = (dut.tag[8].pass == 3'd6) ? records[index][D_LSB +: 32] : records[index][S_LSB +: 32];
         if (expected[EXPECT_CHECK_DS] &&
             !same_float(value, dut.round_sign, dut.round_exponent, dut.round_fraction, dut.round_infinite,
                         dut.round_zero)) begin
@@ -292,7 +296,7 @@ module cluster_cull_tb;
                                  dut.round_zero, value));
         end
         white_box_checks++;
-        if (dut.tag[7].pass == 3'd7) begin
+        if (dut.tag[8].pass == 3'd7) begin
           void'(pass_queue.pop_front());
         end
       end
@@ -334,6 +338,7 @@ module cluster_cull_tb;
     previous_accept = 0;
     group_position = 0;
     longest_latency = 0;
+    shortest_latency = 1000000;
     vector_component = 0;
     rst = 1'b1;
     req_valid = 1'b0;
@@ -377,8 +382,8 @@ module cluster_cull_tb;
     if (closest_pair < ISSUE_CYCLES) begin
       report_error($sformatf("three requests accepted within %0d cycles", closest_pair));
     end
-    $display("meshlets %0d, rejected %0d, internal checks %0d, longest latency %0d cycles", checked, rejected,
-             white_box_checks, longest_latency);
+    $display("meshlets %0d, rejected %0d, internal checks %0d, latency %0d to %0d cycles", checked, rejected,
+             white_box_checks, shortest_latency, longest_latency);
     if (group_intervals > 0) begin
       $display("back to back: %0d intervals, %0.2f cycles a meshlet", group_intervals,
                real'(group_cycles) / real'(group_intervals));
