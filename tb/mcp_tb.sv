@@ -109,6 +109,7 @@ module mcp_tb;
   bit stream_checks = 1'b0;
   bit apb_checks = 1'b0;
   bit finishing = 1'b0;
+  bit trace = 1'b0;
   logic [31:0] input_noise = 32'h0;
   logic [31:0] ready_noise = 32'h0;
   int stream_errors;
@@ -223,6 +224,7 @@ module mcp_tb;
   always @(posedge clk) begin
     logic [259:0] beat;
     if (ms_valid === 1'b1 && ms_ready === 1'b1) begin
+      if (trace) $display("[%0t] beat %0d accepted: kind %0d last %b", $realtime, accepted_beats, ms_kind, ms_last);
       if (ms_kind == 2'd0) scoreboard.descriptor_accepted(meshlet_of_beat[accepted_beats], $realtime);
       accepted_beats++;
     end
@@ -259,9 +261,15 @@ module mcp_tb;
   // Output monitor
   always @(posedge clk) begin
     cycle++;
-    if (prim_valid === 1'b1 && prim_ready === 1'b1) scoreboard.primitive_accepted({prim_last, prim_count, prim_data}, cycle);
-    if (vtx_valid === 1'b1 && vtx_ready === 1'b1) scoreboard.vertex_accepted({vtx_last, vtx_data});
-    quiet_cycles = (prim_valid === 1'b1 || vtx_valid === 1'b1) ? 0 : quiet_cycles + 1;
+    if (prim_valid === 1'b1 && prim_ready === 1'b1) begin
+      if (trace) $display("[%0t] primitive beat: last %b count %0d data %h", $realtime, prim_last, prim_count, prim_data);
+      scoreboard.primitive_accepted({prim_last, prim_count, prim_data}, cycle);
+    end
+    if (vtx_valid === 1'b1 && vtx_ready === 1'b1) begin
+      if (trace) $display("[%0t] vertex beat: last %b data %h", $realtime, vtx_last, vtx_data);
+      scoreboard.vertex_accepted({vtx_last, vtx_data});
+    end
+    quiet_cycles = (prim_valid === 1'b1 || vtx_valid === 1'b1 || (ms_valid === 1'b1 && ms_ready === 1'b1)) ? 0 : quiet_cycles + 1;
   end
 
   // Judge outputs only once the power-on reset has acted on them
@@ -412,7 +420,8 @@ module mcp_tb;
     while (!(accepted_beats >= send_limit && quiet_cycles >= cycles)) begin
       @(posedge clk);
       if (++waited == 200000) begin
-        fail($sformatf("outputs did not go quiet (beat %0d of %0d accepted)", accepted_beats, send_limit));
+        fail($sformatf("outputs did not go quiet (ms_ready %b, prim_valid %b, vtx_valid %b, beat %0d of %0d in)",
+                       ms_ready, prim_valid, vtx_valid, accepted_beats, send_limit));
         finish_run();
       end
     end
@@ -424,7 +433,8 @@ module mcp_tb;
     while (scoreboard.primitive_seen.size() < count) begin
       @(posedge clk);
       if (++waited == 50000) begin
-        fail($sformatf("only %0d primitive beats of %0d arrived", scoreboard.primitive_seen.size(), count));
+        fail($sformatf("only %0d primitive beats of %0d arrived (ms_ready %b, prim_valid %b, vtx_valid %b, beat %0d of %0d in)",
+                       scoreboard.primitive_seen.size(), count, ms_ready, prim_valid, vtx_valid, accepted_beats, send_limit));
         finish_run();
       end
     end
@@ -446,7 +456,7 @@ module mcp_tb;
     #(clk_low_ps * 1ps);
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
-    scoreboard.next_epoch(1'b1, $realtime);
+    scoreboard.next_segment(1'b1, $realtime);
     if (first_cycle_check) begin
       @(posedge clk);
       if (ms_valid !== 1'b1 || ms_ready !== 1'b1)
@@ -497,7 +507,7 @@ module mcp_tb;
     fork
       begin
         repeat (4) @(posedge clk);
-        scoreboard.next_epoch(1'b1, $realtime);
+        scoreboard.next_segment(1'b1, $realtime);
       end
       repeat (4) @(posedge pclk);
     join
@@ -572,8 +582,6 @@ module mcp_tb;
     logic [15:0] b;
     logic [31:0] c;
     scoreboard = new();
-    stream_errors = 0;
-    apb_errors = 0;
 
     // Set the clock period and the seeds
     if ($value$plusargs("period_ns=%f", period_ns)) period_ps = $rtoi(period_ns * 1000.0 + 0.5);
@@ -582,6 +590,7 @@ module mcp_tb;
     clk_high_ps = period_ps / 2;
     clk_low_ps = period_ps - clk_high_ps;
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     input_noise = seed ^ 32'h1f2e_3d4c;
     ready_noise = seed ^ 32'h7a69_5b4d;
     load_cases();
@@ -598,7 +607,7 @@ module mcp_tb;
       repeat (4) @(posedge clk);
       repeat (4) @(posedge pclk);
     join
-    scoreboard.epoch_start = $realtime;
+    scoreboard.bank_reset_time = $realtime;
     $display("[%0t] power-on reset released", $realtime);
 
     for (int pc = 0; pc < script_count; pc++) begin
@@ -611,7 +620,10 @@ module mcp_tb;
         OP_SEND: send_limit = int'(c);
         OP_WAIT_SENT: wait_sent(int'(c));
         OP_WAIT_CLK: repeat (int'(c)) @(posedge clk);
-        OP_WAIT_QUIET: wait_quiet(int'(c));
+        OP_WAIT_QUIET: begin
+          wait_quiet(int'(c));
+          scoreboard.next_segment(1'b0, $realtime);
+        end
         OP_APB_WRITE: apb_operation(word, '0);
         OP_APB_READ: begin
           if (a & APB_OR_NEXT) begin
@@ -642,8 +654,8 @@ module mcp_tb;
         OP_BOTH_RESETS: both_resets(int'(b));
         OP_WAIT_PRIM: wait_primitive(int'(c));
         OP_END: begin
-          wait_quiet(200);
-          scoreboard.next_epoch(1'b0, $realtime);
+          wait_quiet(400);
+          scoreboard.next_segment(1'b0, $realtime);
           if (scoreboard.commit_pending()) fail("a commit is still pending at the end of the run");
           if (workload) report_rate();
           finish_run();

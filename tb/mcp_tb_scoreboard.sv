@@ -21,9 +21,9 @@ package mcp_tb_scoreboard_pkg;
     realtime cancel_time[$];
     int commit_state[$];
 
-    // Meshlets and output beats since the last core reset
-    int epoch;
-    realtime epoch_start;
+    // Meshlets and output beats since the last check, and the time the banks were last reset
+    int segment;
+    realtime bank_reset_time;
     int accepted_meshlet[$];
     realtime accepted_time[$];
     primitive_beat_t primitive_seen[$];
@@ -44,8 +44,8 @@ package mcp_tb_scoreboard_pkg;
     function new();
       states = 0;
       meshlets = 0;
-      epoch = 0;
-      epoch_start = 0.0;
+      segment = 0;
+      bank_reset_time = 0.0;
       truncated = 1'b0;
       next_is_first = 1'b1;
       errors = 0;
@@ -102,7 +102,7 @@ package mcp_tb_scoreboard_pkg;
       new_state = -1;
       window = -1;
       foreach (request_time[i]) begin
-        if (done_time[i] > epoch_start && done_time[i] <= accepted) old_state = commit_state[i];
+        if (done_time[i] > bank_reset_time && done_time[i] <= accepted) old_state = commit_state[i];
         if (request_time[i] < accepted && accepted < done_time[i] && accepted < cancel_time[i]) begin
           new_state = commit_state[i];
           window = i;
@@ -191,10 +191,10 @@ package mcp_tb_scoreboard_pkg;
       end
     endfunction
 
-    // Check the epoch: some choice of banks, switching once per commit window, must give the observed streams.
-    // After a core reset the streams may stop anywhere, so a prefix of the expected streams is enough.
+    // Check the segment: some choice of banks, switching once per commit window, must give the observed streams.
+    // A core reset may cut the streams anywhere, so a prefix of the expected streams is then enough.
 
-    function void check_epoch(bit cut_by_reset);
+    function void check_segment(bit cut_by_reset);
       longint current[$];
       longint following[$];
       bit seen[longint];
@@ -268,8 +268,9 @@ package mcp_tb_scoreboard_pkg;
           foreach (current[s])
             if ((current[s] >> 33) + ((current[s] >> 1) & 64'hffff_ffff) > (best >> 33) + ((best >> 1) & 64'hffff_ffff))
               best = current[s];
-          if (window >= 0 && !best[0]) describe(meshlet, old_state, int'(best >> 33), int'((best >> 1) & 64'hffff_ffff));
-          describe(meshlet, window >= 0 ? new_state : old_state, int'(best >> 33), int'((best >> 1) & 64'hffff_ffff));
+          if (window < 0 || !best[0]) describe(meshlet, old_state, int'(best >> 33), int'((best >> 1) & 64'hffff_ffff));
+          if (window >= 0 && new_state != old_state)
+            describe(meshlet, new_state, int'(best >> 33), int'((best >> 1) & 64'hffff_ffff));
           if (errors == errors_before) fail($sformatf("meshlet %0d (beat %0d) matches no allowed view state",
                                                       meshlet, first_beat_of_meshlet[meshlet]));
           if (window >= 0)
@@ -302,24 +303,25 @@ package mcp_tb_scoreboard_pkg;
       end
     endfunction
 
-    // Close the epoch and start the next one
+    // Check what arrived since the last check and start again; a core reset also resets the banks
 
-    function void next_epoch(bit cut_by_reset, realtime now);
+    function void next_segment(bit cut_by_reset, realtime now);
       int meshlet_count;
       string scope;
       meshlet_count = accepted_meshlet.size();
-      check_epoch(cut_by_reset);
+      check_segment(cut_by_reset);
       scope = cut_by_reset ? " up to the core reset" : "";
-      $display("[%0.1f ns] epoch %0d checked%s: %0d meshlets, %0d primitive and %0d vertex beats",
-               now, epoch, scope, meshlet_count,
-               primitive_seen.size(), vertex_seen.size());
-      epoch++;
-      epoch_start = now;
+      $display("[%0.1f ns] segment %0d checked%s: %0d meshlets, %0d primitive and %0d vertex beats",
+               now, segment, scope, meshlet_count, primitive_seen.size(), vertex_seen.size());
+      segment++;
+      if (cut_by_reset) begin
+        bank_reset_time = now;
+        next_is_first = 1'b1;
+      end
       accepted_meshlet.delete();
       accepted_time.delete();
       primitive_seen.delete();
       vertex_seen.delete();
-      next_is_first = 1'b1;
     endfunction
 
   endclass

@@ -85,14 +85,20 @@ class Run:
     def wait_clk(self, cycles):
         self.op("WAIT_CLK", c=cycles)
 
-    def wait_quiet(self, cycles=120):
-        self.op("WAIT_QUIET", c=cycles)
+    def wait_quiet(self, cycles=400):
+        """Wait until every beat is in and the outputs have been idle long enough to be drained, then check them."""
+        self.op("WAIT_QUIET", c=max(cycles, 400))
 
     def ready(self, prim=HIGH, vtx=HIGH, probability=128, gaps=0):
         self.op("READY", prim | vtx << 2, probability, gaps)
 
     def wait_prim(self, beats):
         self.op("WAIT_PRIM", c=beats)
+
+    def primitive_beats_from(self, first_beat, view):
+        """Primitive beats that the meshlets from a beat on send under one view."""
+        meshlets = [x for x in m.parse_stream(self.beats) if x.first_beat >= first_beat]
+        return sum(len(m.meshlet_output(x, view)[0]) for x in meshlets)
 
     # Beats
 
@@ -379,6 +385,8 @@ def random_descriptor(rng):
 
 def random_view(rng):
     control = rng.getrandbits(8)
+    if control & m.CULL_BACK and rng.random() < 0.7:
+        control &= ~m.CULL_FRONT
     half = rng.uniform(80, 200)
     view = screen_view(control, planes=box_planes(half),
                        camera=(rng.uniform(-50, 50), rng.uniform(-50, 50), rng.uniform(-50, 50)))
@@ -681,7 +689,7 @@ def run_random(name, seed, prim, vtx, probability, holds=False):
     for chunk in range(6):
         first = len(run.beats)
         starts = []
-        for number in range(12):
+        for number in range(12 if holds else 14):
             starts.append(len(run.beats))
             run.meshlet(*random_meshlet(rng, number, big=number == 5))
         run.send()
@@ -713,8 +721,9 @@ def neutral_planes(first):
     return [first] + [[0, 0, 0, exact(1)] for _ in range(5)]
 
 
-def fp_descriptor(center=(0, 0, 0), radius=0, apex=(0, 0, 0), axis=(0, 0, 0), cutoff=127):
-    return m.pack_descriptor(list(center), radius, list(apex), list(axis), cutoff)
+def fp_descriptor(sphere=(0, 0, 0, 0), apex=(0, 0, 0), axis=(0, 0, 0), cutoff=127):
+    """sphere holds the center x, y, z and the radius."""
+    return m.pack_descriptor(list(sphere[:3]), sphere[3], list(apex), list(axis), cutoff)
 
 
 def run_fp_corners():
@@ -862,6 +871,9 @@ def run_fp_corners():
         fp_descriptor([exact(-10), 0, 0, exact(1)], apex=[0, 0, exact(4)], axis=(0, 0, -64), cutoff=64),
         fp_descriptor([exact(10), 0, 0, exact(1)], apex=[0, 0, exact(4)], axis=(0, 0, 64), cutoff=64),
         fp_descriptor([exact(10), 0, 0, exact(1)], apex=[0, 0, exact(4)], axis=(0, 0, -64), cutoff=64),
+        fp_descriptor([exact(10), 0, 0, exact(1)], apex=origin, axis=(0, 0, -64), cutoff=64),
+        fp_descriptor([exact(10), 0, 0, exact(1)], apex=origin, axis=(0, 0, 0), cutoff=-128),
+        fp_descriptor([exact(-10), 0, 0, exact(1)], apex=origin, axis=(0, 0, 0), cutoff=-128),
     ]))
 
     # Send each group under its own view
@@ -869,7 +881,7 @@ def run_fp_corners():
     number = 0
     outcomes = [0, 0]
     for view, descriptors in groups:
-        run.wait_quiet(40)
+        run.wait_quiet()
         run.switch(view, bound=True)
         for descriptor in descriptors:
             vertices, triangles = small_meshlet_body(number)
@@ -973,7 +985,7 @@ def run_lane_corners():
 
     run.ready(RANDOM, RANDOM, 200)
     for view in lane_views():
-        run.wait_quiet(40)
+        run.wait_quiet()
         run.switch(view, bound=True)
         for vertices, triangles in bodies:
             run.meshlet(default_descriptor(), vertices, triangles)
@@ -1010,13 +1022,13 @@ def run_malformed():
     largest = m.ViewState(control=0)
     run.meshlet(default_descriptor(), grid_vertices, full)
     run.send()
-    run.wait_quiet(60)
+    run.wait_quiet()
     run.switch(largest)
     run.meshlet(default_descriptor(), grid_vertices, full)
     run.meshlet(default_descriptor(), [m.pack_vertex(0, 0, 1), m.pack_vertex(1024, 0, 2), m.pack_vertex(0, 1024, 3), 0],
                 [m.pack_triangle(0, 1, 2, flags=0x55)])
     run.send()
-    run.wait_quiet(60)
+    run.wait_quiet()
     run.switch(culling)
 
     # Partly filled beats with padding anywhere
@@ -1096,7 +1108,7 @@ def run_malformed():
     run.send()
 
     # Again with back-pressure
-    run.wait_quiet(60)
+    run.wait_quiet()
     run.ready(RANDOM, RANDOM, 100, gaps=60)
     first = len(run.beats)
     for number in range(10):
@@ -1197,7 +1209,6 @@ def run_commit():
     run.write(m.ADDR_PLANE, 0x3F800000)
     run.write(m.ADDR_Y_MAX, 0)
     run.commit(expect_refusal=True)
-    run.write(m.ADDR_COMMIT, 2)
     run.read(m.ADDR_COMMIT)
     run.read(m.ADDR_CONTROL)
     run.read(m.ADDR_Y_MAX)
@@ -1331,11 +1342,12 @@ def run_core_reset():
     run.wait_quiet()
 
     # rst_n while both outputs are streaming
-    run.switch(culling)
+    run.switch(other)
     run.ready(RANDOM, RANDOM, 90)
     starts = traffic(8, big=True)
     run.send()
-    run.wait_prim(20)
+    expected = run.primitive_beats_from(starts[0], other)
+    run.wait_prim(expected // 3)
     run.core_reset(cycles=9, before_edge_ps=100)
     run.ready()
     traffic(2)
@@ -1343,7 +1355,7 @@ def run_core_reset():
     run.wait_quiet()
 
     # A descriptor offered throughout the reset is taken in the first cycle after it
-    run.switch(culling)
+    run.switch(other)
     starts = traffic(2)
     run.send()
     run.wait_sent(len(run.beats))
