@@ -28,6 +28,10 @@ report_worst_slack -max -digits 1 > $report
 report_tns -max -digits 1 >> $report
 report_checks -path_delay max -corner slow -group_path_count 10 -format end >> $report
 report_checks -path_delay max -corner slow -digits 1 >> $report
+
+# Report the SRAM input paths, which will lose about 110 ps to the early SRAM clock once the tree is built
+set sram_inputs [get_pins -of_objects [get_cells -filter {ref_name == fakeram7_64x256} *] -filter {direction == input}]
+report_checks -path_delay max -corner slow -to $sram_inputs -group_path_count 10 -format end >> $report
 puts "global place: [exec head -2 $report | tr \n { }]"
 
 # Fail on an endpoint that no constraint times

@@ -27,14 +27,18 @@ foreach inst [$block getInsts] {
   }
 }
 set master [[ord::get_db] findMaster fakeram7_64x256]
+set tech [[ord::get_db] getTech]
 set sram_width [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
+
+# Snap each SRAM down onto the M4 pitch, which puts its pins on the M4 tracks
+set pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
 
 # Stand the lane copies in two columns from the top edge down, pins facing east
 # The second column stands at 0.35 H, so that each lane gets the same channel between its own copies and the column or notch east of it.
 set columns [list 0.0 [expr {0.35 * $height}]]
 foreach column $columns copies {{V0 V1 V2} {V3 V4 V5}} {
-  set y [expr {$height - $sram_height}]
+  set y [expr {floor(($height - $sram_height) / $pitch) * $pitch}]
   foreach copy $copies {
     if {[dict exists $srams $copy]} {
       place_macro -macro_name [[dict get $srams $copy] getName] -location [list $column $y] -orientation MY
@@ -44,7 +48,7 @@ foreach column $columns copies {{V0 V1 V2} {V3 V4 V5}} {
 }
 
 # Put the index copy under the inner corner and the vertex output copy in the east corner, pins facing west
-set arm_y [expr {$notch_y - $sram_height}]
+set arm_y [expr {floor(($notch_y - $sram_height) / $pitch) * $pitch}]
 place_macro -macro_name [[dict get $srams IX] getName] -location [list $notch_x $arm_y] -orientation R0
 place_macro -macro_name [[dict get $srams VO] getName] -location [list [expr {$width - $sram_width}] $arm_y] -orientation R0
 

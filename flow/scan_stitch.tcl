@@ -20,36 +20,47 @@ set core_flops [scan_flops_of $block clk]
 set apb_flops [scan_flops_of $block pclk]
 puts "scan stitch: [llength $core_flops] scan flops on clk, [llength $apb_flops] on pclk"
 
-# Order a group of flops in strips 20 um wide, up the first strip, down the next and so on
-proc serpentine {flops dbu} {
-  set strip_width [expr {20 * $dbu}]
-  set west [lindex [lsort -integer -index 1 $flops] 0 1]
+# Order a group of flops in an even number of upright strips about 5 um wide, up one strip and down the next
+# The chain then starts and ends at the south edge, on the side of the group nearer the middle, where the scan pins are.
+proc serpentine {flops dbu middle} {
+  set flops [lsort -integer -index 1 $flops]
+  set west [lindex $flops 0 1]
+  set east [expr {[lindex $flops end 1] + 1}]
+  set strip_count [expr {2 * max(1, round(($east - $west) / (10.0 * $dbu)))}]
   set strips [dict create]
   foreach flop $flops {
-    dict lappend strips [expr {([lindex $flop 1] - $west) / $strip_width}] $flop
+    dict lappend strips [expr {$strip_count * ([lindex $flop 1] - $west) / ($east - $west)}] $flop
+  }
+  set order {}
+  for {set strip 0} {$strip < $strip_count} {incr strip} {
+    lappend order $strip
+  }
+  if {$west + $east > 2 * $middle} {
+    set order [lreverse $order]
   }
   set ordered {}
-  set upward 1
-  foreach strip [lsort -integer [dict keys $strips]] {
-    if {$upward} {
-      lappend ordered {*}[lsort -integer -index 2 [dict get $strips $strip]]
-    } else {
-      lappend ordered {*}[lsort -integer -decreasing -index 2 [dict get $strips $strip]]
+  set direction -increasing
+  foreach strip $order {
+    if {[dict exists $strips $strip]} {
+      lappend ordered {*}[lsort -integer $direction -index 2 [dict get $strips $strip]]
     }
-    set upward [expr {!$upward}]
+    set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
   }
   return $ordered
 }
 
 # Split the clk flops into seven stripes of equal count from west to east, and give pclk the eighth chain
+set middle [expr {[[$block getDieArea] xMax] / 2}]
 set core_chains 7
-set per_chain [expr {int(ceil(double([llength $core_flops]) / $core_chains))}]
 set sorted [lsort -integer -index 1 $core_flops]
+set count [llength $sorted]
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  lappend chains [serpentine [lrange $sorted [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] $dbu]
+  set first [expr {$chain * $count / $core_chains}]
+  set last [expr {($chain + 1) * $count / $core_chains - 1}]
+  lappend chains [serpentine [lrange $sorted $first $last] $dbu $middle]
 }
-lappend chains [serpentine $apb_flops $dbu]
+lappend chains [serpentine $apb_flops $dbu $middle]
 
 # Connect scan_in to the first flop, each QN to the next SI, and the last QN to scan_out
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
