@@ -5,7 +5,7 @@ module mcp_cluster_lza (
   output logic [9:0]   position
 );
 
-  // The sum stays below 2^556 in magnitude, so no leading digit lies above bit 555
+  // The sum stays below field bit 556 in magnitude, so no leading digit lies higher
   localparam int TOP = 556;
 
   logic [559:0]  propagate;
@@ -14,7 +14,8 @@ module mcp_cluster_lza (
   assign propagate = sum_row ^ carry_row;
 
   // Mark where the sum may leave its sign extension
-  // With t = a ^ b, g = a & b and z = ~(a | b) at each bit, the mark at bit i is
+  // This is the sign-agnostic indicator of "Parallel Correction Unit of Leading Digital's Design and
+  // Simulation", section 3. With t = a ^ b, g = a & b and z = ~(a | b), the mark at bit i is
   // ~t(i) & (t(i+1) ^ g(i) ? ~g(i-1) : ~z(i-1)), which reduces to the form below.
   always_comb begin
     indicator = '0;

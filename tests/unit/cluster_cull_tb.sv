@@ -183,7 +183,7 @@ module cluster_cull_tb;
       end
       previous_accept = cycle;
       result_queue.push_back(index);
-      accept_cycle_queue.push_back(cycle);
+      accept_cycle_queue.push_back(cycle + 1);
       bank_queue.push_back(int'(bank));
       vector_queue.push_back(index);
       pass_queue.push_back(index);
