@@ -319,8 +319,10 @@ module mcp_tb;
     address = word[43:32];
     expected = word[31:0];
     if (word[63:56] == OP_APB_WRITE) begin
-      if (flags & APB_EITHER)
-        $display("[%0t] write to %h %s while the commit completes", $realtime, address, error ? "refused" : "taken");
+      if ((flags & APB_EITHER) && error)
+        $display("[%0t] write to %h refused while the commit completes", $realtime, address);
+      else if (flags & APB_EITHER)
+        $display("[%0t] write to %h taken while the commit completes", $realtime, address);
       else if (error !== flags[0])
         fail($sformatf("write of %h to %h: apb_pslverr %b, expected %b", expected, address, error, flags[0]));
       return;
@@ -338,9 +340,17 @@ module mcp_tb;
     agrees = (read_data & mask) == (expected & mask);
     if ((flags & APB_OR_ZERO) && read_data == '0) agrees = 1'b1;
     if ((flags & APB_OR_NEXT) && read_data == alternative) agrees = 1'b1;
-    if (!agrees)
-      fail($sformatf("read of %h gives %h, expected %h%s%s", address, read_data, expected,
-                     (flags & APB_OR_ZERO) ? " or zero" : "", (flags & APB_OR_NEXT) ? $sformatf(" or %h", alternative) : ""));
+    if (agrees && (flags & APB_OR_ZERO) && read_data == '0 && expected != '0)
+      $display("[%0t] read of %h gives zero: the shadow bank was cleared", $realtime, address);
+    else if (agrees && (flags & APB_OR_ZERO))
+      $display("[%0t] read of %h gives %h: the shadow bank was kept", $realtime, address, read_data);
+    if (!agrees) begin
+      string others;
+      others = "";
+      if (flags & APB_OR_ZERO) others = " or zero";
+      if (flags & APB_OR_NEXT) others = $sformatf(" or %h", alternative);
+      fail($sformatf("read of %h gives %h, expected %h%s", address, read_data, expected, others));
+    end
   endtask
 
   task automatic apb_operation(input logic [63:0] word, input logic [31:0] alternative);
@@ -468,18 +478,47 @@ module mcp_tb;
     end
   endtask
 
-  task automatic apb_reset(input bit held, input int cycles, input int delay_ps, input logic [63:0] held_word);
+  task automatic apb_reset(input bit held, input bit with_commit, input int cycles, input int delay_ps,
+                           input logic [63:0] commit_word, input logic [63:0] held_word);
     logic [31:0] read_data;
     bit error;
     realtime when;
     realtime released;
-    #(delay_ps * 1ps);
-    presetn = 1'b0;
-    $display("[%0t] presetn asserted %0d ps after the last access%s", $realtime, delay_ps,
-             scoreboard.commit_pending() ? ", commit requested" : "");
+
+    // Post a commit request just after a pclk edge and let presetn fall delay_ps after the edge before.
+    // Below 5000 ps the internal reset then asserts on the edge that takes the request.
+    if (with_commit) begin
+      @(posedge pclk);
+      fork
+        begin
+          #(delay_ps * 1ps);
+          presetn = 1'b0;
+        end
+        begin
+          #5001ps;
+          apb_start(1'b1, ADDR_COMMIT, 32'h1);
+        end
+      join
+    end else begin
+      #(delay_ps * 1ps);
+      presetn = 1'b0;
+    end
+    fork
+      repeat (5) @(posedge pclk);
+      if (with_commit) begin
+        apb_finish(read_data, error, when);
+        if (error) fail($sformatf("commit request of view state %0d refused", commit_word[31:0]));
+        else scoreboard.commit_requested(int'(commit_word[31:0]), when);
+      end
+    join
+    if (with_commit)
+      $display("[%0t] presetn asserted %0d ps after the pclk edge before the commit request's", $realtime, delay_ps);
+    else if (scoreboard.commit_pending())
+      $display("[%0t] presetn asserted %0d ps after the last access, with a commit requested", $realtime, delay_ps);
+    else
+      $display("[%0t] presetn asserted %0d ps after the last access", $realtime, delay_ps);
 
     // Start an access that must wait for the end of the reset
-    repeat (5) @(posedge pclk);
     if (held) apb_start(held_word[63:56] == OP_APB_WRITE, held_word[43:32], held_word[31:0]);
     repeat (cycles > 5 ? cycles - 5 : 1) @(posedge pclk);
     @(negedge pclk);
@@ -644,12 +683,19 @@ module mcp_tb;
         OP_CORE_RESET_ASSERT: core_reset_assert(int'(c));
         OP_CORE_RESET_RELEASE: core_reset_release(a[0]);
         OP_APB_RESET: begin
+          logic [63:0] commit_word;
+          logic [63:0] held_word;
+          commit_word = '0;
+          held_word = '0;
+          if (a[1]) begin
+            pc++;
+            commit_word = script[pc];
+          end
           if (a[0]) begin
             pc++;
-            apb_reset(1'b1, int'(b), int'(c), script[pc]);
-          end else begin
-            apb_reset(1'b0, int'(b), int'(c), '0);
+            held_word = script[pc];
           end
+          apb_reset(a[0], a[1], int'(b), int'(c), commit_word, held_word);
         end
         OP_BOTH_RESETS: both_resets(int'(b));
         OP_WAIT_PRIM: wait_primitive(int'(c));

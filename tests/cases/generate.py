@@ -194,10 +194,15 @@ class Run:
         self.wait_clk(cycles)
         self.core_reset_release(first_cycle_check)
 
-    def apb_reset(self, delay_ps=0, cycles=8, held=None):
-        """presetn alone; held is ('read', address) or ('write', address, data), an access left waiting in the reset."""
-        flags = 1 if held else 0
+    def apb_reset(self, delay_ps=0, cycles=8, held=None, with_commit=False):
+        """presetn alone; held is ('read', address) or ('write', address, data), an access left waiting in the reset.
+
+        With a commit, presetn falls delay_ps after a pclk edge and the request is posted one cycle after that edge.
+        """
+        flags = (1 if held else 0) | (2 if with_commit else 0)
         self.op("APB_RESET", flags, cycles, delay_ps)
+        if with_commit:
+            self.commit()
         before = self.pending
         if before == "no":
             self.registers.apb_reset()
@@ -1240,14 +1245,14 @@ def run_apb_reset():
         run.send()
 
     # presetn at each phase of the commit handshake, with traffic running
-    for phase, delay in enumerate((0, 700, 1900, 3100, 5000, 7300, 9900, 12500, 15100, 20000, 27000, 41000)):
+    for phase, delay in enumerate((300, 2500, 4700, 5300, 7500, 9700, 10300, 12500, 15300, 17500, 20300, 25000, 35000)):
         traffic(3)
         view = views[(phase + 1) % len(views)]
         for address in m.SHADOW_ADDRESSES:
             value = view.registers()[address]
             run.write(address, value)
-        run.commit()
-        run.apb_reset(delay_ps=delay, cycles=8 + phase % 3, held=("read", m.ADDR_CONTROL) if phase % 2 else None)
+        held = ("read", m.ADDR_CONTROL) if phase % 2 else ("read", m.ADDR_PLANE + 12)
+        run.apb_reset(delay_ps=delay, cycles=8 + phase % 3, held=held, with_commit=True)
         run.poll()
         traffic(2)
         run.wait_clk(rng.randint(20, 200))
@@ -1283,7 +1288,7 @@ def run_apb_reset():
     run.commit()
     run.wait_clk(60)
     run.read(m.ADDR_COMMIT, check=False)
-    run.apb_reset(delay_ps=400, cycles=12, held=("read", m.ADDR_PLANE + 8))
+    run.apb_reset(delay_ps=400, cycles=12, held=("read", m.ADDR_PLANE + 12))
     run.read(m.ADDR_COMMIT, check=False)
     run.wait_clk(100)
     run.ready(RANDOM, RANDOM, 180, gaps=30)
