@@ -545,6 +545,34 @@ class Generator:
                 apex = [encode(base), encode(root), 0]
                 self.cone_construct("cone s tie", [0, 0, 0], apex, [127, 0, 0], 127)
 
+    def cone_cancellation(self, count):
+        # d nearly cancels, so the leading digit lands far below the products
+        for _ in range(count):
+            axis = [self.random.choice([-128, 127]) if self.random.random() < 0.2 else self.random.randint(-128, 127)
+                    for _ in range(3)]
+            if axis[2] == 0:
+                axis[2] = 1
+            spread = self.random.choice([2, 20, 100])
+            vx = decode(self.moderate(spread))
+            vy = decode(self.moderate(spread))
+            target = -(Fraction(axis[0]) * vx + Fraction(axis[1]) * vy) / axis[2]
+            vz = round_fp32(target)
+            if isinstance(vz, Infinite) or vz == 0:
+                continue
+            vz_bits = next_up(encode(vz), self.random.randint(-1, 1))
+            apex = [encode(vx), encode(vy), vz_bits]
+            if self.random.random() < 0.5:
+                camera = [0, 0, 0]
+            else:
+                camera = [fp32(0, 0, 0), fp32(1, 0, 5), 0]
+            apex_values = [decode(bits) for bits in apex]
+            d = sum(Fraction(axis[i], 128) * apex_values[i] for i in range(3))
+            s = sum(value * value for value in apex_values)
+            cutoff = self.axis_value()
+            if s > 0 and self.random.random() < 0.7:
+                cutoff = max(-128, min(127, round(float(d) / float(s) ** 0.5 * 128) + self.random.randint(-1, 1)))
+            self.cone_construct("cone d cancellation", camera, apex, axis, cutoff)
+
     def cone_specials(self):
         large = fp32(0, 254, 0x7FFFFF)
         cases = []
@@ -641,6 +669,7 @@ def main():
     generator.cone_specials()
     generator.cone_threshold(60)
     generator.cone_ties(40)
+    generator.cone_cancellation(300)
     print("generating random cases")
     generator.cone_random(arguments.random_groups)
     generator.plane_random(arguments.random_groups // 2)
