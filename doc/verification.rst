@@ -1,0 +1,149 @@
+Verification plan
+=================
+
+The top-level testbench checks the block through its ports alone, against the interface specification.
+A reference model written from the specification gives the expected primitive and vertex beats of every meshlet, and the testbench compares every output beat with them in order.
+It also checks the stream, register and reset rules in every cycle, and its workload run measures the sustained rate.
+
+Parts
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/mcp_model.py``
+     - Reference model: exact plane sums and cone rounding in rational arithmetic, the triangle tests in integers, input framing, renumbering and packing, and the register file with its commit rules
+   * - ``tests/model_test.py``
+     - Directed checks of the model on hand-made cases
+   * - ``tests/cases/generate.py``
+     - Writes the case files of every run from fixed seeds
+   * - ``tests/cases/RUN/``
+     - One run's export beats, script, view-state table and expected beats, read with ``$readmemh``
+   * - ``tb/mcp_tb.sv``
+     - Top module ``mcp_tb``: clocks, resets, export driver, ready driver, script and figures
+   * - ``tb/mcp_tb_scoreboard.sv``
+     - Scoreboard class that matches the output streams with the expected beats
+   * - ``tb/mcp_tb_stream_check.sv``
+     - Checks of idle outputs, stalled beats and the core reset window
+   * - ``tb/mcp_tb_apb_master.sv``
+     - APB master with its checks of wait states and read data
+   * - ``tb/mcp_tb_pkg.sv``
+     - Script operations and limits shared by the files above
+
+Each run's script drives the export stream, APB accesses, resets and the output readies.
+For every meshlet the generator stores the expected beats under each view state that the run commits, so the testbench looks up the state that a meshlet may use once it knows when the meshlet's descriptor was accepted.
+
+What the testbench checks
+-------------------------
+
+* Every primitive and vertex beat equals the model's, in order, including ``prim_count`` and ``prim_last``.
+* While ``prim_valid`` or ``vtx_valid`` is low, the payload of that stream is zero.
+  A beat that is offered and not accepted stays offered and unchanged.
+* ``ms_ready``, ``prim_valid`` and ``vtx_valid`` are low from the fourth ``clk`` edge after ``rst_n`` falls until the fourth after it rises.
+* Every APB access completes with no wait state outside the APB reset, and none completes inside it.
+  ``apb_pslverr`` and the read data match the register model, and ``apb_prdata`` is zero outside a read's access phase.
+* A meshlet accepted after a commit request and before COMMIT reads 0 may use the old or the new view state.
+  Within each such window the scoreboard accepts the old state up to some meshlet and the new one from there on, and nothing else.
+* Meshlets accepted before a core reset are forgotten, so their beats need only match as far as they came out before the reset.
+* Once every beat of the script is in and both outputs have been idle for 400 cycles, everything so far must have come out whole.
+* A commit requested with no meshlet in flight reads 0 within 20 ``clk`` cycles and 11 ``pclk`` cycles, the last one for the read that sees it.
+* No output is judged before the power-on reset has acted, so the runs also hold from a random start.
+  Each run has a cycle limit and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Run
+     - What it covers
+     - Review items and sections
+   * - ``+test=workload``
+     - 32 meshlets of 64 vertices and 124 triangles back to back, the last triangle beat half padding, both readies high, a view state that culls back-facing, off-screen, small and degenerate triangles and rejects no meshlet.
+       Prints ``FIGURE cycles_per_meshlet``, the interval between the first primitive beats of the fifth and the last meshlet over the meshlets between them.
+       It is the power workload and runs at the given ``clk`` period.
+     - DR-4, Performance
+   * - ``+test=random_prim +seed=11``
+     - Random meshlets (sizes, padding, indices of V and above, positions, behind-the-eye flags) under random view states committed in mid-traffic, with ``prim_ready`` random and gaps in the export stream.
+     - Meshlet processing, Output, Commit
+   * - ``+test=random_vtx +seed=12``
+     - The same with ``vtx_ready`` random.
+     - Output, Commit
+   * - ``+test=random_both +seed=13``
+     - The same with both readies random and spells of each held low.
+     - Output, Commit
+   * - ``+test=fp_corners``
+     - Plane sums with exact cancellation to a tiny remainder, sums of exactly zero, zero and negative-zero operands, denormals in each operand, NaN and infinity in each of the eight operands, products past the FP32 range.
+       Cones with the apex at the camera, v, d and s underflowing or overflowing, NaN and infinity in the apex and camera, d equal to k√s, negative cutoffs, and rounding ties in v, d and s.
+       Searched cases each separate the specification from one nearby implementation (ties away from zero, truncation, no rounding, double precision, no flush, a strict compare, no zero rule).
+     - DR-8, R2-4, Floating-point rules, Plane tests, Cone test
+   * - ``+test=lane_corners +seed=6``
+     - Each facing mode and ``front_ccw`` setting, zero area, behind the eye on each vertex, screen edges on and one step beside each limit (including a zero viewport and the full range), the largest coordinates, small primitives on, beside and between pixel centers in both signs, and random triangles, all under twelve view states with random readies.
+     - Triangle tests
+   * - ``+test=malformed +seed=7``
+     - The smallest and largest meshlets, partly filled beats, every case of malformed input followed by stray beats and a good meshlet, a meshlet with triangle beats and no vertex beat, indices of V and above, and meshlets without survivors between surviving ones.
+       The same follows with random readies.
+     - DR-1, R2-5, Malformed input
+   * - ``+test=commit +seed=8``
+     - Commits in mid-traffic that switch between culling back and front faces, a write racing the completion, a commit whose first meshlet is rejected, commits after meshlets that were all rejected, back-to-back commits and a commit with no meshlet after it.
+       Unmapped and unaligned accesses, read-back formats, and writes refused while a commit is held pending by the core reset.
+     - DR-2, Commit, Registers, Shared resources and order
+   * - ``+test=apb_reset +seed=9``
+     - ``presetn`` from the edge that takes a commit request to well after it, with traffic running, and an access waiting in each reset that must complete in the first cycle after it.
+       ``presetn`` with no commit pending, which clears the shadow bank, and ``presetn`` during a commit held pending by ``prim_ready`` low with meshlets in flight while ``apb_pwdata`` changes every cycle.
+     - DR-3, R2-3, Resets
+   * - ``+test=core_reset +seed=10``
+     - Power-on with no commit pending and nothing culled.
+       ``rst_n`` in mid-meshlet, falling 300 ps before an edge, and in mid-output.
+       A non-descriptor beat and a descriptor offered in the first cycle after the reset.
+       ``rst_n`` alone with a commit pending, which completes after it, and both resets with a commit pending, which clears it.
+     - DR-5, R2-1, R2-2, Resets
+   * - ``+test=order``
+     - Long and short meshlets in turn, meshlets of 124 triangles of which only the last four survive, and single-triangle meshlets, with both readies high.
+     - DR-4, DR-6, Output
+
+DR-7 is covered by the four-state simulation and by the gate-level reruns of every run from random and all-ones starts.
+DR-9 and DR-10 concern timing and size, so no run covers them.
+The placed timing report and the cell count by unit cover them.
+
+Running
+-------
+
+Run the model checks and regenerate the case files from the project root:
+
+.. code-block:: sh
+
+   python3 tests/model_test.py
+   python3 tests/cases/generate.py
+
+Build the testbench with Verilator and run each entry from the project root, with ``+period_ns`` last:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Irtl --top mcp_tb \
+       --Mdir build/tb/obj -o mcp_tb rtl/mcp_pkg.sv $(ls rtl/*.sv | grep -v mcp_pkg) sim/*.sv \
+       tb/mcp_tb_pkg.sv tb/mcp_tb_scoreboard.sv tb/mcp_tb_apb_master.sv \
+       tb/mcp_tb_stream_check.sv tb/mcp_tb.sv
+   build/tb/obj/mcp_tb +test=workload +period_ns=0.889
+
+Add ``+trace`` to print every accepted beat.
+The eleven runs take about 3 s together once built.
+Runs that fail on the current RTL are listed in ``tb/pending``.
+
+Not covered
+-----------
+
+* Scan: ``test_mode``, ``scan_en`` and ``scan_in`` stay at 0 and ``scan_out`` is not read.
+  The scan shift simulation covers the chains.
+* A write to COMMIT with bit 0 clear while a commit is pending, for which the Registers section gives two rules that disagree.
+* ``rst_n`` between the bank copy and the read of COMMIT = 0.
+  The runs request commits only while ``rst_n`` is held or well before it.
+* The 6-cycle bound from the last triangle result to the first primitive beat, which only RTL assertions can see.
+  The bench measures the sustained rate alone.
+* Whether a ``presetn`` during which a commit completes leaves the shadow bank or clears it, since both are accepted.
+* ``apb_pready`` and ``apb_pslverr`` outside the access phase, and the read data of a refused access.
+* Clock periods other than the ones given, and ``pclk`` at any period but 5 ns.
