@@ -220,7 +220,7 @@ Verification
 
 The unit testbench ``tests/unit/cluster_cull_tb.sv`` reads the vectors that ``tests/unit/cluster_cull_cases.py`` writes into ``tests/cases/cluster_cull/vectors.hex``.
 The generator computes every expected value with exact rational arithmetic.
-Its cases hold directed corners (sums of exactly zero, remainders of 2^−298 beside large cancelling terms, the largest operands, denormal, infinite and NaN operands in each position, overflow of v, d and s, underflow of v, d and s, apex equal to camera, d equal to k·√s, and ties in the rounding of v, d and s) and several thousand random meshlets, many of them placed near a plane or the cone's threshold.
+Its cases hold directed corners (sums of exactly zero, remainders of 2^−298 beside large cancelling terms, the largest operands, denormal, infinite and NaN operands in each position, overflow of v, d and s, underflow of v, d and s, apex equal to camera, d equal to k·√s, d cancelled far below its products, and ties in the rounding of v, d and s) and several thousand random meshlets, many of them placed near a plane or the cone's threshold.
 
 To regenerate the vectors and run the testbench from the repository root:
 
@@ -243,7 +243,7 @@ It prints its progress, the latency range and the issue rate, and ends with a ``
    * - Result
      - Figure
    * - Meshlets checked
-     - 5,382, with 59,202 checks inside the unit
+     - 5,683, with 62,513 checks inside the unit
    * - Latency
      - 19 to 25 cycles
    * - Issue rate back to back
