@@ -1,0 +1,283 @@
+Floorplan, power grid and scan
+==============================
+
+The block is an L, 1.4 H wide and H tall, with its north-east quarter notched out for the tessellator's buffers.
+The eight SRAMs stand against its edges, the lane copies in two columns from the top edge down, and the logic fills the strip below them and the east arm.
+The outline, the SRAM and pin placement, the power grid and the scan chains are built by the flow's own hooks in ``flow/``, which find every object by query, so that they follow the netlist when the RTL changes.
+The specification's Floorplan section gives the plan that this page implements.
+
+Outline
+-------
+
+The L's area is 1.4 H² less the notch's 0.35 H², which is 1.05 H².
+The flow sizes H so that the synthesized netlist's standard cells and SRAMs fill 50% of that area:
+
+.. math::
+
+   H = \sqrt{\frac{A_\mathrm{cells} + A_\mathrm{SRAMs}}{0.5 \times 1.05}}
+
+H is then rounded up to a multiple of 2.7 um, which is ten rows of 0.27 um and fifty sites of 0.054 um.
+The notch's corner at 0.7 H and 0.5 H and the width of 1.4 H then fall on the row and site grid without further rounding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cells in the synthesized netlist
+     - 10,090 um²
+   * - SRAMs, eight fakeram7_64x256 of 33.25 x 46.8 um
+     - 12,449 um²
+   * - H from 50% utilization, then rounded up
+     - 207.2 um, then 207.90 um
+   * - Bounding box
+     - 291.06 x 207.90 um
+   * - Notch
+     - x above 145.53 um and y above 103.95 um
+   * - Area of the L
+     - 45,384 um²
+   * - Utilization at synthesis
+     - 49.7%
+   * - Utilization when placed, with scan flops, taps and buffers
+     - 53.2%
+
+The die is a polygon of six corners in the DEF, not the bounding rectangle.
+The floorplan step then makes rows only inside the L, and every later step and the DEF carry the true outline.
+Some steps still work in the bounding box, the grid generator and the router's tracks among them, so the notch is also a hard placement blockage and a routing obstruction on every metal layer from M1 to the pad layer.
+A LEF macro has a rectangular size, so the hand-off abstract is the bounding box with these obstructions filling the notch.
+
+The row just under the notch ends at the notch's west edge.
+Its upper rail would otherwise run along the notch edge between IX and VO, where the obstructions leave no room for vias up to the M5 straps, and the taps in that row would lose their VSS.
+
+SRAM placement
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Instance
+     - Lower left corner
+     - Orientation
+     - Pins face
+   * - V0, V1, V2
+     - ``u_vertex_copy_0`` to ``_2``
+     - (0, 161.088), (0, 114.288), (0, 67.488)
+     - MY (FN)
+     - east
+   * - V3, V4, V5
+     - ``u_vertex_copy_3`` to ``_5``
+     - (72.765, 161.088), (72.765, 114.288), (72.765, 67.488)
+     - MY (FN)
+     - east
+   * - IX
+     - ``u_index_copy``
+     - (145.530, 57.120)
+     - R0
+     - west
+   * - VO
+     - ``u_vertex_out_copy``
+     - (257.810, 57.120)
+     - R0
+     - west
+
+The lane copies hang from the top edge in two columns of three, 140.4 um tall, so the columns end at y = H − 140.4 um, here 67.5 um.
+The second column stands at 0.35 H.
+Each lane then gets a channel of 0.35 H − 33.25 um, here 39.5 um, between the pins of its own copies and the back of the next column or the notch's west edge.
+IX hangs from the notch's lower edge with its west side on the notch's west edge, so its pins face the inner corner, where compaction and the fetch sit.
+VO hangs from the same edge flush with the east edge, pins facing the vertex output logic to its west.
+The flow rounds each SRAM down onto the 0.048 um M4 pitch, which puts its pins on M4 tracks, so the top edges stand up to 48 nm below their edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width
+   * - Lane 0, between V0 to V2 and V3 to V5
+     - 39.5 um
+   * - Lane 1, between V3 to V5 and the notch
+     - 39.5 um
+   * - Between IX and VO
+     - 79.0 um
+   * - Below the columns
+     - 67.5 um
+   * - Below IX and VO
+     - 57.1 um
+
+Every channel beside an SRAM is either 15 um or wider, or closed, because shorter rows get no tap.
+The rows are cut 2 um clear of each SRAM, and any piece of row shorter than 14 um is dropped.
+A soft blockage keeps cells 5 um off each SRAM's pin edge during global placement, so that the 523 pin wires on that edge can spread out on M4 and M5 before they meet the cells.
+The stock macro placer's halos are off, since they would keep cells 10 um off every side and push the address registers away from their SRAM.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Stretch
+     - Layers
+   * - West
+     - ``ms_*``, 261 ports
+     - y from 5 um to 5 um below the columns
+     - M4, M6
+   * - East
+     - ``prim_*``, ``vtx_*``, 201 ports
+     - y from 5 um to 5 um below VO
+     - M4, M6
+   * - South, west part
+     - ``apb_*``, ``pclk``, ``presetn``, 83 ports
+     - x from 5 um to 0.35 H
+     - M5, M7
+   * - South, middle
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_*``, 20 ports
+     - x from 0.4 H to 1.4 H − 0.4 H
+     - M5, M7
+
+The pin placer puts each port within its stretch after the power grid is built, so that it keeps clear of the straps.
+After the first global placement the flow moves ``clk`` along the south edge to the mean x of the core clock's flops, 108.5 um in the current layout.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Offset
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - rows
+     - rails on the cells' supply pins
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - 0.3 um
+     - straps across the rows and over the SRAMs' M4 supply stripes
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - 0.513 um
+     - straps
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 21.6 um
+     - 2.749 um
+     - main mesh
+   * - M9
+     - vertical
+     - 1.6 um
+     - 21.6 um
+     - 2.7 um
+     - main mesh and the block's supply pins
+
+VDD and VSS straps alternate on each layer, 9.2 um apart on M8 and M9, so a strap of either net stands every 10.8 um.
+Vias join M1 to M2, M2 to M5, M5 to M6 and M8 to M9, and stacks through M6 and M7 join M5 to M8, so that M7 stays free for signals.
+The M6 pair takes 0.672 um of every 5.4 um period, from 0.513 um to 1.185 um, and each M8 strap sits in the middle of the free band above it, from 2.749 um to 4.349 um.
+The stacks from M5 therefore land on M6 clear of the other supply.
+The stacks use a cut pitch of 0.078 um and the M8 to M9 vias one of 0.114 um, because the generated arrays are closer than the V6 and V8 spacing rules allow.
+
+The grid generator also makes pins where the M6 and M8 straps meet the die edge.
+The flow removes them, so that the M9 straps are the block's only supply pins.
+The kit gives M8 and M9 no resistance, so the flow's layer parasitics add 8.4e-3 and 8.9e-3 ohm per um for them, which the drop analysis needs.
+
+Placement
+---------
+
+Global placement is timing and routability driven, at a target density of 55%.
+During global placement a partial blockage holds the east arm to 40%, so that the renumbering network at the inner corner spreads into the arm's free area rather than packing against the notch.
+Detailed placement refuses the fixed taps under such a blockage, so the flow lifts it as soon as global placement ends.
+
+Scan
+----
+
+Right after the floorplan every plain flop is swapped for the scan flop of the same edge, drive and threshold voltage (``DFFHQNx1`` for ``SDFHx1``, for example), with SE on ``scan_en``.
+The synchronizers stay plain flops and out of the chains.
+The flow finds them by the registers of their wrappers: a ``first_stage`` register marks an ``mcp_sync``, and an ``mcp_sync`` named ``sync`` marks the ``mcp_reset_sync`` around it.
+The current netlist has nine synchronizers with 18 flops, and 14,617 scan flops.
+
+After the first global placement the flow stitches eight chains by location.
+It sorts the core clock's 13,655 scan flops from west to east and cuts them into seven stripes of equal count, chains 0 to 6, and the 962 flops of ``pclk`` form chain 7.
+Each chain runs up and down an even number of strips about 5 um wide, so that it starts and ends at the south edge on the side nearer the scan pins.
+``scan_in[i]`` drives the first SI, each QN drives the next SI, and the last QN drives ``scan_out[i]`` in place of the tie cell that held it low.
+The scan flop has only an inverted output, so the data inverts at every flop.
+The chains hold 1,950 or 1,951 flops on ``clk`` and 962 on ``pclk``, with 2.2 to 5.3 mm of wire each from flop to flop.
+The order of every chain is written to ``scan_chains.txt`` in the flow's reports, for the scan shift simulation.
+
+Checks
+------
+
+The flow stops with an error when one of its own checks fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Step
+   * - Every object that the functional and shift constraints name is in the netlist
+     - before the floorplan
+   * - Every SRAM is a known copy, fixed, inside the L and clear of the others
+     - macro placement
+   * - Every supply pin is on its net, and VDD and VSS each form one connected grid
+     - before global placement
+   * - Every timing endpoint is constrained
+     - after global placement
+
+``scripts/check_floorplan.tcl`` holds the placed DEF and ``flow/config.mk`` to the targets on this page.
+It checks the settings (50% utilization, signals on M2 to M7, both corners), the outline, a placed utilization of at most 60%, the empty notch, the row pieces, each SRAM's place and orientation, the channels, the pins' edges, stretches and layers, the M9 supply pins, the scan flops, the clock pin against its flops' centroid, the scan enables, and each chain from ``scan_in`` to ``scan_out`` with its clock and length.
+It prints a PASS or FAIL line for each and exits with 1 if any failed.
+On a copy of the placed DEF with V3 moved to x = 45 um in R0, it failed ``sram_V3`` and ``channels``, with 11.75 um between V0 and V3.
+
+Running the flow
+----------------
+
+The flow is OpenROAD-flow-scripts with ``flow/config.mk`` as its design configuration, run by the router named in ``tools/``.
+``flow/flow.mk`` names the goals, the constraint check ahead of the flow and the stage ``place``, and the results that later steps read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Path under ``build/flow``
+   * - Databases after each step
+     - ``results/asap7/mcp/base/2_1_floorplan.odb`` to ``3_5_place_dp.odb``
+   * - Placed DEF, for the check and the early sign-off run
+     - ``results/asap7/mcp/base/3_place.def``
+   * - Setup slack after global placement, slow corner, functional mode
+     - ``reports/asap7/mcp/base/3_3_place_gp_timing.rpt``
+   * - Scan chain order
+     - ``reports/asap7/mcp/base/scan_chains.txt``
+
+``make layout-picture`` draws the placed DEF into ``runs/place.png``, with the grid and wires hidden.
+
+Results after global placement
+------------------------------
+
+The figures below come from the first synthesized netlist, with the SRAMs' typical-only model, so their SRAM figures are estimates.
+The committed functional constraints give ``rst_n`` and ``presetn`` no input delay, so the first stages of the three reset synchronizers are unconstrained and the flow stops after global placement.
+The timing below was taken with an input delay of 0 added on those two ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup slack, slow corner
+     - −47.6 ps, in the packer
+   * - Total negative setup slack
+     - −226.8 ps
+   * - Worst slack into an SRAM input
+     - +476.6 ps, ahead of the 110 ps that the early SRAM clock will take
+   * - Placed cells, with taps
+     - 11,710 um²
