@@ -44,7 +44,7 @@ Ports
    * - ``bank0``, ``bank1``
      - ``view_t``
      - in
-     - Both active banks; a bank must stay unchanged while a meshlet that carries its tag is in the unit
+     - Both active banks, each unchanged while a meshlet that carries its tag is in the unit
    * - ``result_valid``
      - 1
      - out
@@ -111,7 +111,7 @@ Each pass runs through the stages below, one stage a cycle, so that the passes o
      - Plane and bank select, FP32 unpack with denormals taken as zero, special operand check, product exponent sums
    * - 1
      - Multiply
-     - Three 24 by 24 partial product arrays, reduced to two rows; addends negated in two's complement
+     - Three 24 by 24 partial product arrays, reduced to two rows, and addends negated in two's complement
    * - 2
      - Product
      - 48-bit add of the two rows, one's complement of negative products, shift by 0 to 7
@@ -123,7 +123,7 @@ Each pass runs through the stages below, one stage a cycle, so that the passes o
      - 560-bit add and leading-digit anticipation, side by side
    * - 5
      - Normalize
-     - Plane decision from the sign bit; for the cone passes a 26-bit window at the anticipated position and the zero test of all bits below it
+     - Plane decision from the sign bit, and for the cone passes a 26-bit window at the anticipated position with the zero test of all bits below it
    * - 6
      - Round
      - Magnitude of the window and correction of the anticipation
