@@ -53,6 +53,8 @@ module mcp_compact
   logic [127:0] survivor_set;
   logic [63:0] live_set;
   logic [3:0][127:0] survivor_mask;
+  logic [3:0][4:0] last_half;
+  logic [4:0] survivor_half;
 
   assign result = result_valid[0];
   assign result_slot = result_tag[0].slot;
@@ -63,9 +65,11 @@ module mcp_compact
   always_comb begin
     survivor_set = '0;
     live_set = '0;
+    survivor_half = '0;
     for (int l = 0; l < LANES; l++) begin
       if (result_valid[l] && result_survive[l]) begin
         survivor_set[result_tag[l].triangle] = 1'b1;
+        survivor_half = result_tag[l].triangle[6:2];
         for (int k = 0; k < 3; k++)
           live_set[result_tag[l].index[k]] = 1'b1;
       end
@@ -80,6 +84,7 @@ module mcp_compact
     logic [127:0] survivor_q;
     logic [63:0] live_q;
     logic survivors_q;
+    logic [4:0] last_half_q;
 
     assign clear = rst || (allocate && allocate_slot == 2'(s));
     assign update = result && result_slot == 2'(s);
@@ -103,9 +108,27 @@ module mcp_compact
       end
     end
 
+    // Keep the last half word with a survivor, since results come in order
+    always_ff @(posedge mask_clk) begin
+      if (!clear && survivor_set != '0)
+        last_half_q <= survivor_half;
+    end
+
+    assign last_half[s] = last_half_q;
+
     assign survivor_mask[s] = survivor_q;
     assign live_mask[s] = live_q;
     assign survivors[s] = survivors_q;
+  end
+
+  // Keep the live mask of the packer's slot up to date with this cycle's results
+  logic [63:0] pack_live;
+
+  always_ff @(posedge clk) begin
+    if (result && result_slot == pack_slot)
+      pack_live <= live_mask[pack_slot] | live_set;
+    else
+      pack_live <= live_mask[pack_slot];
   end
 
   // Track how far the lanes are through their meshlet
@@ -144,6 +167,7 @@ module mcp_compact
     .survivors(survivors),
     .slot_triangle_beats(slot_triangle_beats),
     .survivor_mask(survivor_mask),
+    .last_half(last_half),
     .progress_valid(progress_valid),
     .progress_slot(progress_slot),
     .progress_half(progress_half),
@@ -173,7 +197,7 @@ module mcp_compact
     .rst(rst),
     .scan_en(scan_en),
     .prefix_request(prefix_request),
-    .live(live_mask[pack_slot]),
+    .live(pack_live),
     .pack_leave(pack_leave),
     .prefix_loaded(prefix_loaded),
     .beat_push(beat_push),

@@ -11,6 +11,7 @@ module mcp_compact_packer (
   input  logic [3:0] survivors,
   input  logic [3:0][4:0] slot_triangle_beats,
   input  logic [3:0][127:0] survivor_mask,
+  input  logic [3:0][4:0] last_half,
 
   // Lane progress through the meshlet in the lanes
   input  logic progress_valid,
@@ -51,7 +52,6 @@ module mcp_compact_packer (
   // Meshlet of the packer
 
   logic [127:0] mask;
-  logic [31:0] nonempty;
   logic tested;
   logic rest_empty;
   logic half_final;
@@ -62,18 +62,8 @@ module mcp_compact_packer (
   assign mask = survivor_mask[pack_slot];
   assign tested = slot_tested[pack_slot];
 
-  always_comb begin
-    for (int i = 0; i < 32; i++)
-      nonempty[i] = |mask[4 * i +: 4];
-  end
-
   // Look for survivors at or after the current half word
-  always_comb begin
-    rest_empty = 1'b1;
-    for (int i = 0; i < 32; i++)
-      if (nonempty[i] && 6'(i) >= half)
-        rest_empty = 1'b0;
-  end
+  assign rest_empty = !survivors[pack_slot] || {1'b0, last_half[pack_slot]} < half;
 
   // A half word is final once the lanes have passed it
   assign half_final = tested || (progress_valid && progress_slot == pack_slot && half < progress_half);
@@ -90,7 +80,7 @@ module mcp_compact_packer (
   logic word_read;
   logic word_pop;
 
-  assign pack_read = active && !at_end && read_word <= {1'b0, last_word} && 3'(word_count) + 3'(inflight) < 3'd2;
+  assign pack_read = active && read_word <= {1'b0, last_word} && 3'(word_count) + 3'(inflight) < 3'd2;
   assign pack_address = {pack_slot, read_word[3:0]};
 
   for (genvar e = 0; e < 2; e++) begin : word_entry
@@ -111,19 +101,22 @@ module mcp_compact_packer (
     assign word_data[e] = data;
   end
 
-  // Half-word step
+  // Half-word register
 
   logic [3:0] nibble;
   logic [3:0][31:0] triangle;
   logic [3:0][25:0] incoming;
-  logic [3:0][2:0] position;
-  logic [7:0][25:0] merged;
-  logic [2:0] survivor_count;
-  logic [3:0] total;
-  logic emit_full;
   logic available;
+  logic load_half;
   logic step;
-  logic flush;
+  logic half_valid;
+  logic [3:0] half_nibble;
+  logic [3:0][1:0] half_before;
+  logic [2:0] half_count;
+  logic [3:0][25:0] half_triangles;
+  logic [3:0][1:0] before_next;
+  logic [2:0] count_next;
+  logic half_clk;
 
   assign nibble = mask[4 * half[4:0] +: 4];
   assign triangle = word_data[word_read][128 * half[0] +: 128];
@@ -134,32 +127,65 @@ module mcp_compact_packer (
       incoming[k] = {triangle[k][31:24], triangle[k][21:16], triangle[k][13:8], triangle[k][5:0]};
   end
 
+  // Count the survivors of the half word, and those before each one
+  always_comb begin
+    count_next = '0;
+    for (int k = 0; k < 4; k++) begin
+      before_next[k] = count_next[1:0];
+      count_next = count_next + 3'(nibble[k]);
+    end
+  end
+
+  // Take the next half word once its survivor bits are final
+  assign available = active && !at_end && word_count != 2'd0 && half_final;
+  assign load_half = available && (!half_valid || step);
+  assign word_pop = load_half && half[0];
+
+  mcp_clock_gate half_gate (
+    .clk(clk),
+    .enable(load_half),
+    .test_enable(scan_en),
+    .gated_clk(half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
+    half_nibble <= nibble;
+    half_before <= before_next;
+    half_count <= count_next;
+    half_triangles <= incoming;
+  end
+
+  // Merge with the staged survivors
+
+  logic [3:0][2:0] position;
+  logic [7:0][25:0] merged;
+  logic [3:0] total;
+  logic emit_full;
+  logic flush;
+
   // Place each survivor after the staged ones
   always_comb begin
-    survivor_count = '0;
-    for (int k = 0; k < 4; k++) begin
-      position[k] = staged + survivor_count;
-      survivor_count = survivor_count + 3'(nibble[k]);
-    end
+    for (int k = 0; k < 4; k++)
+      position[k] = staged + 3'(half_before[k]);
     for (int i = 0; i < 8; i++) begin
       merged[i] = '0;
       if (3'(i) < staged && i < 4)
         merged[i] = staging[i % 4];
       for (int k = 0; k < 4; k++)
-        if (nibble[k] && position[k] == 3'(i))
-          merged[i] = merged[i] | incoming[k];
+        if (half_nibble[k] && position[k] == 3'(i))
+          merged[i] = merged[i] | half_triangles[k];
     end
   end
 
-  assign total = {1'b0, staged} + {1'b0, survivor_count};
+  assign total = {1'b0, staged} + {1'b0, half_count};
   assign emit_full = total > 4'd4;
-  assign available = active && !at_end && word_count != 2'd0 && half_final;
-  assign step = available && (!emit_full || beat_room);
-  assign flush = at_end && staged != 3'd0 && beat_room;
-  assign word_pop = step && half[0];
+
+  // Wait for room in the queue even when this step emits nothing, which keeps the queue out of the step's timing
+  assign step = half_valid && beat_room;
+  assign flush = at_end && !half_valid && staged != 3'd0 && beat_room;
 
   // Leave once every survivor is out and the prefix array has been formed
-  assign pack_leave = at_end && staged == 3'd0 && inflight == 2'd0 && (!survivors[pack_slot] || prefix_loaded);
+  assign pack_leave = at_end && !half_valid && staged == 3'd0 && inflight == 2'd0 && (!survivors[pack_slot] || prefix_loaded);
   assign pack_pass = skip || pack_leave;
   assign prefix_request = active && tested && survivors[pack_slot];
 
@@ -182,6 +208,7 @@ module mcp_compact_packer (
       active <= 1'b0;
       pack_slot <= '0;
       half <= '0;
+      half_valid <= 1'b0;
       staged <= '0;
       read_word <= '0;
       emitted <= 1'b0;
@@ -197,10 +224,11 @@ module mcp_compact_packer (
     end else begin
       if (pack_read)
         read_word <= read_word + 5'd1;
-      if (step) begin
+      if (load_half)
         half <= half + 6'd1;
+      half_valid <= load_half || (half_valid && !step);
+      if (step)
         staged <= emit_full ? 3'(total - 4'd4) : 3'(total);
-      end
       if (flush)
         staged <= '0;
       if (beat_push)

@@ -41,16 +41,16 @@ module mcp_compact_renumber (
     logic [1:0] slot;
   } out_beat_t;
 
-  // Prefix stage A, counts within each group of eight
+  // Prefix stage A, counts within each group of eight and their pair sums
 
   logic prefix_taken;
   logic a_valid;
   logic a_load;
-  logic b_load;
   logic [63:0][2:0] local_count;
-  logic [7:0][3:0] group_count;
+  logic [7:0][4:0] pair_sum;
   logic [63:0][2:0] local_next;
   logic [7:0][3:0] group_next;
+  logic [7:0][4:0] pair_next;
   logic a_clk;
 
   assign a_load = prefix_request && !prefix_taken;
@@ -63,6 +63,8 @@ module mcp_compact_renumber (
         group_next[g] = group_next[g] + 4'(live[8 * g + i]);
       end
     end
+    for (int g = 0; g < 8; g++)
+      pair_next[g] = 5'(group_next[g]) + (g >= 1 ? 5'(group_next[g - 1]) : 5'd0);
   end
 
   mcp_clock_gate a_gate (
@@ -74,27 +76,25 @@ module mcp_compact_renumber (
 
   always_ff @(posedge a_clk) begin
     local_count <= local_next;
-    group_count <= group_next;
+    pair_sum <= pair_next;
   end
 
-  // Prefix stage B, the 64-entry prefix array
+  // Prefix stage B, the offset of each group
 
-  logic array_valid;
-  logic [63:0][5:0] prefix;
+  logic b_valid;
+  logic b_load;
   logic [7:0][5:0] group_offset;
-  logic last_fire;
+  logic [7:0][5:0] offset_next;
+  logic [7:0][5:0] quad_sum;
   logic b_clk;
 
-  // Form the array only after the previous meshlet's last beat is renumbered
-  assign b_load = a_valid && (!array_valid || last_fire);
-
+  // Add the pair sums in two more levels, then shift by one group
   always_comb begin
-    logic [5:0] sum;
-    sum = '0;
-    for (int g = 0; g < 8; g++) begin
-      group_offset[g] = sum;
-      sum = sum + 6'(group_count[g]);
-    end
+    for (int g = 0; g < 8; g++)
+      quad_sum[g] = 6'(pair_sum[g]) + (g >= 2 ? 6'(pair_sum[g - 2]) : 6'd0);
+    offset_next[0] = '0;
+    for (int g = 1; g < 8; g++)
+      offset_next[g] = quad_sum[g - 1] + (g >= 5 ? quad_sum[g - 5] : 6'd0);
   end
 
   mcp_clock_gate b_gate (
@@ -105,6 +105,30 @@ module mcp_compact_renumber (
   );
 
   always_ff @(posedge b_clk) begin
+    group_offset <= offset_next;
+  end
+
+  // Prefix stage C, the 64-entry prefix array
+  // Stage A holds its counts until this stage loads, since the packer asks for the next prefix only after it.
+
+  logic array_valid;
+  logic c_load;
+  logic [63:0][5:0] prefix;
+  logic last_fire;
+  logic c_clk;
+
+  // Form the array only after the previous meshlet's last beat is renumbered
+  assign c_load = b_valid && (!array_valid || last_fire);
+  assign b_load = a_valid && (!b_valid || c_load);
+
+  mcp_clock_gate c_gate (
+    .clk(clk),
+    .enable(c_load),
+    .test_enable(scan_en),
+    .gated_clk(c_clk)
+  );
+
+  always_ff @(posedge c_clk) begin
     for (int i = 0; i < 64; i++)
       prefix[i] <= group_offset[i / 8] + 6'(local_count[i]);
   end
@@ -114,6 +138,7 @@ module mcp_compact_renumber (
       prefix_taken <= 1'b0;
       prefix_loaded <= 1'b0;
       a_valid <= 1'b0;
+      b_valid <= 1'b0;
       array_valid <= 1'b0;
     end else begin
       if (pack_leave)
@@ -122,66 +147,66 @@ module mcp_compact_renumber (
         prefix_taken <= 1'b1;
       if (pack_leave)
         prefix_loaded <= 1'b0;
-      else if (b_load)
+      else if (c_load)
         prefix_loaded <= 1'b1;
-      if (a_load)
-        a_valid <= 1'b1;
-      else if (b_load)
-        a_valid <= 1'b0;
-      if (b_load)
-        array_valid <= 1'b1;
-      else if (last_fire)
-        array_valid <= 1'b0;
+      a_valid <= a_load || (a_valid && !b_load);
+      b_valid <= b_load || (b_valid && !c_load);
+      array_valid <= c_load || (array_valid && !last_fire);
     end
   end
 
-  // Beat queue
+  // Beat queue, with its head in a fixed register
 
-  raw_beat_t [1:0] queue;
   raw_beat_t pushed;
   raw_beat_t head;
-  logic [1:0] queue_count;
-  logic queue_write;
-  logic queue_read;
+  raw_beat_t tail;
+  logic head_valid;
+  logic tail_valid;
+  logic head_load;
+  logic tail_load;
   logic fire;
+  logic head_clk;
+  logic tail_clk;
 
   assign pushed.triangles = beat_triangles;
   assign pushed.count = beat_count;
   assign pushed.last = beat_last;
   assign pushed.slot = beat_slot;
-  assign head = queue[queue_read];
-  assign beat_room = queue_count != 2'd2;
+  assign beat_room = !tail_valid;
 
-  for (genvar e = 0; e < 2; e++) begin : queue_entry
-    logic entry_clk;
-    raw_beat_t beat;
-
-    mcp_clock_gate gate (
-      .clk(clk),
-      .enable(beat_push && queue_write == 1'(e)),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      beat <= pushed;
-    end
-
-    assign queue[e] = beat;
-  end
+  assign head_load = (!head_valid || fire) && (tail_valid || beat_push);
+  assign tail_load = beat_push && head_valid && !(fire && !tail_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_count <= '0;
-      queue_write <= 1'b0;
-      queue_read <= 1'b0;
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
     end else begin
-      if (beat_push)
-        queue_write <= !queue_write;
-      if (fire)
-        queue_read <= !queue_read;
-      queue_count <= queue_count + 2'(beat_push) - 2'(fire);
+      head_valid <= tail_valid || beat_push || (head_valid && !fire);
+      tail_valid <= tail_load || (tail_valid && !fire);
     end
+  end
+
+  mcp_clock_gate head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= tail_valid ? tail : pushed;
+  end
+
+  mcp_clock_gate tail_gate (
+    .clk(clk),
+    .enable(tail_load),
+    .test_enable(scan_en),
+    .gated_clk(tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail <= pushed;
   end
 
   // Renumber twelve indices through the prefix array
@@ -191,7 +216,7 @@ module mcp_compact_renumber (
   out_beat_t renumbered;
 
   // Renumber while the output has a free place
-  assign fire = queue_count != 2'd0 && array_valid && !out_valid[1];
+  assign fire = head_valid && array_valid && !out_valid[1];
   assign last_fire = fire && head.last;
 
   always_comb begin
@@ -254,9 +279,9 @@ module mcp_compact_renumber (
   assign prim_slot = out_beat.slot;
 
   // Check the queue and the prefix sequence
-  assert property (@(posedge clk) disable iff (rst) beat_push |-> queue_count != 2'd2)
+  assert property (@(posedge clk) disable iff (rst) beat_push |-> !tail_valid)
     else $error("renumbering queue overrun");
-  assert property (@(posedge clk) disable iff (rst) a_load |-> !a_valid)
-    else $error("prefix requested while the previous one waits");
+  assert property (@(posedge clk) disable iff (rst) a_load |-> !a_valid && !b_valid)
+    else $error("prefix requested while the previous one is still forming");
 
 endmodule
