@@ -281,3 +281,49 @@ The timing below was taken with an input delay of 0 added on those two ports.
      - +476.6 ps, ahead of the 110 ps that the early SRAM clock will take
    * - Placed cells, with taps
      - 11,710 um²
+   * - SLVT cells
+     - 3.9%
+
+Global placement puts the units where the data flow puts them.
+The table gives the mean position of each unit's cells and the range that holds the middle 80% of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Mean position (um)
+     - x range (um)
+     - y range (um)
+   * - Cluster cull
+     - 31,248
+     - (87, 57)
+     - 47 to 130
+     - 10 to 134
+   * - Compaction
+     - 11,903
+     - (211, 42)
+     - 159 to 254
+     - 10 to 87
+   * - View state
+     - 6,465
+     - (36, 51)
+     - 13 to 60
+     - 8 to 111
+   * - Input stage
+     - 5,845
+     - (75, 107)
+     - 8 to 140
+     - 53 to 182
+   * - Triangle fetch
+     - 3,378
+     - (107, 106)
+     - 43 to 138
+     - 50 to 164
+   * - Vertex output
+     - 1,354
+     - (239, 54)
+     - 197 to 280
+     - 42 to 66
+
+The input stage spreads along the SRAM columns, where it writes every copy, and compaction fills the screened east arm between IX and VO.
