@@ -1197,6 +1197,10 @@ def run_commit():
     for address in (0x001, 0x002, 0x003, 0x013, 0x071, 0x08E, 0x101, 0x102):
         run.write(address, 0xFFFFFFFF)
         run.read(address)
+
+    # Refused accesses changed nothing
+    for address in m.SHADOW_ADDRESSES + [m.ADDR_COMMIT]:
+        run.read(address)
     run.write(m.ADDR_CONTROL, 0xFFFFFF00 | back.control)
     run.read(m.ADDR_CONTROL)
     for address, value in ((m.ADDR_X_MIN, 0xFFE00000), (m.ADDR_X_MAX, 0x001FFFFF), (m.ADDR_Y_MIN, 0x00200000),
