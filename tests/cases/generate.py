@@ -134,13 +134,11 @@ class Run:
         self.op("APB_WRITE", EITHER, address, data)
         self.unknown.add(address)
 
-    def read(self, address, check=True, or_zero=False):
+    def read(self, address, check=True):
         data, error = self.registers.read(address)
         flags = EXPECT_ERROR if error else 0
         if address in self.unknown or not check:
             flags |= EITHER
-        if or_zero:
-            flags |= OR_ZERO
         self.op("APB_READ", flags, address, data)
 
     def read_either_value(self, address, first, second):
@@ -281,17 +279,17 @@ class Run:
             (folder / name).write_text(HEADER + "\n" + "\n".join(lines) + "\n")
 
         # Summarize
-        rejected = sum(1 for meshlet in meshlets if meshlet.complete and not m.meshlet_output(meshlet, self.views[-1])[0])
+        malformed = sum(1 for meshlet in meshlets if not meshlet.complete)
         size = sum((folder / name).stat().st_size for name in files)
         print(f"{self.name}: {len(self.beats)} beats, {len(meshlets)} meshlets, {len(self.views)} views, "
               f"{len(self.script)} script words, {len(segments)} segments, {len(primitive_lines)} primitive "
-              f"and {len(vertex_lines)} vertex beats expected, {rejected} silent under the last view, {size // 1024} KiB")
+              f"and {len(vertex_lines)} vertex beats expected, {malformed} malformed meshlets, {size // 1024} KiB")
         return meshlets
 
 
 # Geometry helpers
 
-def default_descriptor(rng=None, center=(0.0, 0.0, -50.0), radius=2.0):
+def default_descriptor(center=(0.0, 0.0, -50.0), radius=2.0):
     return m.pack_descriptor([f32(c) for c in center], f32(radius), [f32(c) for c in center], [0, 0, 0], 127)
 
 
@@ -332,15 +330,14 @@ def small_meshlet_body(number):
     return vertices, triangles
 
 
-def grid_meshlet(rng, origin, spacing, back_rows=0, extra=26, degenerate=2, behind_probability=0.0):
+def grid_meshlet(rng, origin, spacing, back_rows=0, extra=26, degenerate=2):
     """An 8 x 8 vertex patch with 98 grid triangles and extra ones, 64 vertices in all."""
     vertices = []
     for r in range(8):
         for c in range(8):
             x = origin[0] + spacing * (c + rng.uniform(-0.25, 0.25))
             y = origin[1] + spacing * (r + rng.uniform(-0.25, 0.25))
-            behind = int(rng.random() < behind_probability)
-            vertices.append(m.pack_vertex(pixels(x), pixels(y), rng.getrandbits(16), behind, rng.getrandbits(3)))
+            vertices.append(m.pack_vertex(pixels(x), pixels(y), rng.getrandbits(16), 0, rng.getrandbits(3)))
     triangles = []
     for r in range(7):
         for c in range(7):
@@ -361,7 +358,7 @@ def grid_meshlet(rng, origin, spacing, back_rows=0, extra=26, degenerate=2, behi
     return vertices, triangles
 
 
-def random_meshlet(rng, number, big=False):
+def random_meshlet(rng, big=False):
     """Random sizes, partly filled beats, random indices and positions."""
     vertex_beats = 16 if big else rng.choice([1, 1, 2, 3, 4, 6, 8, 12, 16, rng.randint(1, 16)])
     triangle_beats = 16 if big else rng.choice([1, 1, 2, 4, 8, 12, 16, rng.randint(1, 16)])
@@ -696,7 +693,7 @@ def run_random(name, seed, prim, vtx, probability, holds=False):
         starts = []
         for number in range(12 if holds else 14):
             starts.append(len(run.beats))
-            run.meshlet(*random_meshlet(rng, number, big=number == 5))
+            run.meshlet(*random_meshlet(rng, big=number == 5))
         run.send()
 
         # Commit a new view in mid-traffic
@@ -1037,7 +1034,7 @@ def run_malformed():
     run.switch(culling)
 
     # Partly filled beats with padding anywhere
-    for number in range(6):
+    for _ in range(6):
         vertices = [random_vertex(rng, (100, 100), 40) for _ in range(4 * rng.randint(1, 16))]
         triangles = []
         for _ in range(8 * rng.randint(1, 16)):
@@ -1115,9 +1112,8 @@ def run_malformed():
     # Again with back-pressure
     run.wait_quiet()
     run.ready(RANDOM, RANDOM, 100, gaps=60)
-    first = len(run.beats)
-    for number in range(10):
-        run.meshlet(*random_meshlet(rng, number))
+    for _ in range(10):
+        run.meshlet(*random_meshlet(rng))
         run.raw(m.KIND_VERTEX, rng.getrandbits(256), last=rng.getrandbits(1))
         run.raw(m.KIND_RESERVED, rng.getrandbits(256), last=rng.getrandbits(1))
     good(117)
@@ -1126,7 +1122,7 @@ def run_malformed():
     run.write_files()
 
 
-def cull_mode_meshlet(rng, number):
+def cull_mode_meshlet(rng):
     """A meshlet with front- and back-facing triangles, so that cull_back and cull_front give different output."""
     origin = (rng.uniform(0, 1800), rng.uniform(0, 1000))
     vertices, triangles = grid_meshlet(rng, origin, rng.uniform(2, 6), back_rows=rng.randint(1, 6),
@@ -1147,9 +1143,9 @@ def run_commit():
     run.ready(RANDOM, RANDOM, 190, gaps=20)
     run.switch(back)
     starts = []
-    for number in range(36):
+    for _ in range(36):
         starts.append(len(run.beats))
-        run.meshlet(*cull_mode_meshlet(rng, number))
+        run.meshlet(*cull_mode_meshlet(rng))
     run.send()
     for target, view in ((3, front), (9, back), (14, front), (20, back), (27, front)):
         run.wait_sent(starts[target] + 2)
@@ -1186,7 +1182,7 @@ def run_commit():
     run.switch(front, bound=True)
     run.switch(back, bound=True)
     for _ in range(3):
-        run.meshlet(*cull_mode_meshlet(rng, 0))
+        run.meshlet(*cull_mode_meshlet(rng))
     run.send()
     run.wait_quiet()
 
@@ -1225,7 +1221,7 @@ def run_commit():
     run.core_reset_release()
     run.poll()
     for _ in range(4):
-        run.meshlet(*cull_mode_meshlet(rng, 0))
+        run.meshlet(*cull_mode_meshlet(rng))
     run.send()
     run.wait_quiet()
 
@@ -1245,7 +1241,7 @@ def run_apb_reset():
 
     def traffic(count):
         for _ in range(count):
-            run.meshlet(*cull_mode_meshlet(rng, 0))
+            run.meshlet(*cull_mode_meshlet(rng))
         run.send()
 
     # presetn at each phase of the commit handshake, with traffic running
@@ -1302,7 +1298,7 @@ def run_apb_reset():
     run.write_files()
 
 
-def cull_bait(rng):
+def cull_bait():
     """Meshlets that any enabled test would reject or cull, so that a bank of reset values shows."""
     bait = []
     rejected = m.pack_descriptor([f32(1e6), f32(1e6), f32(1e6)], f32(-1e6), [f32(5), f32(5), f32(5)], [127, 127, 127], -128)
@@ -1327,7 +1323,7 @@ def run_core_reset():
     run.read(m.ADDR_COMMIT)
     for address in (m.ADDR_CONTROL, m.ADDR_PLANE, m.ADDR_CAMERA, m.ADDR_X_MAX):
         run.read(address)
-    for descriptor, vertices, triangles in cull_bait(rng):
+    for descriptor, vertices, triangles in cull_bait():
         run.meshlet(descriptor, vertices, triangles)
     run.send()
     run.wait_quiet()
@@ -1335,9 +1331,9 @@ def run_core_reset():
 
     def traffic(count, big=False):
         starts = []
-        for number in range(count):
+        for _ in range(count):
             starts.append(len(run.beats))
-            run.meshlet(*random_meshlet(rng, number, big=big))
+            run.meshlet(*random_meshlet(rng, big=big))
         return starts
 
     # rst_n in mid-meshlet, falling 300 ps before an edge while a beat is offered
@@ -1345,7 +1341,7 @@ def run_core_reset():
     run.send()
     run.wait_sent(starts[2] + 7)
     run.core_reset(cycles=10, before_edge_ps=300, first_cycle_check=True)
-    for descriptor, vertices, triangles in cull_bait(rng):
+    for descriptor, vertices, triangles in cull_bait():
         run.meshlet(descriptor, vertices, triangles)
     run.send()
     run.wait_quiet()
@@ -1365,7 +1361,7 @@ def run_core_reset():
 
     # A descriptor offered throughout the reset is taken in the first cycle after it
     run.switch(other)
-    starts = traffic(2)
+    traffic(2)
     run.send()
     run.wait_sent(len(run.beats))
     run.core_reset_assert()
@@ -1400,7 +1396,7 @@ def run_core_reset():
     run.read(m.ADDR_COMMIT)
     for address in (m.ADDR_CONTROL, m.ADDR_PLANE + 4, m.ADDR_CAMERA + 8, m.ADDR_Y_MIN):
         run.read(address)
-    for descriptor, vertices, triangles in cull_bait(rng):
+    for descriptor, vertices, triangles in cull_bait():
         run.meshlet(descriptor, vertices, triangles)
     run.send()
     run.wait_quiet()
@@ -1431,7 +1427,7 @@ def run_order():
         vertices = [m.pack_vertex(pixels(origin[0] + 3 * (k % 8)), pixels(origin[1] + 3 * (k // 8)), k) for k in range(vertex_count)]
         positions = [m.vertex_fields(vertex) for vertex in vertices]
         triangles = []
-        for n in range(count):
+        for _ in range(count):
             a, b, c = (rng.randrange(vertex_count) for _ in range(3))
             x = [positions[i]["x"] for i in (a, b, c)]
             y = [positions[i]["y"] for i in (a, b, c)]
