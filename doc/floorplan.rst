@@ -25,11 +25,11 @@ The notch's corner at 0.7 H and 0.5 H and the width of 1.4 H then fall on the ro
    * - Figure
      - Value
    * - Standard cells in the synthesized netlist
-     - 10,090 um²
+     - 10,145 um²
    * - SRAMs, eight fakeram7_64x256 of 33.25 x 46.8 um
      - 12,449 um²
    * - H from 50% utilization, then rounded up
-     - 207.2 um, then 207.90 um
+     - 207.4 um, then 207.90 um
    * - Bounding box
      - 291.06 x 207.90 um
    * - Notch
@@ -37,9 +37,9 @@ The notch's corner at 0.7 H and 0.5 H and the width of 1.4 H then fall on the ro
    * - Area of the L
      - 45,384 um²
    * - Utilization at synthesis
-     - 49.7%
+     - 49.8%
    * - Utilization when placed, with scan flops, taps and buffers
-     - 53.2%
+     - 53.4%
 
 The die is a polygon of six corners in the DEF, not the bounding rectangle.
 The floorplan step then makes rows only inside the L, and every later step and the DEF carry the true outline.
@@ -137,7 +137,7 @@ Pins
      - M5, M7
 
 The pin placer puts each port within its stretch after the power grid is built, so that it keeps clear of the straps.
-After the first global placement the flow moves ``clk`` along the south edge to the mean x of the core clock's flops, 108.5 um in the current layout.
+After the first global placement the flow moves ``clk`` along the south edge to the mean x of the core clock's flops, 110.2 um in the layout below.
 
 Power grid
 ----------
@@ -205,14 +205,14 @@ Scan
 Right after the floorplan every plain flop is swapped for the scan flop of the same edge, drive and threshold voltage (``DFFHQNx1`` for ``SDFHx1``, for example), with SE on ``scan_en``.
 The synchronizers stay plain flops and out of the chains.
 The flow finds them by the registers of their wrappers: a ``first_stage`` register marks an ``mcp_sync``, and an ``mcp_sync`` named ``sync`` marks the ``mcp_reset_sync`` around it.
-The current netlist has nine synchronizers with 18 flops, and 14,617 scan flops.
+The netlist has nine synchronizers with 18 flops, and 14,881 scan flops.
 
 After the first global placement the flow stitches eight chains by location.
-It sorts the core clock's 13,655 scan flops from west to east and cuts them into seven stripes of equal count, chains 0 to 6, and the 962 flops of ``pclk`` form chain 7.
+It sorts the core clock's 13,919 scan flops from west to east and cuts them into seven stripes of equal count, chains 0 to 6, and the 962 flops of ``pclk`` form chain 7.
 Each chain runs up and down an even number of strips about 5 um wide, so that it starts and ends at the south edge on the side nearer the scan pins.
 ``scan_in[i]`` drives the first SI, each QN drives the next SI, and the last QN drives ``scan_out[i]`` in place of the tie cell that held it low.
 The scan flop has only an inverted output, so the data inverts at every flop.
-The chains hold 1,950 or 1,951 flops on ``clk`` and 962 on ``pclk``, with 2.2 to 5.3 mm of wire each from flop to flop.
+The chains hold 1,988 or 1,989 flops on ``clk`` and 962 on ``pclk``, with 2.4 to 5.3 mm of wire each from flop to flop.
 The order of every chain is written to ``scan_chains.txt`` in the flow's reports, for the scan shift simulation.
 
 Checks
@@ -264,7 +264,7 @@ The flow is OpenROAD-flow-scripts with ``flow/config.mk`` as its design configur
 Results after global placement
 ------------------------------
 
-The figures below come from the first synthesized netlist, with the SRAMs' typical-only model, so their SRAM figures are estimates.
+The figures below come from a run on the synthesized netlist, with the SRAMs' typical-only model, so the SRAM figures are estimates.
 The committed functional constraints give ``rst_n`` and ``presetn`` no input delay, so the first stages of the three reset synchronizers are unconstrained and the flow stops after global placement.
 The timing below was taken with an input delay of 0 added on those two ports.
 
@@ -274,15 +274,15 @@ The timing below was taken with an input delay of 0 added on those two ports.
    * - Figure
      - Value
    * - Worst setup slack, slow corner
-     - −47.6 ps, in the packer
+     - −26.4 ps, in the cluster cull's sum
    * - Total negative setup slack
-     - −226.8 ps
+     - −114.3 ps
    * - Worst slack into an SRAM input
-     - +476.6 ps, ahead of the 110 ps that the early SRAM clock will take
+     - +540.5 ps, ahead of the 110 ps that the early SRAM clock will take
    * - Placed cells, with taps
-     - 11,710 um²
+     - 11,802 um²
    * - SLVT cells
-     - 3.9%
+     - 3.6%
 
 Global placement puts the units where the data flow puts them.
 The table gives the mean position of each unit's cells and the range that holds the middle 80% of them.
@@ -296,34 +296,34 @@ The table gives the mean position of each unit's cells and the range that holds 
      - x range (um)
      - y range (um)
    * - Cluster cull
-     - 31,248
+     - 31,015
      - (87, 57)
-     - 47 to 130
+     - 46 to 130
      - 10 to 134
    * - Compaction
-     - 11,903
-     - (211, 42)
-     - 159 to 254
-     - 10 to 87
+     - 11,991
+     - (206, 37)
+     - 149 to 254
+     - 9 to 75
    * - View state
-     - 6,465
-     - (36, 51)
-     - 13 to 60
-     - 8 to 111
+     - 6,458
+     - (36, 53)
+     - 12 to 59
+     - 10 to 119
    * - Input stage
-     - 5,845
-     - (75, 107)
-     - 8 to 140
-     - 53 to 182
+     - 5,736
+     - (79, 108)
+     - 9 to 141
+     - 54 to 183
    * - Triangle fetch
-     - 3,378
-     - (107, 106)
-     - 43 to 138
-     - 50 to 164
+     - 3,383
+     - (106, 112)
+     - 43 to 134
+     - 70 to 163
    * - Vertex output
-     - 1,354
-     - (239, 54)
-     - 197 to 280
-     - 42 to 66
+     - 1,334
+     - (247, 66)
+     - 217 to 281
+     - 43 to 91
 
 The input stage spreads along the SRAM columns, where it writes every copy, and compaction fills the screened east arm between IX and VO.
