@@ -277,9 +277,9 @@ module mcp_compact_packer (
   end
 
   // Check the word buffer
-  assert property (@(posedge clk) disable iff (rst) 3'(word_count) + 3'(inflight) <= 3'd2)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) 3'(word_count) + 3'(inflight) <= 3'd2)
     else $error("packer word buffer overrun");
-  assert property (@(posedge clk) disable iff (rst) pack_return |-> active)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) pack_return |-> active)
     else $error("index data returned to a packer without a meshlet");
 
 endmodule

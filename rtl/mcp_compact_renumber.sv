@@ -279,9 +279,9 @@ module mcp_compact_renumber (
   assign prim_slot = out_beat.slot;
 
   // Check the queue and the prefix sequence
-  assert property (@(posedge clk) disable iff (rst) beat_push |-> !tail_valid)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_push |-> !tail_valid)
     else $error("renumbering queue overrun");
-  assert property (@(posedge clk) disable iff (rst) a_load |-> !a_valid && !b_valid)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) a_load |-> !a_valid && !b_valid)
     else $error("prefix requested while the previous one is still forming");
 
 endmodule

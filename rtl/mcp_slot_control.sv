@@ -209,20 +209,20 @@ module mcp_slot_control (
 
   // Check the slot protocol
   for (genvar s = 0; s < 4; s++) begin : slot_check
-    assert property (@(posedge clk) disable iff (rst) result_valid && result_slot == 2'(s) |-> busy[s] && !cluster_done[s])
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) result_valid && result_slot == 2'(s) |-> busy[s] && !cluster_done[s])
       else $error("cluster-cull result for slot %0d, which is not waiting for one", s);
-    assert property (@(posedge clk) disable iff (rst) fetch_pass && fetch_take && fetch_slot == 2'(s) |-> fetch_ready[s])
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) fetch_pass && fetch_take && fetch_slot == 2'(s) |-> fetch_ready[s])
       else $error("fetch took slot %0d before it was ready", s);
-    assert property (@(posedge clk) disable iff (rst) tested && tested_slot == 2'(s) |-> started[s] && !slot_tested_q[s])
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) tested && tested_slot == 2'(s) |-> started[s] && !slot_tested_q[s])
       else $error("triangle tests of slot %0d ended twice or before the fetch took it", s);
   end
 
   // Check that the index memory serves only slots in use
-  assert property (@(posedge clk) disable iff (rst) pack_read |-> busy[pack_address[5:4]] && started[pack_address[5:4]])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) pack_read |-> busy[pack_address[5:4]] && started[pack_address[5:4]])
     else $error("packer read of a slot that the fetch has not taken");
-  assert property (@(posedge clk) disable iff (rst) fetch_read |-> busy[fetch_address[5:4]] && filled[fetch_address[5:4]])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) fetch_read |-> busy[fetch_address[5:4]] && filled[fetch_address[5:4]])
     else $error("fetch read of a slot that is not filled");
-  assert property (@(posedge clk) disable iff (rst) index_write |-> busy[index_address[5:4]] && !filled[index_address[5:4]])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) index_write |-> busy[index_address[5:4]] && !filled[index_address[5:4]])
     else $error("index write to a slot that is not being filled");
 
 endmodule

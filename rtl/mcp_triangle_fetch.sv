@@ -334,11 +334,11 @@ module mcp_triangle_fetch
   end
 
   // Check the buffer and the copy ports
-  assert property (@(posedge clk) disable iff (rst) buffer_count + inflight <= 3'd4)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) buffer_count + inflight <= 3'd4)
     else $error("index buffer overrun");
-  assert property (@(posedge clk) disable iff (rst) read_return |-> inflight != 3'd0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) read_return |-> inflight != 3'd0)
     else $error("index data returned with no read in flight");
-  assert property (@(posedge clk) disable iff (rst) copy_we != '0 |-> copy_ce == '1 && !s1_valid)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) copy_we != '0 |-> copy_ce == '1 && !s1_valid)
     else $error("vertex write in a cycle with a lane read");
 
 endmodule

@@ -256,9 +256,9 @@ module mcp_vertex_out (
   assign vtx_last = out_beat.last;
 
   // Check the port and the read sequence
-  assert property (@(posedge clk) disable iff (rst) finish |-> !read_full && !read_sent)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) finish |-> !read_full && !read_sent)
     else $error("vertex output ended a meshlet with a word still read");
-  assert property (@(posedge clk) disable iff (rst) move |-> word_live[read_word])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) move |-> word_live[read_word])
     else $error("vertex output read a word without live vertices");
 
 endmodule
