@@ -242,8 +242,9 @@ On a copy of the placed DEF with V3 moved to x = 45 um in R0, it failed ``sram_V
 Running the flow
 ----------------
 
-The flow is OpenROAD-flow-scripts with ``flow/config.mk`` as its design configuration, run by the router named in ``tools/``.
-``flow/flow.mk`` names the goals, the constraint check ahead of the flow and the stage ``place``, and the results that later steps read:
+The flow is OpenROAD-flow-scripts with ``flow/config.mk`` as its design configuration, run by the router that ``tools/`` names.
+You run it from the synthesized netlist with ``make place``, which checks the constraints and then runs the flow through detailed placement, as ``flow/flow.mk`` sets out.
+``make check-floorplan`` then runs the check above on the placed DEF, and ``make layout-picture`` draws it into ``runs/place.png`` with the grid and wires hidden.
 
 .. list-table::
    :header-rows: 1
@@ -256,10 +257,10 @@ The flow is OpenROAD-flow-scripts with ``flow/config.mk`` as its design configur
      - ``results/asap7/mcp/base/3_place.def``
    * - Setup slack after global placement, slow corner, functional mode
      - ``reports/asap7/mcp/base/3_3_place_gp_timing.rpt``
+   * - Endpoints without a constraint, if any
+     - ``reports/asap7/mcp/base/3_3_place_gp_unconstrained.rpt``
    * - Scan chain order
      - ``reports/asap7/mcp/base/scan_chains.txt``
-
-``make layout-picture`` draws the placed DEF into ``runs/place.png``, with the grid and wires hidden.
 
 Results after global placement
 ------------------------------
