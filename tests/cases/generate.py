@@ -707,6 +707,15 @@ def run_random(name, seed, prim, vtx, probability, holds=False):
             run.ready(prim, LOW, probability, gaps=0)
             run.wait_clk(rng.randint(100, 300))
             run.ready(prim, vtx, probability, gaps=40)
+
+        # Commit while both outputs are held, so the request may wait for meshlets in flight
+        if holds and chunk % 2 == 0:
+            run.program(random_view(rng))
+            run.ready(LOW, LOW, probability, gaps=0)
+            run.commit()
+            run.wait_clk(rng.randint(150, 400))
+            run.ready(prim, vtx, probability, gaps=40)
+            run.poll()
         run.wait_sent(first + (len(run.beats) - first) // 2)
     run.end()
     run.write_files()
@@ -1446,6 +1455,14 @@ def run_order():
     shapes += [last_four((10, 10)) for _ in range(4)]
     shapes += [all_surviving((400, 400), 128), all_surviving((10, 10), 8, 4), all_surviving((400, 400), 124),
                all_surviving((40, 40), 2, 4), last_four((20, 20)), all_surviving((30, 30), 3, 4)]
+
+    # One live vertex behind many primitive beats, and many vertices behind few
+    point = [m.pack_vertex(pixels(50), pixels(60), 7)] * 4
+    shapes.append((point, [m.pack_triangle(k % 4, k % 4, k % 4, flags=k) for k in range(124)]))
+    spread, _ = all_surviving((60, 60), 0)
+    shapes.append((spread, [m.pack_triangle(3 * k, 3 * k + 1, 3 * k + 2) for k in range(21)] + [m.pack_triangle(63, 63, 63)]))
+    shapes.append(all_surviving((70, 70), 124))
+
     for vertices, triangles in shapes:
         run.meshlet(default_descriptor(), vertices, triangles)
     run.send()
