@@ -74,7 +74,7 @@ Runs
      - The same with ``vtx_ready`` random.
      - Output, Commit
    * - ``+test=random_both +seed=13``
-     - The same with both readies random and spells of each held low.
+     - The same with both readies random, spells of each held low, and commits requested while both are held low.
      - Output, Commit
    * - ``+test=fp_corners``
      - Plane sums with exact cancellation to a tiny remainder, sums of exactly zero, zero and negative-zero operands, denormals in each operand, NaN and infinity in each of the eight operands, products past the FP32 range.
@@ -101,12 +101,12 @@ Runs
        ``rst_n`` in mid-meshlet, falling 300 ps before an edge, and in mid-output.
        A non-descriptor beat and a descriptor offered in the first cycle after the reset.
        ``rst_n`` alone with a commit pending, which completes after it, and both resets with a commit pending, which clears it.
-     - DR-5, R2-1, R2-2, Resets
+     - DR-5, DR-7, R2-1, R2-2, Resets
    * - ``+test=order``
-     - Long and short meshlets in turn, meshlets of 124 triangles of which only the last four survive, and single-triangle meshlets, with both readies high.
+     - Long and short meshlets in turn, meshlets of 124 triangles of which only the last four survive, single-triangle meshlets, and meshlets whose streams differ greatly in length (124 triangles on one vertex, 64 vertices under few triangles), with both readies high.
      - DR-4, DR-6, Output
 
-DR-7 is covered by the four-state simulation and by the gate-level reruns of every run from random and all-ones starts.
+DR-7 is also covered by the four-state simulation and by the gate-level reruns of every run from random and all-ones starts, in which a bank that missed its reset would hold ``ms_ready`` low or cull wrongly.
 DR-9 and DR-10 concern timing and size, so no run covers them.
 The placed timing report and the cell count by unit cover them.
 
