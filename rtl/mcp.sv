@@ -81,7 +81,7 @@ module mcp
     .reset(p_core_rst)
   );
 
-  // Chains are stitched after placement
+  // Tie the scan outputs low until the chains are stitched after placement
   assign scan_out = '0;
 
   // Input stage

@@ -217,6 +217,14 @@ module mcp_slot_control (
       else $error("triangle tests of slot %0d ended twice or before the fetch took it", s);
   end
 
+  // Check that the units pass only slots in use
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) pack_pass |-> busy[pack_slot] && !pack_passed[pack_slot])
+    else $error("packer passed slot %0d, which is free or already packed", pack_slot);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) vertex_pass |-> busy[vertex_slot] && !vertex_passed[vertex_slot])
+    else $error("vertex output passed slot %0d, which is free or already passed", vertex_slot);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) prim_done |-> busy[prim_slot] && started[prim_slot] && !prim_sent[prim_slot])
+    else $error("last primitive beat of slot %0d, which has no meshlet in the lanes' order", prim_slot);
+
   // Check that the index memory serves only slots in use
   assert property (@(posedge clk) disable iff (rst !== 1'b0) pack_read |-> busy[pack_address[5:4]] && started[pack_address[5:4]])
     else $error("packer read of a slot that the fetch has not taken");
