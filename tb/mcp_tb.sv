@@ -587,7 +587,6 @@ module mcp_tb;
 
     // Hand the expected output to the scoreboard
     scoreboard.states = state_count;
-    scoreboard.meshlets = meshlet_count;
     scoreboard.table_entries = new[meshlet_count * state_count];
     foreach (scoreboard.table_entries[i]) scoreboard.table_entries[i] = table_words[i];
     scoreboard.segments = new[config_words[4]];

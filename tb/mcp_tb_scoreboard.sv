@@ -8,7 +8,6 @@ package mcp_tb_scoreboard_pkg;
 
     // Expected output of each meshlet under each view state
     int states;
-    int meshlets;
     logic [15:0] table_entries[];
     logic [63:0] segments[];
     primitive_beat_t primitive_expected[];
@@ -28,7 +27,6 @@ package mcp_tb_scoreboard_pkg;
     realtime accepted_time[$];
     primitive_beat_t primitive_seen[$];
     vertex_beat_t vertex_seen[$];
-    bit truncated;
 
     // Totals and the first primitive beat of each output meshlet
     longint first_beat_cycle[$];
@@ -43,10 +41,8 @@ package mcp_tb_scoreboard_pkg;
 
     function new();
       states = 0;
-      meshlets = 0;
       segment = 0;
       bank_reset_time = 0.0;
-      truncated = 1'b0;
       next_is_first = 1'b1;
       errors = 0;
       checked_meshlets = 0;
@@ -154,11 +150,11 @@ package mcp_tb_scoreboard_pkg;
     // Describe the first difference between one meshlet's expected beats and the observed ones
 
     function void describe(int meshlet, int state, int primitive_position, int vertex_position);
-      logic [63:0] segment;
+      logic [63:0] span;
       int start, length;
-      segment = segments[table_entries[meshlet * states + state]];
-      start = int'(segment[63:48]);
-      length = int'(segment[47:32]);
+      span = segments[table_entries[meshlet * states + state]];
+      start = int'(span[63:48]);
+      length = int'(span[47:32]);
       for (int i = 0; i < length; i++) begin
         if (primitive_position + i >= primitive_seen.size()) begin
           fail($sformatf("meshlet %0d (beat %0d) with view state %0d: primitive beat %0d of %0d missing, expected %s",
@@ -173,8 +169,8 @@ package mcp_tb_scoreboard_pkg;
           break;
         end
       end
-      start = int'(segment[31:16]);
-      length = int'(segment[15:0]);
+      start = int'(span[31:16]);
+      length = int'(span[15:0]);
       for (int i = 0; i < length; i++) begin
         if (vertex_position + i >= vertex_seen.size()) begin
           fail($sformatf("meshlet %0d (beat %0d) with view state %0d: vertex beat %0d of %0d missing, expected %s",
@@ -238,7 +234,7 @@ package mcp_tb_scoreboard_pkg;
           for (int choice = 0; choice < 2; choice++) begin
             int state, next_primitive, next_vertex;
             logic [15:0] entry;
-            logic [63:0] segment;
+            logic [63:0] span;
             longint key;
             if (choice == 1 && window < 0) continue;
             if (choice == 0 && switched) continue;
@@ -248,10 +244,10 @@ package mcp_tb_scoreboard_pkg;
               fail($sformatf("no expected output for meshlet %0d with view state %0d", meshlet, state));
               return;
             end
-            segment = segments[entry];
-            if (!match_primitive(int'(segment[63:48]), int'(segment[47:32]), primitive_position, cut_by_reset, next_primitive))
+            span = segments[entry];
+            if (!match_primitive(int'(span[63:48]), int'(span[47:32]), primitive_position, cut_by_reset, next_primitive))
               continue;
-            if (!match_vertex(int'(segment[31:16]), int'(segment[15:0]), vertex_position, cut_by_reset, next_vertex))
+            if (!match_vertex(int'(span[31:16]), int'(span[15:0]), vertex_position, cut_by_reset, next_vertex))
               continue;
             key = (longint'(next_primitive) << 33) | (longint'(next_vertex) << 1) | longint'(switched | choice[0]);
             if (!seen.exists(key)) begin
