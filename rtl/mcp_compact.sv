@@ -236,8 +236,7 @@ module mcp_compact
       if (prim_valid && prim_slot == bound_slot)
         bound_active <= 1'b0;
       bound_exempt <= bound_exempt || !prim_ready;
-      if (bound_age != 3'd7)
-        bound_age <= bound_age + 3'd1;
+      bound_age <= bound_age + 3'(bound_age != 3'd7);
     end
   end
 
