@@ -191,6 +191,68 @@ It reads from VO only the words that hold a live vertex, one read ahead of the w
 Read data waits at the SRAM output until the word register is free, so the unit needs one 256-bit register.
 It sends one live vertex a cycle through an output register and skid entry like the primitive output, and raises ``vtx_last`` on the meshlet's highest live vertex.
 
+Signals between the units
+-------------------------
+
+Every signal below is a one-cycle event unless it is marked as a level.
+Events that name a slot carry it beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``allocate``, ``free_slot``, ``slot_free``
+     - input stage, slot control
+     - slot control, compaction
+     - A descriptor takes the free slot, which also clears its masks
+   * - ``malformed``, ``complete``, ``open_slot``
+     - input stage
+     - slot control
+     - The open meshlet ends malformed, or ends with its vertex and triangle beat counts
+   * - ``held_bank``, ``bank_busy`` (levels)
+     - input stage, slot control
+     - slot control, view state
+     - Bank tags held by waiting descriptors and by meshlets in their tests
+   * - ``vertex_write``, ``vertex_address``
+     - input stage
+     - fetch, vertex output
+     - A vertex beat takes every vertex copy this cycle
+   * - ``index_write``, ``index_grant``
+     - input stage, slot control
+     - slot control, input stage
+     - A triangle beat asks for IX and is granted when no read wants it
+   * - ``fetch_pass``, ``fetch_take``
+     - fetch
+     - slot control
+     - The fetch takes the slot, or passes over it when ``fetch_take`` is low
+   * - ``pack_read``, ``fetch_read`` and their returns
+     - packer, fetch, slot control
+     - slot control, packer, fetch
+     - Reads of IX, and the cycle two later in which the data stands at IX's output
+   * - ``tested``
+     - compaction
+     - slot control
+     - The meshlet's last lane result has arrived
+   * - ``pack_slot``, ``pack_ready`` (levels)
+     - packer
+     - fetch
+     - The packer's meshlet, and whether the fetch may send that meshlet's last issue
+   * - ``pack_pass``, ``prim_done``
+     - packer, primitive output
+     - slot control
+     - The packer has finished or passed the slot, and the slot's last primitive beat has been taken
+   * - ``survivors``, ``live_mask`` (levels)
+     - compaction
+     - slot control, vertex output
+     - For each slot, whether it has a survivor and which vertices are live
+   * - ``vertex_pass``
+     - vertex output
+     - slot control
+     - The vertex output has finished or passed the slot
+
 Throughput
 ----------
 
@@ -218,7 +280,15 @@ With one lane the issues double to 124 and the rate is about 140 cycles a meshle
      - 6
      - 5 in the compaction unit testbench, every case
 
-The compaction unit testbench builds with Verilator 5 from the package, the clock gate and its model, the three compaction files and the bench, with ``tests/unit/compact_tb.sv`` as the top.
+The compaction unit testbench builds and runs with Verilator 5 from the repository's root.
+
+.. code-block:: sh
+
+   verilator --binary --timing --assert --timescale 1ns/1ps -Irtl -Isim rtl/mcp_pkg.sv rtl/mcp_clock_gate.sv \
+       sim/ICGx1_ASAP7_75t_L.sv rtl/mcp_compact_packer.sv rtl/mcp_compact_renumber.sv \
+       rtl/mcp_compact.sv tests/unit/compact_tb.sv --top-module compact_tb -o compact_tb
+   obj_dir/compact_tb
+
 Its cases are a long meshlet then a short one, a full meshlet then one whose only survivors are its last four, the last four alone, mixed sizes, a sustained run, random meshlets and random back-pressure.
 It prints the worst bound of each case and fails if any exceeds 6 cycles.
 

@@ -18,9 +18,9 @@ module compact_tb;
 
   // Unit under test
 
-  logic [LANES-1:0] result_valid = '0;
-  logic [LANES-1:0] result_survive = '0;
-  lane_tag_t [LANES-1:0] result_tag = '0;
+  logic [LANES-1:0] result_valid;
+  logic [LANES-1:0] result_survive;
+  lane_tag_t [LANES-1:0] result_tag;
   logic allocate = 1'b0;
   logic [1:0] allocate_slot = '0;
   logic [3:0] pack_start;
@@ -136,7 +136,7 @@ module compact_tb;
       data = '0;
       in_beat = 0;
       for (int j = 0; j < 4 && s + j < kept.size(); j++) begin
-        data[32 * j +: 32] = {kept[s + j][31:24], 8'(renumbered[kept[s + j][23:16]]), 8'(renumbered[kept[s + j][15:8]]), 8'(renumbered[kept[s + j][7:0]])};
+        data[32 * j +: 32] = {kept[s + j][31:24], 8'(renumbered[kept[s + j][21:16]]), 8'(renumbered[kept[s + j][13:8]]), 8'(renumbered[kept[s + j][5:0]])};
         in_beat++;
       end
       expect_data.push_back(data);
@@ -375,7 +375,8 @@ module compact_tb;
   initial begin
     $display("compaction bench: bound of %0d cycles from the last lane result", BOUND);
     repeat (4) @(posedge clk);
-    rst <= 1'b0;
+    @(negedge clk);
+    rst = 1'b0;
     repeat (2) @(posedge clk);
 
     // Long meshlet with every triangle kept, then a short one
