@@ -525,10 +525,10 @@ module mcp
 
   // Port gating
 
-  // Drop the handshakes as soon as rst_n falls, before the synchronized reset acts
-  assign ms_ready = input_ready && rst_n;
-  assign prim_valid = prim_valid_q && rst_n;
-  assign vtx_valid = vtx_valid_q && rst_n;
+  // Hold the handshakes low through the synchronized reset
+  assign ms_ready = input_ready && !rst;
+  assign prim_valid = prim_valid_q && !rst;
+  assign vtx_valid = vtx_valid_q && !rst;
 
   // Hold every payload at zero while its valid is low
   assign prim_data = prim_valid ? prim_data_q : '0;
