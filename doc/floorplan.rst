@@ -62,12 +62,12 @@ SRAM placement
      - Pins face
    * - V0, V1, V2
      - ``u_vertex_copy_0`` to ``_2``
-     - (0, 161.088), (0, 114.288), (0, 67.488)
+     - (0, 161.088), (0, 113.328), (0, 65.568)
      - MY (FN)
      - east
    * - V3, V4, V5
      - ``u_vertex_copy_3`` to ``_5``
-     - (72.765, 161.088), (72.765, 114.288), (72.765, 67.488)
+     - (72.765, 161.088), (72.765, 113.328), (72.765, 65.568)
      - MY (FN)
      - east
    * - IX
@@ -81,7 +81,9 @@ SRAM placement
      - R0
      - west
 
-The lane copies hang from the top edge in two columns of three, 140.4 um tall, so the columns end at y = H − 140.4 um, here 67.5 um.
+The lane copies hang from the top edge in two columns of three, with 0.96 um (twenty M4 pitches) between copies.
+A column is then 142.3 um tall and ends at y = H − 142.3 um, here 65.6 um.
+The gaps let the router reach each copy's lowest pin from below, which it could not do between abutted copies, and they hold no rows, so they count as closed channels.
 The second column stands at 0.35 H.
 Each lane then gets a channel of 0.35 H − 33.25 um, here 39.5 um, between the pins of its own copies and the back of the next column or the notch's west edge.
 IX hangs from the notch's lower edge with its west side on the notch's west edge, so its pins face the inner corner, where compaction and the fetch sit.
@@ -100,7 +102,7 @@ The flow rounds each SRAM down onto the 0.048 um M4 pitch, which puts its pins o
    * - Between IX and VO
      - 79.0 um
    * - Below the columns
-     - 67.5 um
+     - 65.6 um
    * - Below IX and VO
      - 57.1 um
 
@@ -137,7 +139,7 @@ Pins
      - M5, M7
 
 The pin placer puts each port within its stretch after the power grid is built, so that it keeps clear of the straps.
-After the first global placement the flow moves ``clk`` along the south edge to the mean x of the core clock's flops, 110.2 um in the layout below.
+After the first global placement the flow moves ``clk`` along the south edge to the mean x of the core clock's flops, 110.6 um in the layout below.
 
 Power grid
 ----------
@@ -212,7 +214,7 @@ It sorts the core clock's 13,919 scan flops from west to east and cuts them into
 Each chain runs up and down an even number of strips about 5 um wide, so that it starts and ends at the south edge on the side nearer the scan pins.
 ``scan_in[i]`` drives the first SI, each QN drives the next SI, and the last QN drives ``scan_out[i]`` in place of the tie cell that held it low.
 The scan flop has only an inverted output, so the data inverts at every flop.
-The chains hold 1,988 or 1,989 flops on ``clk`` and 962 on ``pclk``, with 2.4 to 5.3 mm of wire each from flop to flop.
+The chains hold 1,988 or 1,989 flops on ``clk`` and 962 on ``pclk``, with 2.1 to 5.5 mm of wire each from flop to flop.
 The order of every chain is written to ``scan_chains.txt`` in the flow's reports, for the scan shift simulation.
 
 Checks
@@ -275,15 +277,15 @@ The timing below was taken with an input delay of 0 added on those two ports.
    * - Figure
      - Value
    * - Worst setup slack, slow corner
-     - −26.4 ps, in the cluster cull's sum
+     - −26.5 ps, in the cluster cull's sum
    * - Total negative setup slack
-     - −114.3 ps
+     - −247.2 ps
    * - Worst slack into an SRAM input
-     - +540.5 ps, ahead of the 110 ps that the early SRAM clock will take
+     - +557.2 ps, ahead of the 110 ps that the early SRAM clock will take
    * - Placed cells, with taps
-     - 11,802 um²
+     - 11,798 um²
    * - SLVT cells
-     - 3.6%
+     - 3.9%
 
 Global placement puts the units where the data flow puts them.
 The table gives the mean position of each unit's cells and the range that holds the middle 80% of them.
@@ -297,34 +299,37 @@ The table gives the mean position of each unit's cells and the range that holds 
      - x range (um)
      - y range (um)
    * - Cluster cull
-     - 31,015
-     - (87, 57)
-     - 46 to 130
-     - 10 to 134
+     - 31,008
+     - (87, 56)
+     - 46 to 131
+     - 10 to 135
    * - Compaction
-     - 11,991
-     - (206, 37)
-     - 149 to 254
-     - 9 to 75
+     - 11,992
+     - (207, 38)
+     - 150 to 254
+     - 9 to 76
    * - View state
-     - 6,458
-     - (36, 53)
-     - 12 to 59
-     - 10 to 119
+     - 6,462
+     - (36, 58)
+     - 12 to 55
+     - 12 to 124
    * - Input stage
-     - 5,736
-     - (79, 108)
+     - 5,751
+     - (79, 107)
      - 9 to 141
-     - 54 to 183
+     - 52 to 183
    * - Triangle fetch
-     - 3,383
-     - (106, 112)
+     - 3,369
+     - (106, 114)
      - 43 to 134
-     - 70 to 163
+     - 71 to 163
    * - Vertex output
      - 1,334
      - (247, 66)
-     - 217 to 281
+     - 218 to 280
      - 43 to 91
 
 The input stage spreads along the SRAM columns, where it writes every copy, and compaction fills the screened east arm between IX and VO.
+
+A trial of the stock flow beyond placement, through the clock tree and detailed routing, routed this floorplan with no router violations and 82 tracks of global-route overflow, most of them on M6.
+With abutted lane copies the same trial had left 12 spacing faults and shorts at the copies' lowest pins, which led to the gaps above.

@@ -36,13 +36,15 @@ set pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
 
 # Stand the lane copies in two columns from the top edge down, pins facing east
 # The second column stands at 0.35 H, so that each lane gets the same channel between its own copies and the column or notch east of it.
+# Copies stand 20 M4 pitches apart, so that the router reaches each copy's lowest pin from below; abutted copies left spacing faults there.
 set columns [list 0.0 [expr {0.35 * $height}]]
+set stack_gap [expr {20 * $pitch}]
 foreach column $columns copies {{V0 V1 V2} {V3 V4 V5}} {
   set y [expr {floor(($height - $sram_height) / $pitch) * $pitch}]
   foreach copy $copies {
     if {[dict exists $srams $copy]} {
       place_macro -macro_name [[dict get $srams $copy] getName] -location [list $column $y] -orientation MY
-      set y [expr {double([[[dict get $srams $copy] getBBox] yMin]) / $dbu - $sram_height}]
+      set y [expr {double([[[dict get $srams $copy] getBBox] yMin]) / $dbu - $stack_gap - $sram_height}]
     }
   }
 }

@@ -140,7 +140,7 @@ check sram_names [expr {[dict size $copies] == [llength $srams] && [dict exists 
   "[llength $srams] SRAMs, named [lsort [dict keys $copies]]"
 
 # Hold each SRAM to its place and orientation
-# The lane copies face east from two columns that hang from the top edge, and IX and VO face west from the notch edge.
+# The lane copies face east from two columns that hang from the top edge, each less than 2 um below the one above, and IX and VO face west from the notch edge.
 set second_column [expr {round(0.35 * $height)}]
 set sram_height [[[lindex $srams 0] getMaster] getHeight]
 set track 48
@@ -150,8 +150,12 @@ dict for {copy inst} $copies {
   set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
   if {[regexp {^V([0-5])$} $copy -> index]} {
     set want_x [expr {$index < 3 ? 0 : $second_column}]
-    set want_top [expr {$height - ($index % 3) * $sram_height}]
-    set placed [expr {abs([$box xMin] - $want_x) <= 54 && abs([$box yMax] - $want_top) <= $track && $orient eq "MY"}]
+    if {$index % 3 == 0} {
+      set above_gap [expr {$height - [$box yMax]}]
+    } else {
+      set above_gap [expr {[[[dict get $copies V[expr {$index - 1}]] getBBox] yMin] - [$box yMax]}]
+    }
+    set placed [expr {abs([$box xMin] - $want_x) <= 54 && $above_gap >= 0 && $above_gap < 2000 && $orient eq "MY"}]
   } else {
     set want_x [expr {$copy eq "IX" ? $notch_x : $width - [$box getDX]}]
     set placed [expr {abs([$box xMin] - $want_x) <= 54 && abs([$box yMax] - $notch_y) <= $track && $orient eq "R0"}]
@@ -160,11 +164,25 @@ dict for {copy inst} $copies {
     [format "at (%.3f, %.3f) %s, %s" [um [$box xMin]] [um [$box yMin]] $orient [expr {$fixed ? "fixed" : "not fixed"}]]
 }
 
-# Keep every channel beside an SRAM 15 um or more wide, or closed
-# Edges are the die's sides and the notch's two sides; a gap under a row height counts as closed.
+# Keep every channel beside an SRAM 15 um or more wide, or free of rows
+# Edges are the die's sides and the notch's two sides.
 set edges [list \
   [list 0 0 0 $height] [list $width 0 $width $notch_y] [list 0 0 $width 0] [list 0 $height $notch_x $height] \
   [list $notch_x $notch_y $notch_x $height] [list $notch_x $notch_y $width $notch_y]]
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc holds_row {row_boxes x0 y0 x1 y1} {
+  foreach row $row_boxes {
+    lassign $row u0 v0 u1 v1
+    if {$u0 < $x1 && $x0 < $u1 && $v0 < $y1 && $y0 < $v1} {
+      return 1
+    }
+  }
+  return 0
+}
 set narrow {}
 foreach inst $srams {
   set box [$inst getBBox]
@@ -179,10 +197,14 @@ foreach inst $srams {
     lassign $other x0 y0 x1 y1
     set gap_x [expr {max($x0 - [$box xMax], [$box xMin] - $x1)}]
     set gap_y [expr {max($y0 - [$box yMax], [$box yMin] - $y1)}]
-    if {$gap_y < 0 && $gap_x > 270 && $gap_x < 15000} {
+    set low_y [expr {max($y0, [$box yMin])}]
+    set high_y [expr {min($y1, [$box yMax])}]
+    set low_x [expr {max($x0, [$box xMin])}]
+    set high_x [expr {min($x1, [$box xMax])}]
+    if {$gap_y < 0 && $gap_x > 0 && $gap_x < 15000 && [holds_row $row_boxes [expr {min($x1, [$box xMax])}] $low_y [expr {max($x0, [$box xMin])}] $high_y]} {
       lappend narrow "[$inst getName] [format %.2f [um $gap_x]] um across"
     }
-    if {$gap_x < 0 && $gap_y > 270 && $gap_y < 15000} {
+    if {$gap_x < 0 && $gap_y > 0 && $gap_y < 15000 && [holds_row $row_boxes $low_x [expr {min($y1, [$box yMax])}] $high_x [expr {max($y0, [$box yMin])}]]} {
       lappend narrow "[$inst getName] [format %.2f [um $gap_y]] um up or down"
     }
   }
