@@ -8,6 +8,8 @@ set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
 set notch_x [expr {0.7 * $height}]
 set notch_y [expr {0.5 * $height}]
+set notch_x_dbu [expr {round($notch_x * $dbu)}]
+set notch_y_dbu [expr {round($notch_y * $dbu)}]
 
 # Block the notch for cells
 create_blockage -region [list $notch_x $notch_y $width $height]
@@ -18,15 +20,12 @@ foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING"} {
     continue
   }
-  odb::dbObstruction_create $block $layer \
-    [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] [$die xMax] [$die yMax]
+  odb::dbObstruction_create $block $layer $notch_x_dbu $notch_y_dbu [$die xMax] [$die yMax]
 }
 puts "floorplan: notch blocked above x [format %.2f $notch_x] um and y [format %.2f $notch_y] um"
 
 # End the row under the notch at the notch's west edge
 # Its upper rail would run along the notch edge, where the obstructions leave no room for vias to the straps.
-set notch_x_dbu [expr {round($notch_x * $dbu)}]
-set notch_y_dbu [expr {round($notch_y * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] != $notch_y_dbu || [$box xMax] <= $notch_x_dbu} {
@@ -42,4 +41,3 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
   puts "floorplan: row $name ends at the notch"
 }
-
