@@ -14,6 +14,14 @@ work_dir=$(realpath "$work_dir")
 rm -rf "$work_dir/inputs" "$work_dir/passed"
 mkdir -p "$work_dir/inputs"
 mapfile -t libraries < "$synth_dir/liberty.txt"
+
+# Add the SLVT twins of the synthesis libraries, which the layout's repair may use
+for library in "${libraries[@]}"; do
+    twin=${library/_LVT_/_SLVT_}
+    if [ "$twin" != "$library" ] && [ -f "$twin" ]; then
+        libraries+=("$twin")
+    fi
+done
 echo "equivalence: $netlist against the RTL, in $work_dir"
 
 # Write the RTL as the reference, without the scan outputs
@@ -54,6 +62,7 @@ clock: ['clk', 'pclk']
 control_rule: off
 constants: {scan_en: 0}
 hints: ['inputs/stages']
+ignored_cells: ['TAPCELL_ASAP7_75t_L']
 report_json: 'report.json'
 log_file: 'equiv.log'
 threads: 4

@@ -52,18 +52,34 @@ write_netlist -flat -paths $out_dir/synth.v
 puts "synthesis: wrote $out_dir/synth.v"
 
 # Count cells by unit instance
+# Gates that synthesis makes are named after the kept instance that holds them, which finds the units.
 set netlist [open $out_dir/synth.v]
-set counts [dict create]
+set instances {}
 foreach line [split [read $netlist] \n] {
-    if {![regexp {^\s+[A-Za-z0-9_]+\s+\\?(\S+)\s+\(} $line -> instance]} continue
-    set unit top
-    regexp {^((?:[^.]+\.)*?u_[^.]+)\.} $instance -> unit
-    dict incr counts $unit
+    if {[regexp {^\s+[A-Za-z0-9_]+\s+\\?(\S+)\s+\(} $line -> instance]} {
+        lappend instances $instance
+    }
 }
 close $netlist
+set units {}
+foreach instance $instances {
+    if {[regexp {^(.+)\._[0-9]+_$} $instance -> unit] && $unit ni $units} {
+        lappend units $unit
+    }
+}
+set counts [dict create]
+foreach instance $instances {
+    set owner top
+    foreach unit $units {
+        if {[string first $unit. $instance] == 0} {
+            set owner $unit
+        }
+    }
+    dict incr counts $owner
+}
 set table [open $out_dir/unit_cells.txt w]
 dict for {unit count} $counts {
     puts $table "$unit $count"
 }
 close $table
-puts "synthesis: cells by unit in $out_dir/unit_cells.txt"
+puts "synthesis: [llength $instances] cells, counted by unit in $out_dir/unit_cells.txt"
