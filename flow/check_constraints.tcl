@@ -1,6 +1,6 @@
 # Constraint check
 
-# Read the netlist with the slow libraries
+# Read the netlist
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -12,7 +12,7 @@ foreach library $::env(SLOW_LIB_FILES) {
 read_verilog $::env(SYNTH_NETLIST_FILES)
 link_design $::env(DESIGN_NAME)
 
-# Record every object query that matches nothing
+# Record empty object queries
 set ::empty_queries {}
 set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 foreach query $queries {

@@ -14,7 +14,7 @@ export CONSTRAINT_FILES ?= $(PROJECT_DIR)/constraints/mcp_func.sdc $(PROJECT_DIR
 export NUM_CORES ?= 8
 
 # Libraries and corners
-# Flops and clock buffers are LVT; repair may use SLVT.
+# Repair may use SLVT beside the netlist's LVT.
 export ASAP7_USE_VT ?= LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib

@@ -1,5 +1,5 @@
 # After detailed placement
 
-# Write the placed design for the checks that read DEF
+# Write the placed DEF
 write_def $::env(RESULTS_DIR)/3_place.def
 puts "detail place: wrote $::env(RESULTS_DIR)/3_place.def"

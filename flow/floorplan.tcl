@@ -14,7 +14,7 @@ set notch_y_dbu [expr {round($notch_y * $dbu)}]
 # Block the notch for cells
 create_blockage -region [list $notch_x $notch_y $width $height]
 
-# Block the notch for wires on every routing layer
+# Obstruct the notch on every layer
 # The die polygon already keeps rows out of the notch, but the router and the grid work in the bounding box.
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING"} {
@@ -24,7 +24,7 @@ foreach layer [$tech getLayers] {
 }
 puts "floorplan: notch blocked above x [format %.2f $notch_x] um and y [format %.2f $notch_y] um"
 
-# End the row under the notch at the notch's west edge
+# Shorten the row under the notch
 # Its upper rail would run along the notch edge, where the obstructions leave no room for vias to the straps.
 foreach row [$block getRows] {
   set box [$row getBBox]

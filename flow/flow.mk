@@ -1,6 +1,6 @@
 # Layout flow through placement
 
-# Check the constraints, then run the flow through detailed placement
+# Goals and results
 LAYOUT_GOALS = run place
 LAYOUT_ARGS = RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=0_constraints
 LAYOUT_RESULTS = $(CURDIR)/build/flow/results/asap7/mcp/base
@@ -8,7 +8,7 @@ LAYOUT_REPORTS = $(CURDIR)/build/flow/reports/asap7/mcp/base
 LAYOUT_PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 LAYOUT_TIMING = $(LAYOUT_REPORTS)/3_3_place_gp_timing.rpt
 
-# Draw the placed design, then halve it for the record
+# Draw the placed design
 LAYOUT_PICTURE = runs/place.png
 
 .PHONY: layout-picture

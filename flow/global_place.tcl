@@ -8,10 +8,10 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# Stitch the scan chains on the first placement
+# Stitch the scan chains
 source $::env(LAYOUT_DIR)/scan_stitch.tcl
 
-# Move the clock pin along the south edge to the centroid of its flops
+# Move clk to its flops' centroid
 set centroid_x 0.0
 foreach flop $core_flops {
   set centroid_x [expr {$centroid_x + [lindex $flop 1]}]
@@ -20,7 +20,7 @@ set centroid_x [expr {$centroid_x / [llength $core_flops] / $dbu}]
 place_pin -pin_name clk -layer M5 -location [list $centroid_x 0] -force_to_die_boundary
 puts [format "global place: clk pin moved to x %.2f um" $centroid_x]
 
-# Report setup slack in functional mode
+# Report setup slack
 # Setup is worst at the slow corner, whose paths the report shows.
 estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/3_3_place_gp_timing.rpt
@@ -29,12 +29,13 @@ report_tns -max -digits 1 >> $report
 report_checks -path_delay max -corner slow -group_path_count 10 -format end >> $report
 report_checks -path_delay max -corner slow -digits 1 >> $report
 
-# Report the SRAM input paths, which will lose about 110 ps to the early SRAM clock once the tree is built
+# Report SRAM input paths
+# They will lose about 110 ps to the early SRAM clock once the tree is built.
 set sram_inputs [get_pins -of_objects [get_cells -filter {ref_name == fakeram7_64x256} *] -filter {direction == input}]
 report_checks -path_delay max -corner slow -to $sram_inputs -group_path_count 10 -format end >> $report
 puts "global place: [exec head -2 $report | tr \n { }]"
 
-# Fail on an endpoint that no constraint times
+# Fail on unconstrained endpoints
 set unconstrained $::env(REPORTS_DIR)/3_3_place_gp_unconstrained.rpt
 check_setup -unconstrained_endpoints -verbose > $unconstrained
 if {[file size $unconstrained] > 0} {

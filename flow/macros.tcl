@@ -8,7 +8,7 @@ set height [expr {double([$die yMax]) / $dbu}]
 set notch_x [expr {0.7 * $height}]
 set notch_y [expr {0.5 * $height}]
 
-# Find the SRAMs by master and name each by its copy
+# Find the SRAMs by copy
 set srams [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
@@ -31,10 +31,11 @@ set tech [[ord::get_db] getTech]
 set sram_width [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
 
-# Snap each SRAM down onto the M4 pitch, which puts its pins on the M4 tracks
+# Snap to the M4 pitch
+# Rounding down onto the M4 pitch puts the pins on tracks and keeps IX out of the notch.
 set pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
 
-# Stand the lane copies in two columns from the top edge down, pins facing east
+# Place the lane copies
 # The second column stands at 0.35 H, so that each lane gets the same channel between its own copies and the column or notch east of it.
 # Copies stand 20 M4 pitches apart, so that the router reaches each copy's lowest pin from below; abutted copies left spacing faults there.
 set columns [list 0.0 [expr {0.35 * $height}]]
@@ -49,12 +50,14 @@ foreach column $columns copies {{V0 V1 V2} {V3 V4 V5}} {
   }
 }
 
-# Put the index copy under the inner corner and the vertex output copy in the east corner, pins facing west
+# Place IX and VO
+# IX hangs under the inner corner and VO in the east corner, both facing west.
 set arm_y [expr {floor(($notch_y - $sram_height) / $pitch) * $pitch}]
 place_macro -macro_name [[dict get $srams IX] getName] -location [list $notch_x $arm_y] -orientation R0
 place_macro -macro_name [[dict get $srams VO] getName] -location [list [expr {$width - $sram_width}] $arm_y] -orientation R0
 
-# Keep cells 5 um off each SRAM's pin edge in global placement, so that its 523 pin wires can leave on M4 and M5
+# Clear the pin edges
+# Cells keep 5 um off each pin edge in global placement, so that the 523 pin wires can spread on M4 and M5.
 set clearance 5.0
 dict for {copy inst} $srams {
   set box [$inst getBBox]
@@ -69,7 +72,7 @@ dict for {copy inst} $srams {
   create_blockage -soft -region [list [lindex $strip 0] [expr {double([$box yMin]) / $dbu}] [lindex $strip 1] [expr {double([$box yMax]) / $dbu}]]
 }
 
-# Check that each SRAM lies inside the L, fixed and apart from the others
+# Check the SRAM placement
 set boxes {}
 dict for {copy inst} $srams {
   set box [$inst getBBox]

@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Add up the cell and SRAM area of the netlist
+# Sum the netlist's area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -17,12 +17,13 @@ foreach inst [$block getInsts] {
 }
 puts "outline: cells [format %.1f $cell_area] um2, SRAMs [format %.1f $macro_area] um2"
 
-# Size the L to the starting utilization
+# Size the L
 # The L is 1.4 H wide and H tall less its north-east quarter, so its area is 1.05 H^2.
 set utilization [expr {$::env(OUTLINE_UTILIZATION) / 100.0}]
 set height [expr {sqrt(($cell_area + $macro_area) / $utilization / 1.05)}]
 
-# Snap H up to 2.7 um, ten rows and fifty sites, so that 0.5 H, 0.7 H and 1.4 H all fall on the row and site grid
+# Round H up to the grid
+# 2.7 um is ten rows and fifty sites, so 0.5 H, 0.7 H and 1.4 H fall on the row and site grid.
 set grid 2.7
 set height [expr {ceil($height / $grid - 1e-6) * $grid}]
 set width [expr {1.4 * $height}]
@@ -32,7 +33,7 @@ set l_area [expr {1.05 * $height * $height}]
 puts [format "outline: H %.2f um, bounding box %.2f x %.2f um, L area %.1f um2, utilization %.1f%%" \
   $height $width $height $l_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 
-# Hand the L to the floorplan step as its die and core
+# Set the die and core
 set outline [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
 set outline [lmap value $outline {format %.3f $value}]
 set ::env(DIE_AREA) $outline

@@ -6,23 +6,23 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Block grid, with its supply pins on the M9 straps
+# Block grid
 define_pdn_grid -name block -voltage_domains CORE -pins M9
 
-# Rails along the rows
+# Add the rails
 add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
 
-# Straps across the rows and over the SRAMs
+# Add the M5 and M6 straps
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Main mesh
+# Add the main mesh
 # The M8 straps lie in the gaps between M6 straps, so that the via stacks from M5 land on M6 clear of the other supply.
 add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.749
 add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.7
 
-# Vias between the layers
+# Connect the layers
 # V6 in the stack through M7 and V8 need wider cut pitches than the generated arrays, or their spacing rules fail.
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
@@ -30,6 +30,6 @@ add_pdn_connect -grid block -layers {M5 M6}
 add_pdn_connect -grid block -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# SRAM supply stripes on M4 to the M5 straps above them
+# Connect the SRAMs' M4 stripes
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}

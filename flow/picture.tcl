@@ -9,7 +9,7 @@ foreach lef [lsort [glob $lef_dir/asap7sc7p5t_28_*_1x_220121a.lef]] {
 read_lef $lef_dir/fakeram7_64x256.lef
 read_def $::env(PLACED_DEF)
 
-# Draw cells, SRAMs and the notch without the grid, wires and pins, which would hide them
+# Draw without grid and wires
 set options {}
 foreach option {Nets/Power Nets/Ground Nets/Signal Nets/Clock Tracks/Pref {Tracks/Non Pref} Misc/Instances/Names Misc/Instances/Pins} {
   lappend options -display_option [list $option false]

@@ -6,7 +6,7 @@ set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
 
-# Keep the supply pins on the M9 straps alone
+# Keep supply pins on M9
 # The grid also makes pins where the M6 and M8 straps meet the die edge.
 foreach net {VDD VSS} {
   foreach bterm [[$block findNet $net] getBTerms] {
@@ -28,7 +28,7 @@ foreach net {VDD VSS} {
   }
 }
 
-# Find the lowest SRAM on the west edge and on the east edge
+# Find the lowest edge SRAMs
 set west_sram_bottom $height
 set east_sram_bottom $height
 foreach inst [$block getInsts] {
@@ -63,25 +63,25 @@ set output_ports [ports_matching $block {prim_* vtx_*}]
 set apb_ports [ports_matching $block {apb_* pclk presetn}]
 set test_ports [ports_matching $block {clk rst_n test_mode scan_*}]
 
-# Keep every pin 5 um from the corners and from the SRAMs
+# Set the pin margin
 set margin 5.0
 
-# Put the export input on the west edge below the SRAM columns
+# Constrain the export pins
 set_io_pin_constraint -pin_names $export_ports -region [format "left:%.3f-%.3f" $margin [expr {$west_sram_bottom - $margin}]]
 
-# Put the primitive and vertex outputs on the east edge below the vertex output copy
+# Constrain the output pins
 set_io_pin_constraint -pin_names $output_ports -region [format "right:%.3f-%.3f" $margin [expr {$east_sram_bottom - $margin}]]
 
-# Put APB with its clock and reset on the west part of the south edge
+# Constrain the APB pins
 set_io_pin_constraint -pin_names $apb_ports -region [format "bottom:%.3f-%.3f" $margin [expr {0.35 * $height}]]
 
-# Put the core clock, reset and test pins on the middle of the south edge
+# Constrain the clock and test pins
 set_io_pin_constraint -pin_names $test_ports -region [format "bottom:%.3f-%.3f" [expr {0.4 * $height}] [expr {$width - 0.4 * $height}]]
 
-# Place the pins, side pins on M4 and M6, south pins on M5 and M7
+# Place the pins
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
-# Fix the pins, so that placement keeps them
+# Fix the pins
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     $bpin setPlacementStatus FIRM

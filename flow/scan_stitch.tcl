@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Collect the scan flops of each clock with their placed centres
+# Collect scan flops by clock
 proc scan_flops_of {block clock} {
   set flops {}
   foreach register [all_registers -clock $clock -edge_triggered] {
@@ -20,8 +20,8 @@ set core_flops [scan_flops_of $block clk]
 set apb_flops [scan_flops_of $block pclk]
 puts "scan stitch: [llength $core_flops] scan flops on clk, [llength $apb_flops] on pclk"
 
-# Order a group of flops in an even number of upright strips about 5 um wide, up one strip and down the next
-# The chain then starts and ends at the south edge, on the side of the group nearer the middle, where the scan pins are.
+# Order flops in strips
+# A chain runs up and down an even number of strips about 5 um wide, so that it starts and ends at the south edge on the side nearer the scan pins.
 proc serpentine {flops dbu middle} {
   set flops [lsort -integer -index 1 $flops]
   set west [lindex $flops 0 1]
@@ -49,7 +49,7 @@ proc serpentine {flops dbu middle} {
   return $ordered
 }
 
-# Split the clk flops into seven stripes of equal count from west to east, and give pclk the eighth chain
+# Split the flops into chains
 set middle [expr {[[$block getDieArea] xMax] / 2}]
 set core_chains 7
 set sorted [lsort -integer -index 1 $core_flops]
@@ -62,7 +62,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [serpentine $apb_flops $dbu $middle]
 
-# Connect scan_in to the first flop, each QN to the next SI, and the last QN to scan_out
+# Connect the chains
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set chain_index 0
 foreach chain $chains {
@@ -94,7 +94,7 @@ foreach chain $chains {
     incr position
   }
 
-  # Take scan_out off its tie cell and onto the last flop
+  # Move scan_out off its tie
   set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
   set tie_net [$scan_out getNet]
   $scan_out connect $previous

@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Find the synchronizers by the registers of their wrappers
+# Find the synchronizers
 # A first_stage register marks an mcp_sync, and an mcp_sync named sync marks the mcp_reset_sync around it.
 set synchronizers {}
 foreach inst [$block getInsts] {
@@ -25,7 +25,8 @@ if {$scan_enable_net eq "NULL"} {
   $scan_enable connect $scan_enable_net
 }
 
-# Swap each plain flop for the scan flop of the same edge, drive and threshold
+# Swap in scan flops
+# Each scan flop keeps the plain flop's edge, drive and threshold voltage.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 
-# Fail on a supply pin left off its net
+# Find open supply pins
 set open_pins 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -19,7 +19,7 @@ if {$open_pins > 0} {
   exit 1
 }
 
-# Fail on a grid that does not reach every supply pin
+# Check each supply grid
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -23,14 +23,14 @@ foreach line [split [read $config] \n] {
 }
 close $config
 
-# Hold the settings to the floorplan's targets
+# Check the flow settings
 check utilization_setting [expr {[dict get $settings OUTLINE_UTILIZATION] == 50}] \
   "the outline is sized to [dict get $settings OUTLINE_UTILIZATION]% utilization"
 check signal_layers [expr {[dict get $settings MIN_ROUTING_LAYER] eq "M2" && [dict get $settings MAX_ROUTING_LAYER] eq "M7"}] \
   "signals route on [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER]"
 check corners [expr {[dict get $settings CORNERS] eq "slow fast"}] "corners [dict get $settings CORNERS]"
 
-# Read the placed design with the libraries that it was made with
+# Read the placed design
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set threshold_tags {LVT L RVT R SLVT SL}
@@ -46,7 +46,8 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-# Read the outline from the DEF, which keeps the die as a polygon
+# Read the outline
+# The database returns the die polygon's corners in no form that Tcl reads, so they come from the DEF's text.
 set def_file [open $placed_def]
 while {[gets $def_file line] >= 0} {
   if {[regexp {^DIEAREA\s+(.*);} $line -> points]} {
@@ -71,7 +72,7 @@ check outline [expr {$same_outline && $width == round(1.4 * $height)}] \
   [format "L of %.2f x %.2f um, notch above x %.2f and y %.2f um" [um $width] [um $height] [um $notch_x] [um $notch_y]]
 set l_area [expr {[um $width] * [um $height] - [um [expr {$width - $notch_x}]] * [um [expr {$height - $notch_y}]]}]
 
-# Measure the cells, the SRAMs and the flops
+# Measure the utilization
 set cell_area 0.0
 set macro_area 0.0
 set srams {}
@@ -94,7 +95,7 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
 check utilization [expr {$utilization <= 60.0}] \
   [format "cells %.0f um2 and SRAMs %.0f um2 fill %.1f%% of the L's %.0f um2, at most 60%%" $cell_area $macro_area $utilization $l_area]
 
-# Keep the notch free of cells, rows and wires
+# Check the notch
 check notch_cells [expr {[llength $in_notch] == 0}] "[llength $in_notch] instances in the notch [lrange $in_notch 0 4]"
 set rows_in_notch 0
 set short_rows 0
@@ -139,8 +140,8 @@ foreach inst $srams {
 check sram_names [expr {[dict size $copies] == [llength $srams] && [dict exists $copies IX] && [dict exists $copies VO]}] \
   "[llength $srams] SRAMs, named [lsort [dict keys $copies]]"
 
-# Hold each SRAM to its place and orientation
-# The lane copies face east from two columns that hang from the top edge, each less than 2 um below the one above, and IX and VO face west from the notch edge.
+# Check each SRAM's place
+# Lane copies face east from columns hanging from the top edge, each under 2 um below the one above, and IX and VO face west from the notch edge.
 set second_column [expr {round(0.35 * $height)}]
 set sram_height [[[lindex $srams 0] getMaster] getHeight]
 set track 48
@@ -164,8 +165,8 @@ dict for {copy inst} $copies {
     [format "at (%.3f, %.3f) %s, %s" [um [$box xMin]] [um [$box yMin]] $orient [expr {$fixed ? "fixed" : "not fixed"}]]
 }
 
-# Keep every channel beside an SRAM 15 um or more wide, or free of rows
-# Edges are the die's sides and the notch's two sides.
+# Check the SRAM channels
+# A channel under 15 um must hold no row. Edges are the die's sides and the notch's two sides.
 set edges [list \
   [list 0 0 0 $height] [list $width 0 $width $notch_y] [list 0 0 $width 0] [list 0 $height $notch_x $height] \
   [list $notch_x $notch_y $notch_x $height] [list $notch_x $notch_y $width $notch_y]]
@@ -211,7 +212,7 @@ foreach inst $srams {
 }
 check channels [expr {[llength $narrow] == 0}] "channels under 15 um: [expr {[llength $narrow] ? [lrange $narrow 0 3] : {none}}]"
 
-# Find the bottoms of the SRAMs on the west and east edges
+# Find the lowest edge SRAMs
 set west_bottom $height
 set east_bottom $height
 foreach inst $srams {
@@ -224,7 +225,7 @@ foreach inst $srams {
   }
 }
 
-# Hold each group of pins to its edge, stretch and layers
+# Check the pin groups
 proc pin_faults {block patterns edge low high layers} {
   set faults {}
   set count 0
@@ -269,7 +270,7 @@ foreach {group patterns edge low high layers} [list \
     "$count ports on the $edge edge from [format %.1f [um $low]] to [format %.1f [um $high]] um on $layers[expr {[llength $faults] ? ", off: [lrange $faults 0 3]" : ""}]"
 }
 
-# Keep the supply pins on the M9 straps
+# Check the supply pins
 set supply_layers {}
 foreach net {VDD VSS} {
   foreach bterm [[$block findNet $net] getBTerms] {
@@ -283,7 +284,7 @@ foreach net {VDD VSS} {
 set supply_layers [lsort -unique $supply_layers]
 check supply_pins [expr {$supply_layers eq "M9"}] "VDD and VSS pins on $supply_layers"
 
-# Follow a net through buffers and inverters to the pins that it drives
+# Follow a net through buffers
 proc reached {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -308,7 +309,7 @@ proc reached {net} {
   return $found
 }
 
-# Trace a clock pin back to its port through buffers, inverters and clock gates
+# Trace a clock to its port
 proc clock_root {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -338,7 +339,7 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Find the synchronizers by the registers of their wrappers
+# Find the synchronizers
 set synchronizers {}
 foreach inst [$block getInsts] {
   if {[regexp {^(.+)\.first_stage(\[[0-9]+\])?\$} [$inst getName] -> path]} {
@@ -357,7 +358,7 @@ proc in_synchronizer {name} {
   return 0
 }
 
-# Sort the flops into scan flops and synchronizer flops, by clock
+# Check the scan flops
 set scan_flops [dict create]
 set plain_flops {}
 set scanned_synchronizers {}
@@ -382,14 +383,14 @@ foreach inst [$block getInsts] {
 check scan_flops [expr {[llength $plain_flops] == 0 && [llength $scanned_synchronizers] == 0}] \
   "[dict size $scan_flops] scan flops, [llength $plain_flops] plain flops outside synchronizers, [llength $scanned_synchronizers] scan flops inside them"
 
-# Put the clock pin near the centroid of its flops
+# Check the clock pin
 set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set clock_pin_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0}]
 set centroid_x [expr {$clock_x / max($clock_flops, 1)}]
 check clock_pin [expr {abs($clock_pin_x - $centroid_x) <= 0.1 * $width}] \
   [format "clk at x %.1f um, its flops' centroid at x %.1f um, within %.1f um" [um $clock_pin_x] [um $centroid_x] [um [expr {0.1 * $width}]]]
 
-# Put every scan enable on scan_en
+# Check the scan enables
 set enable_reach [reached [[$block findBTerm scan_en] getNet]]
 set enabled 0
 foreach iterm $enable_reach {
@@ -409,7 +410,7 @@ foreach inst [$block getInsts] {
 check scan_enable [expr {$enabled == [dict size $scan_flops] + $gates}] \
   "scan_en reaches $enabled SE pins of [dict size $scan_flops] scan flops and $gates clock gates"
 
-# Trace each chain from scan_in to scan_out
+# Trace each chain
 set chained [dict create]
 set chain_lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
