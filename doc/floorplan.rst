@@ -194,6 +194,10 @@ The grid generator also makes pins where the M6 and M8 straps meet the die edge.
 The flow removes them, so that the M9 straps are the block's only supply pins.
 The kit gives M8 and M9 no resistance, so the flow's layer parasitics add 8.4e-3 and 8.9e-3 ohm per um for them, which the drop analysis needs.
 
+A static drop analysis of the placed design, at the slow corner with an activity of 0.1 on every net and the grid fed over its M9 straps, estimated 54.6 mW and a worst drop of 3.05% on VDD and 2.79% on VSS.
+The worst drops lie under two clock gates at (64, 63) um, whose gated clock nets have no tree yet, and the worst SRAM, V0, sees 2.0%.
+The clock tree spreads the gates' load, so the estimate is to be repeated on the routed design with the workload's activity.
+
 Placement
 ---------
 
