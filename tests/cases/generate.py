@@ -721,10 +721,12 @@ def run_random(name, seed, prim, vtx, probability, holds=False):
     run.write_files()
 
 
-def fp_view(planes=None, camera=(0, 0, 0), control=m.PLANE_ENABLE | m.CONE_ENABLE):
+def fp_view(planes=None, camera=None, control=m.PLANE_ENABLE | m.CONE_ENABLE):
+    """A view whose unset planes reject every sphere and whose unset camera makes every default cone reject,
+    so that a test left disabled shows if it acts."""
     view = m.ViewState(control=control)
-    view.planes = planes if planes is not None else [[0, 0, 0, exact(1)] for _ in range(6)]
-    view.camera = list(camera)
+    view.planes = planes if planes is not None else [[0, 0, 0, exact(-1)] for _ in range(6)]
+    view.camera = list(camera) if camera is not None else [exact(1), 0, 0]
     return view
 
 
@@ -732,7 +734,7 @@ def neutral_planes(first):
     return [first] + [[0, 0, 0, exact(1)] for _ in range(5)]
 
 
-def fp_descriptor(sphere=(0, 0, 0, 0), apex=(0, 0, 0), axis=(0, 0, 0), cutoff=127):
+def fp_descriptor(sphere=(0, 0, 0, 0), apex=(0, 0, 0), axis=(0, 0, 0), cutoff=-128):
     """sphere holds the center x, y, z and the radius."""
     return m.pack_descriptor(list(sphere[:3]), sphere[3], list(apex), list(axis), cutoff)
 
@@ -876,6 +878,47 @@ def run_fp_corners():
     for cam, descriptors in by_camera.items():
         for start in range(0, len(descriptors), 12):
             groups.append((fp_view(camera=list(cam), control=cone_only), descriptors[start:start + 12]))
+
+    # Each addend's bits at many exponents, one unit in the last place from a zero sum
+    def neighbours(value):
+        ulp = F(2) ** (m.floor_log2(abs(value)) - 23)
+        return [value, value + ulp, value - ulp]
+
+    descriptors = []
+    for _ in range(12):
+        r = abs(random_fp(rng, -124, 125))
+        for cx in neighbours(r):
+            descriptors.append(fp_descriptor([exact(-cx), 0, 0, exact(r)]))
+    groups.append((fp_view(neutral_planes([exact(1), 0, 0, 0]), control=m.PLANE_ENABLE), descriptors))
+    for _ in range(8):
+        d = random_fp(rng, -124, 125)
+        groups.append((fp_view(neutral_planes([exact(1), 0, 0, exact(d)]), control=m.PLANE_ENABLE),
+                       [fp_descriptor([exact(-cx), 0, 0, 0]) for cx in neighbours(d)]))
+
+    # Cones on a 3-4-5 triangle with d equal to k sqrt(s) or one step from it, at many scales and cutoffs
+    descriptors = []
+    for _ in range(30):
+        scale = F(2) ** rng.randint(-62, 62)
+        cutoff = rng.choice([1, 2, 3, 5, 8, 13, 16, 40, 100]) * rng.choice([1, -1])
+        qx = rng.randint(-20, 20)
+        total = 5 * cutoff + rng.choice([0, 0, 1, -1])
+        if (total - 3 * qx) % 4:
+            qx += (total - 3 * qx) % 4
+        qy = (total - 3 * qx) // 4
+        if not -128 <= qy <= 127:
+            continue
+        descriptors.append(fp_descriptor(apex=[exact(3 * scale), exact(4 * scale), 0], axis=(qx, qy, 0), cutoff=cutoff))
+    groups.append((fp_view(camera=origin, control=cone_only), descriptors))
+
+    # A subtraction that rounds up into the next binade, on a 3-4-5 triangle
+    for sign in (1, -1):
+        descriptors = []
+        for k in (25, 26, 30, 40):
+            long_side = sign * F(2) ** k
+            apex = [exact(long_side), exact(long_side * F(3, 4)), 0]
+            descriptors.append(fp_descriptor(apex=apex, axis=(0, 120 * sign, 0), cutoff=72))
+            descriptors.append(fp_descriptor(apex=apex, axis=(120 * sign, 0, 0), cutoff=96))
+        groups.append((fp_view(camera=[exact(sign), 0, 0], control=cone_only), descriptors))
 
     # Both tests in one view
     groups.append((fp_view(neutral_planes([exact(1), 0, 0, 0]), camera=origin), [
@@ -1050,6 +1093,18 @@ def run_malformed():
             indices = [rng.randrange(len(vertices)) for _ in range(3)]
             triangles.append(m.pack_triangle(*indices, valid=int(rng.random() < 0.4), flags=rng.getrandbits(7)))
         run.meshlet(default_descriptor(), vertices, triangles)
+
+    # One valid triangle at each place of the last beat, alone or after a full beat
+    corner = [m.pack_vertex(0, 0, 9), m.pack_vertex(1024, 0, 10), m.pack_vertex(0, 1024, 11), m.pack_vertex(1024, 1024, 12)]
+    front = m.pack_triangle(0, 1, 2, flags=0x21)
+    for place in range(8):
+        last_beat = [m.pack_triangle(3, 2, 1, valid=0)] * 8
+        last_beat[place] = m.pack_triangle(1, 3, 2, flags=place)
+        run.meshlet(default_descriptor(), corner, last_beat)
+        run.meshlet(default_descriptor(), corner, [front] * 8 + last_beat)
+        if place >= 2:
+            last_beat[place - 2] = m.pack_triangle(0, 1, 3, flags=0x40 | place)
+            run.meshlet(default_descriptor(), corner, last_beat)
 
     # Each malformed case, then stray beats, then a good meshlet
     good(100)
