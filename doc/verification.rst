@@ -79,13 +79,15 @@ Runs
    * - ``+test=fp_corners``
      - Plane sums with exact cancellation to a tiny remainder, sums of exactly zero, zero and negative-zero operands, denormals in each operand, NaN and infinity in each of the eight operands, products past the FP32 range.
        Cones with the apex at the camera, v, d and s underflowing or overflowing, NaN and infinity in the apex and camera, d equal to k√s, negative cutoffs, and rounding ties in v, d and s.
+       Each plane addend set one unit in the last place from a zero sum at many exponents, exact 3-4-5 cone equalities at many scales and cutoffs, and a v that rounds up into the next binade.
        Searched cases each separate the specification from one nearby implementation (ties away from zero, truncation, no rounding, double precision, no flush, a strict compare, no zero rule).
+       Planes and cones that would reject stay in the views where their test is off.
      - DR-8, R2-4, Floating-point rules, Plane tests, Cone test
    * - ``+test=lane_corners +seed=6``
      - Each facing mode and ``front_ccw`` setting, zero area, behind the eye on each vertex, screen edges on and one step beside each limit (including a zero viewport and the full range), the largest coordinates, small primitives on, beside and between pixel centers in both signs, and random triangles, all under twelve view states with random readies.
      - Triangle tests
    * - ``+test=malformed +seed=7``
-     - The smallest and largest meshlets, partly filled beats, every case of malformed input followed by stray beats and a good meshlet, a meshlet with triangle beats and no vertex beat, indices of V and above, and meshlets without survivors between surviving ones.
+     - The smallest and largest meshlets, partly filled beats, one valid triangle at each place of a meshlet's last beat, every case of malformed input followed by stray beats and a good meshlet, a meshlet with triangle beats and no vertex beat, indices of V and above, and meshlets without survivors between surviving ones.
        The same follows with random readies.
      - DR-1, R2-5, Malformed input
    * - ``+test=commit +seed=8``
