@@ -47,3 +47,27 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/detail_place.tcl
+
+# Clock tree
+# The SDC is sourced again once the tree stands, so that port budgets count from the registers' mean arrival.
+export PRE_CTS_TCL = $(LAYOUT_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(LAYOUT_DIR)/clock_repair.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/mcp_func.sdc
+
+# SRAM clock
+# The SRAMs take their clock 110 ps before the registers' mean at the slow corner, about 60 ps at the fast one, so that their 50 ps input hold needs no delay cells.
+# Each is fed from a tree buffer at most 100 um from its clock pin.
+export SRAM_CLOCK_LEAD = 110
+export SRAM_CLOCK_REACH = 100
+
+# Timing repair
+# Both margins are in ps and cover the step from estimated to extracted wires.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Global route
+# Placement keeps the platform's adjustments, and routing takes its own from this hook.
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route.tcl

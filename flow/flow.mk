@@ -1,18 +1,64 @@
-# Layout flow through placement
+# Layout flow
 
 # Goals and results
 LAYOUT_GOALS = run place
 LAYOUT_ARGS = RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=0_constraints
 LAYOUT_RESULTS = $(CURDIR)/build/flow/results/asap7/mcp/base
 LAYOUT_REPORTS = $(CURDIR)/build/flow/reports/asap7/mcp/base
+LAYOUT_LOGS = $(CURDIR)/build/flow/logs/asap7/mcp/base
 LAYOUT_PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 LAYOUT_TIMING = $(LAYOUT_REPORTS)/3_3_place_gp_timing.rpt
+LAYOUT_CONFIG = DESIGN_CONFIG=$(CURDIR)/flow/config.mk
+
+# Steps after placement
+# Each runs its own stage of the flow on the database of the stage before, so that a change restarts at its stage.
+LAYOUT_CTS = $(LAYOUT_RESULTS)/4_cts.odb
+LAYOUT_ROUTED = $(LAYOUT_RESULTS)/5_route.odb
+LAYOUT_FINAL = $(LAYOUT_RESULTS)/6_final.gds
+
+# Sign-off inputs
+FINAL_DEF = $(CURDIR)/build/mcp/final.def
+FINAL_GDS = $(CURDIR)/build/mcp/final.gds
+FINAL_NETLIST = $(CURDIR)/build/mcp/final.v
+
+.PHONY: cts route final layout-picture route-picture
+
+# Clock tree, timing and hold repair
+cts: $(LAYOUT_CTS)
+
+$(LAYOUT_CTS): $(LAYOUT_PLACED_DEF) flow/clock_tree.tcl flow/clock_repair.tcl
+	$(LAYOUT_FLOW) $(LAYOUT_CONFIG) do-cts
+
+# Global and detailed routing, filler cells
+route: $(LAYOUT_ROUTED)
+
+$(LAYOUT_ROUTED): $(LAYOUT_CTS) flow/global_route.tcl
+	$(LAYOUT_FLOW) $(LAYOUT_CONFIG) do-route
+
+# Final DEF, netlist and merged GDS
+final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+
+$(LAYOUT_FINAL): $(LAYOUT_ROUTED)
+	$(LAYOUT_FLOW) $(LAYOUT_CONFIG) do-finish
+	$(LAYOUT_FLOW) $(LAYOUT_CONFIG) do-gds
+
+$(FINAL_DEF): $(LAYOUT_FINAL)
+	cp $(LAYOUT_RESULTS)/6_final.def $@
+
+$(FINAL_GDS): $(LAYOUT_FINAL)
+	cp $< $@
+
+$(FINAL_NETLIST): $(LAYOUT_FINAL)
+	cp $(LAYOUT_RESULTS)/6_final.v $@
 
 # Draw the placed design
-LAYOUT_PICTURE = runs/place.png
-
-.PHONY: layout-picture
 layout-picture: $(LAYOUT_PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(LAYOUT_PLACED_DEF) PICTURE=$(LAYOUT_RESULTS)/3_place.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_PLACED_DEF) PICTURE=$(LAYOUT_RESULTS)/3_place.png \
 	    openroad -no_init -exit flow/picture.tcl
-	convert $(LAYOUT_RESULTS)/3_place.png -resize 50% -colors 64 $(LAYOUT_PICTURE)
+	convert $(LAYOUT_RESULTS)/3_place.png -resize 50% -colors 64 runs/place.png
+
+# Draw the routed design
+route-picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(LAYOUT_RESULTS)/6_final.png WIRES=1 \
+	    openroad -no_init -exit flow/picture.tcl
+	convert $(LAYOUT_RESULTS)/6_final.png -resize 50% -colors 64 runs/route.png

@@ -1,0 +1,11 @@
+# Global route layers
+
+# Route signals on M2 to M7 and clocks from M4
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Keep tracks in hand for detailed routing
+# The SRAM pin edges fill the horizontal layers, M4 beside the pins and M6 above, and the M6 straps already take an eighth of that layer.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.15
