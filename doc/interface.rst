@@ -443,6 +443,7 @@ Resets
    The APB logic is reset and ``apb_pready`` stays low.
    With no commit pending, the shadow bank takes its reset values.
    With a commit pending, the shadow bank and the request are left alone, so the commit completes with the values that were committed.
+   If the commit completes while ``presetn`` is still held, the shadow bank then takes its reset values.
    Meshlet traffic is not affected.
 
 Both resets
