@@ -1,11 +1,13 @@
 # Moncalieri-MCP build
 
 include tools/tools.mk
+include flow/flow.mk
 
 BUILD = build
 SYNTH_DIR = $(BUILD)/mcp
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_CONFIG = signoff/mcp.toml
+SIGNOFF_JOBS = -j 4
 FUNC_SDC = constraints/mcp_func.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 
@@ -26,57 +28,59 @@ $(SYNTH_DIR)/lanes1/unit_cells.txt: design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH
 	$(SYNTHESIZE) $(SYNTH_DIR)/lanes1 1 $(FUNC_SDC) $(RTL_FILES)
 
 $(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_DIR)/synth.v $(SYNTH_DIR)/lanes1/unit_cells.txt
-	awk 'FNR == NR { one[$$1] = $$2; next } { two[$$1] = $$2; order[++units] = $$1 } \
-	    END { printf "%-24s %8s %8s\n", "unit", "LANES=1", "LANES=2"; \
-	          for (i = 1; i <= units; i++) { u = order[i]; printf "%-24s %8s %8d\n", u, (u in one) ? one[u] : "-", two[u]; \
-	                                          total1 += one[u]; total2 += two[u] } \
-	          printf "%-24s %8d %8d\n", "total", total1, total2 }' \
-	    $(SYNTH_DIR)/lanes1/unit_cells.txt $(SYNTH_DIR)/unit_cells.txt > $@
+	printf "%-24s %8s %8s\n" unit LANES=1 LANES=2 > $@
+	awk 'FNR == NR { one[$$1] = $$2; next } { printf "%-24s %8s %8d\n", $$1, ($$1 in one) ? one[$$1] : "-", $$2 }' \
+	    $(SYNTH_DIR)/lanes1/unit_cells.txt $(SYNTH_DIR)/unit_cells.txt | sort -k3,3nr >> $@
+	awk 'FNR == NR { one += $$2; next } { two += $$2 } END { printf "%-24s %8d %8d\n", "total", one, two }' \
+	    $(SYNTH_DIR)/lanes1/unit_cells.txt $(SYNTH_DIR)/unit_cells.txt >> $@
 	cat $@
 
-# Equivalence of the netlist with the RTL
-EQUIV_NETLIST = $(SYNTH_DIR)/synth.v
+# Testbench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench $(SIGNOFF_JOBS)
+
+# Testbench with mutants
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/mutants $(SIGNOFF_JOBS)
+
+# Layout through placement
+# The flow starts from the synthesized netlist, which make marks as up to date so that the flow keeps it.
+# Clear the earlier results first, so that every step runs again on the new netlist.
+place: $(LAYOUT_PLACED_DEF)
+
+$(LAYOUT_PLACED_DEF): $(SYNTH_DIR)/synth.v $(FUNC_SDC) $(wildcard flow/*)
+	rm -rf $(LAYOUT_RESULTS)
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(SYNTH_DIR)/synth.v $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/config.mk $(LAYOUT_ARGS) \
+	    -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc $(LAYOUT_GOALS)
+
+# Placed netlist
+PLACED_NETLIST = $(SYNTH_DIR)/placed.v
+
+$(PLACED_NETLIST): $(LAYOUT_PLACED_DEF) scripts/placed_netlist.tcl
+	PLACED_DEF=$(LAYOUT_PLACED_DEF) NETLIST=$@ openroad -no_init -exit scripts/placed_netlist.tcl
+
+# Equivalence of the last netlist of the flow with the RTL
+EQUIV_NETLIST = $(PLACED_NETLIST)
 
 equiv: $(SYNTH_DIR)/equiv/passed
 
 $(SYNTH_DIR)/equiv/passed: $(EQUIV_NETLIST) $(EQUIV_SCRIPT)
 	$(PROVE_EQUAL) $(SYNTH_DIR)/equiv $(EQUIV_NETLIST) $(SYNTH_DIR) $(RTL_FILES)
 
-# Testbench on the RTL
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
-
-# Testbench with mutants
-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/mutants
-
-# Layout through global placement
-# The flow's settings and steps come from flow/, which names the placed DEF.
-FLOW_WORK = $(BUILD)/flow
-FLOW_ARGS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/synth.v
-PLACE_GOALS =
-PLACED_DEF =
-
-place: $(SYNTH_DIR)/synth.v
-	@test -f flow/config.mk || { echo "place: flow/config.mk is missing"; exit 1; }
-	$(LAYOUT_FLOW) $(FLOW_ARGS) $(PLACE_GOALS)
-
 # Constraints before routing
-EARLY_INPUT = $(SYNTH_DIR)/synth.v
-
-early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+early: $(LAYOUT_PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED_DEF) $(SIGNOFF_JOBS)
 
 # Floorplan and scan targets on the placed design
-CHECK_FLOORPLAN = openroad -no_init -exit flow/check_floorplan.tcl
-
-check-floorplan: place
-	@test -f flow/check_floorplan.tcl || { echo "check-floorplan: flow/check_floorplan.tcl is missing"; exit 1; }
-	PLACED_DEF=$(PLACED_DEF) $(CHECK_FLOORPLAN)
+check-floorplan: $(LAYOUT_PLACED_DEF)
+	PLACED_DEF=$(LAYOUT_PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Continuous integration
 # A step that fails is open, not failed, while signoff/pending lists it under its own name.
-CI_STEPS = synth counts equiv bench place early check-floorplan
+CI_STEPS = synth counts place equiv early check-floorplan mutants
 
 ci:
 	@passed=0; failed=0; open=0; \

@@ -8,10 +8,22 @@
     "rtl/mcp_sram_64x256.sv",
     "rtl/mcp_input.sv",
     "rtl/mcp_slot_control.sv",
-    "rtl/mcp_cluster_cull.sv",
+    "rtl/mcp_view_shadow.sv",
+    "rtl/mcp_view_banks.sv",
     "rtl/mcp_view_state.sv",
+    "rtl/mcp_cluster_subtract.sv",
+    "rtl/mcp_cluster_multiplier.sv",
+    "rtl/mcp_cluster_align.sv",
+    "rtl/mcp_cluster_compress.sv",
+    "rtl/mcp_cluster_lza.sv",
+    "rtl/mcp_cluster_normalize.sv",
+    "rtl/mcp_cluster_round.sv",
+    "rtl/mcp_cluster_compare.sv",
+    "rtl/mcp_cluster_cull.sv",
     "rtl/mcp_triangle_fetch.sv",
     "rtl/mcp_lane.sv",
+    "rtl/mcp_compact_renumber.sv",
+    "rtl/mcp_compact_packer.sv",
     "rtl/mcp_compact.sv",
     "rtl/mcp_vertex_out.sv",
     "rtl/mcp.sv"
@@ -27,11 +39,29 @@
   ],
   "bench": {
     "top": "mcp_tb",
-    "files": ["tb/mcp_tb.sv"],
+    "files": [
+      "tb/mcp_tb_pkg.sv",
+      "tb/mcp_tb_scoreboard.sv",
+      "tb/mcp_tb_apb_master.sv",
+      "tb/mcp_tb_stream_check.sv",
+      "tb/mcp_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=order",
+      "+test=malformed",
+      "+test=lane_corners",
+      "+test=fp_corners",
+      "+test=commit",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=random_both",
+      "+test=random_prim",
+      "+test=random_vtx"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mcp_model.py",

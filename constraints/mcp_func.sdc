@@ -83,7 +83,11 @@ set_output_delay {*}$apb_clock -max 2000 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[7]}]
 
 # Asynchronous resets
-# rst_n and presetn are asynchronous to both clocks. Each enters its own synchronizer, and rst_n also forces ms_ready, prim_valid and vtx_valid low at once, so their paths are bounded to one core clock period and have no hold check.
+# The router's timer takes a register whose only path starts at a port without an input delay for unconstrained, so each reset has a zero input delay on its own clock. The bound below replaces that clock's requirement.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
+
+# rst_n and presetn are asynchronous to both clocks. Each enters its own synchronizers, and rst_n also forces ms_ready, prim_valid and vtx_valid low at once, so their paths are bounded to one core clock period and have no hold check.
 set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

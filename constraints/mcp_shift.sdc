@@ -30,6 +30,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds both resets inactive while it shifts.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_inputs]
@@ -55,11 +59,6 @@ set_input_delay {*}$apb_clock -max 2000 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 2000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
-
-# Asynchronous resets
-# rst_n and presetn are asynchronous to both clocks and still reach their synchronizers and the stream valids in shift, so they keep the bound of functional mode.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB to core crossing
 # The commit request and the shadow bank reach clk as in functional mode, and the tester's two clocks have no fixed phase.

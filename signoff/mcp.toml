@@ -17,6 +17,24 @@ sdc = ["constraints/mcp_func.sdc"]
 name = "shift"
 sdc = ["constraints/mcp_shift.sdc"]
 
+# Scan pins in functional mode
+# They carry no data there and take the budgets of the other ports on their chain's clock, pclk for chain 7.
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
 # SRAM
 [[macro]]
 name = "fakeram7_64x256"
@@ -40,6 +58,17 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode holds both synchronized resets inactive in shift, so the raw resets reach only the synchronizers, which stay out of the chains"
+
+# Commit handshake and shadow bank
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_view_state.shadow_side.commit_request*", "u_view_state.shadow_side.commit_abort*", "u_view_state.bank_side.commit_ack*"]
+reason = "four-phase commit handshake, each signal through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_view_state.shadow_side.word*"]
+reason = "the shadow bank holds still from the commit request until the acknowledge returns, and the synchronized request enables the copy"
 
 # Scan
 [[inserted]]
