@@ -153,6 +153,41 @@ foreach entry $sram_buffers {
     [expr {$late_mean - [get_property $pin arrival_max_rise]}] [expr {$early_mean - [get_property $pin arrival_min_rise]}]]
 }
 
+# Buffer the outputs that share a net with logic
+# Stitching joins each chain's last QN to its scan_out after the flow buffered the ports, and that QN can also feed logic.
+set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  set buffered [expr {[llength [$net getITerms]] == 1 && [llength $drivers] == 1
+    && [get_property [get_lib_cells -of_objects [get_cells [[lindex $drivers 0] getName]]] is_buffer]}]
+  if {$buffered} {
+    continue
+  }
+  set stem [string map {[ _ ] {}} [$bterm getName]]
+  set port_net [odb::dbNet_create $block ${stem}_port]
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $port_master ${stem}_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  set die [$block getDieArea]
+  set x [expr {min(max([$box xMin], [$die xMin] + round(2.0 * $dbu)), [$die xMax] - round(4.0 * $dbu))}]
+  set y [expr {min(max([$box yMin], [$die yMin] + round(2.0 * $dbu)), [$die yMax] - round(4.0 * $dbu))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "clock repair: [$bterm getName] buffered apart from the logic on [$net getName]"
+}
+detailed_placement
+
 # Time with the built tree
 set ::clock_tree_built 1
 source $::env(FUNCTIONAL_SDC)

@@ -63,6 +63,9 @@ export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/mcp_func.sdc
 export SRAM_CLOCK_LEAD = 110
 export SRAM_CLOCK_REACH = 100
 
+# Output ports
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
+
 # Timing repair
 # Both margins are in ps and cover the step from estimated to extracted wires.
 export SETUP_SLACK_MARGIN = 10

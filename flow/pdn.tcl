@@ -24,10 +24,11 @@ add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset
 
 # Connect the layers
 # V6 in the stack through M7 and V8 need wider cut pitches than the generated arrays, or their spacing rules fail.
+# A stack under a 1.6 um M8 strap keeps to six rows of cuts, since a full array leaves an M6 pad taller than the 0.64 um that M6 allows.
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
 add_pdn_connect -grid block -layers {M5 M6}
-add_pdn_connect -grid block -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid block -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Connect the SRAMs' M4 stripes
