@@ -1,0 +1,7 @@
+run,stage reached,setup WNS ps (slow),setup TNS ps (slow),hold WNS ps (fast),overflow tracks,DRC count,design area um2 (cells and SRAMs),utilization %,record
+stock clock tree trial,detailed route,-54.8,-137.3,+0.2,53,0,25636,42,clock_tree.rst
+own clock tree,clock tree,+15.6,0,+15.0,,,,41.9,clock_tree.rst
+global route at 0.25,global route,+19.2,0,+15.0,29,,,,first_route.rst
+global route at 0.15 on M4 and M6,final,+28.2,0,+13.0,32,0,25376,42,first_route.rst
+first sign-off,sign-off,+34.6,0,+8.4,32,238,25231,41.9,first_signoff.rst
+new netlist with capped grid stacks and port buffers,final,+35.3,0,+9.6,13,0,25459,42,second_signoff.rst
