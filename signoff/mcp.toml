@@ -53,12 +53,6 @@ from = ["presetn"]
 modes = ["func"]
 reason = "APB reset, asynchronous at the pin, synchronized on pclk"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode holds both synchronized resets inactive in shift, so the raw resets reach only the synchronizers, which stay out of the chains"
-
 # Commit handshake and shadow bank
 [[crossing]]
 scheme = "synchroniser"
