@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 BUILD = build
 SYNTH_DIR = $(BUILD)/mcp
@@ -13,7 +14,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json
 
 .PHONY: all synth counts equiv bench mutants place early check-floorplan ci signoff
 
-all: synth counts equiv place
+all: synth counts equiv final
 
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v
@@ -97,6 +98,9 @@ ci:
 	echo "$$passed passed, $$failed failed, $$open skipped"; \
 	test $$failed -eq 0
 
-# Whole sign-off, outside CI
-signoff: synth
-	signoff run $(SIGNOFF_CONFIG)
+# Whole sign-off and the own checks, outside CI
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
