@@ -32,6 +32,7 @@ The internal core reset is asserted from the fourth ``clk`` rising edge after ``
 The APB reset behaves the same way on ``pclk``.
 Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``presetn`` for at least 8 ``pclk`` cycles.
 At power-up, both resets must be asserted together, with the overlap held for at least 8 ``pclk`` cycles.
+From power-up until the internal reset first asserts, the outputs of each domain are undefined.
 
 Ports
 -----

@@ -261,11 +261,11 @@ module mcp_tb;
   // Output monitor
   always @(posedge clk) begin
     cycle++;
-    if (prim_valid === 1'b1 && prim_ready === 1'b1) begin
+    if (stream_checks && prim_valid === 1'b1 && prim_ready === 1'b1) begin
       if (trace) $display("[%0t] primitive beat: last %b count %0d data %h", $realtime, prim_last, prim_count, prim_data);
       scoreboard.primitive_accepted({prim_last, prim_count, prim_data}, cycle);
     end
-    if (vtx_valid === 1'b1 && vtx_ready === 1'b1) begin
+    if (stream_checks && vtx_valid === 1'b1 && vtx_ready === 1'b1) begin
       if (trace) $display("[%0t] vertex beat: last %b data %h", $realtime, vtx_last, vtx_data);
       scoreboard.vertex_accepted({vtx_last, vtx_data});
     end
