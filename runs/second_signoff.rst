@@ -1,0 +1,81 @@
+Second sign-off, on the current netlist
+=======================================
+
+The first sign-off had run on a layout placed from a netlist older than the RTL, and had found the grid's via stacks against the M6 width rule and one unbuffered scan output.
+For this run ``make final`` synthesized the current RTL and rebuilt the layout from it.
+The grid now caps the M5 to M8 stacks at six rows of cuts, and the hook after the clock tree buffers five scan outputs whose last flop also feeds logic::
+
+   clock repair: scan_out[5] buffered apart from the logic on u_compact._00388_
+   [INFO CTS-0901]  Latency 279.7 - 297.1 ps, skew 17.4 ps, largest slew at a register 36.6 ps, wire 28630 um
+   [INFO GRT-9010] 12 gcell edges exceed the adjusted capacity by 13 tracks; all have free tracks.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The whole sign-off then ran with ``--record``, which wrote ``runs/signoff.csv``::
+
+   SIGNOFF FAIL mcp (not signed off): 26 passed; failed: gatesim, crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``rtl``, ``drc`` and ``electrical`` now pass, and DRC found no marker outside the classes that stock blocks also have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First sign-off
+     - Second sign-off
+   * - Setup slack, slow corner
+     - +34.6 ps
+     - +42.6 ps
+   * - Hold slack, fast corner
+     - +8.4 ps
+     - +10.0 ps
+   * - Core clock latency and skew
+     - 286 ps, 35.5 ps
+     - 288 ps, 32.0 ps
+   * - Skew at the port registers
+     - 15.2 ps
+     - 12.5 ps
+   * - Clock slew at the registers
+     - 38.7 ps
+     - 28.8 ps
+   * - Static drop
+     - 1.27%
+     - 1.74%
+   * - Power
+     - 77.0 mW
+     - 77.2 mW
+   * - Placed cells and their area
+     - 85,137 on 12,782 um²
+     - 86,072 on 12,865 um²
+   * - Utilization
+     - 41.9%
+     - 42.1%
+   * - Global route overflow after repair
+     - 32 tracks
+     - 13 tracks
+   * - DRC markers outside the stock classes
+     - 238
+     - 0
+   * - Router violations
+     - 0
+     - 0
+
+The drop rose by half a point with the fewer cuts in each stack and stays well under the specification's 3%.
+
+Failing checks
+--------------
+
+``gatesim`` failed all 22 runs, on the synthesized netlist as on the final one, when every flop starts at 1::
+
+   fail synth/test=lane_corners: fails from ones: BENCH FAIL scoreboard: unexpected primitive beat 0 after the last expected one: last 1 count 7 data ffffffffffffffffffffffffffffffff, after: [66337] power-on reset released
+
+Right after the power-on reset is released, the block sends one primitive beat and one vertex beat of all ones.
+The same bench passed on the netlist of the first sign-off, which was synthesized before the RTL gated the port handshakes with the synchronized core reset, and it fails on the synthesized netlist before any layout step.
+The fault therefore lies in the RTL or its synthesis, most likely an output valid register that lost its own reset when the gating took over, and not in the layout.
+
+``crossings`` failed again on the shift-mode entry for ``rst_n`` and ``presetn`` in the sign-off configuration, which the two reset entries before it already take.
+
+Not checked
+-----------
+
+The DRC deck again sampled 126 of the 630 windows, and 52,643 markers fell in rules that stock blocks also break.
+The SRAMs are black boxes in DRC and LVS, and their timing rests on a typical-only model with a 10% derate, so the SRAM figures are estimates.
