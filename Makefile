@@ -40,9 +40,9 @@ $(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_DIR)/synth.v $(SYNTH_DIR)/lanes1/unit_ce
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench $(SIGNOFF_JOBS)
 
-# Testbench with mutants
+# Testbench with mutants, and coverage since the RTL freeze
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/mutants $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/mutants $(SIGNOFF_JOBS)
 
 # Layout through placement
 # The flow starts from the synthesized netlist, which make marks as up to date so that the flow keeps it.

@@ -60,6 +60,14 @@ The number of cull lanes is the parameter ``LANES`` of ``mcp``.
 Two lanes sustain one 64-vertex, 124-triangle meshlet in 80 cycles.
 One lane needs about 140 cycles for such a meshlet and three fewer vertex copies, so ``LANES`` is 2.
 
+Size
+----
+
+The first synthesis gave 69,297 cells with two lanes and 61,978 with one, against a plan of about 50,000.
+The cluster cull is about 31,000 cells, the compaction about 12,000 and the view state about 6,500, and each of these is above its planned budget.
+The planned size is therefore about 70,000 cells at synthesis and about 85,000 placed with the clock tree, hold buffers and repair, which is within the specification's limit of 100,000.
+The run record of the first synthesis gives the counts by unit.
+
 Memories
 --------
 
@@ -228,3 +236,24 @@ Targets
      - at most 6 cycles
    * - Sustained rate, 64 vertices and 124 triangles a meshlet
      - at most 80 cycles a meshlet
+
+RTL freeze
+----------
+
+The RTL is frozen as of this revision of the specification.
+The bench reaches the sign-off's coverage bars on lines and branches, and every mutant drawn but one is caught.
+A later change to the RTL needs a reason from a report, a review finding or a failing test, and coverage runs in CI from here on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen outline
+     - Value
+   * - H
+     - 207.90 um
+   * - Die and core, bounding box
+     - 291.06 um wide, 207.90 um high, 60,511 um²
+   * - Notch
+     - x above 145.53 um and y above 103.95 um
+   * - Area of the L
+     - 45,384 um²
