@@ -141,11 +141,19 @@ Not covered
 
 * Scan: ``test_mode``, ``scan_en`` and ``scan_in`` stay at 0 and ``scan_out`` is not read.
   The scan shift simulation covers the chains.
-* A write to COMMIT with bit 0 clear while a commit is pending, for which the Registers section gives two rules that disagree.
+* A write to COMMIT with bit 0 clear while a commit is pending, which the Registers section answers with an error.
 * ``rst_n`` between the bank copy and the read of COMMIT = 0.
   The runs request commits only while ``rst_n`` is held or well before it.
 * The 6-cycle bound from the last triangle result to the first primitive beat, which only RTL assertions can see.
   The bench measures the sustained rate alone.
-* Whether a ``presetn`` during which a commit completes leaves the shadow bank or clears it, since both are accepted.
+* Whether a ``presetn`` during which a commit completes clears the shadow bank afterwards, as the Resets section states, since the bench accepts either outcome.
 * ``apb_pready`` and ``apb_pslverr`` outside the access phase, and the read data of a refused access.
 * Clock periods other than the ones given, and ``pclk`` at any period but 5 ns.
+
+Mutants
+-------
+
+The sign-off's mutant check catches 29 of the 30 mutants drawn over all modules and all 20 drawn in control logic.
+The survivor inverts ``hold_plane_enable`` in the cluster cull's compare stage.
+Runs with the plane tests disabled while a plane would reject, added for it, did not catch it, so it may change no output, but no proof of that has been run.
+It stays listed here as a weakness of the bench.
