@@ -272,8 +272,8 @@ Results after global placement
 ------------------------------
 
 The figures below come from a run on the synthesized netlist, with the SRAMs' typical-only model, so the SRAM figures are estimates.
-The committed functional constraints give ``rst_n`` and ``presetn`` no input delay, so the first stages of the three reset synchronizers are unconstrained and the flow stops after global placement.
-The timing below was taken with an input delay of 0 added on those two ports.
+At the time of that run the functional constraints gave ``rst_n`` and ``presetn`` no input delay, so the first stages of the three reset synchronizers were unconstrained and the flow stopped after global placement.
+The timing below was taken with an input delay of 0 on those two ports, which the constraints now have.
 
 .. list-table::
    :header-rows: 1
