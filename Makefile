@@ -12,7 +12,7 @@ SIGNOFF_JOBS = -j 4
 FUNC_SDC = constraints/mcp_func.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 
-.PHONY: all synth counts equiv bench mutants place early check-floorplan ci signoff
+.PHONY: all synth counts equiv bench mutants place early check-floorplan views ci signoff
 
 all: synth counts equiv final
 
@@ -78,6 +78,27 @@ early: $(LAYOUT_PLACED_DEF)
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_PLACED_DEF)
 	PLACED_DEF=$(LAYOUT_PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Hand-off views from the routed block
+# Each corner's timing model is written in a session of its own, from constraints without the driving cell,
+# so that the fast view keeps the fast delays and no arc carries the clock port's driver.
+VIEW_DIR = $(BUILD)/views
+VIEW_SDC = $(VIEW_DIR)/mcp_func_views.sdc
+VIEW_SPEF = $(LAYOUT_RESULTS)/6_final.spef
+
+views: final
+	mkdir -p $(VIEW_DIR)
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEW_SDC)
+	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=none VIEW_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/write_views.tcl
+	for corner in SS FF; do \
+	    VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_DEF=$(FINAL_DEF) VIEW_SDC=$(VIEW_SDC) VIEW_SPEF=$(VIEW_SPEF) \
+	        openroad -no_init -exit scripts/write_views.tcl || exit 1; \
+	done
+	cp $(FINAL_GDS) $(VIEW_DIR)/mcp.gds
+	cp $(FINAL_NETLIST) $(VIEW_DIR)/mcp_final.v
+	cp $(VIEW_SPEF) $(VIEW_DIR)/mcp.spef
+	cp constraints/mcp_func.sdc constraints/mcp_shift.sdc $(VIEW_DIR)/
+	ls -l $(VIEW_DIR)
 
 # Continuous integration
 # A step that fails is open, not failed, while signoff/pending lists it under its own name.
