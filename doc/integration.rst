@@ -11,26 +11,28 @@ Hand-off views
    :header-rows: 1
 
    * - View
-     - Make target
+     - File in ``build/views``
      - Contents
    * - GDS
-     - ``make views``
-     - Merged layout with the SRAMs' abstracts replaced by their layouts
+     - ``mcp.gds``
+     - Merged layout of the cells and wires, in which the SRAMs stand as their abstracts, since the kit has no layout for fakeram7_64x256
    * - LEF
-     - ``make views``
-     - Abstract of the L-shaped outline, with the notch as an obstruction on every layer
+     - ``mcp.lef``
+     - Abstract of the bounding box of the L, with the notch obstructed on every layer
    * - Liberty
-     - ``make views``
-     - Timing models at SS and FF, each written in a session with one corner loaded
+     - ``mcp_SS.lib``, ``mcp_FF.lib``
+     - Timing models, each written in a session with one corner loaded and without the driving cell on the ports
    * - Netlist
-     - ``make views``
+     - ``mcp_final.v``
      - Final netlist with scan chains
    * - SPEF
-     - ``make views``
-     - Extracted parasitics at each corner
+     - ``mcp.spef``
+     - Parasitics extracted from the routed layout, which ASAP7 gives as one set for every corner
    * - SDC
-     - ``make views``
+     - ``mcp_func.sdc``, ``mcp_shift.sdc``
      - The functional and scan-shift constraints
+
+``make views`` builds them all from the routed block.
 
 Clocks and resets
 -----------------
@@ -89,6 +91,6 @@ Scan
 
 Hold ``test_mode`` at 1 for any scan operation, which holds both internal resets inactive.
 With ``scan_en`` at 1 every flop but the reset synchronizers shifts.
-Chains 0 to 6 are on ``clk`` and chain 7 is on ``pclk``, each about 1,200 flops long.
+Chains 0 to 6 are on ``clk`` with 1,988 or 1,989 flops each, and chain 7 is on ``pclk`` with 962 flops.
 The chains invert, because the scan flop has only an inverted output.
 Shift at 100 MHz.
