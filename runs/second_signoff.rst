@@ -93,4 +93,6 @@ The whole sign-off ran once more on the same layout, after the testbench began t
    SIGNOFF PASS mcp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every figure matched the run above, among them setup +42.6 ps and hold +10.0 ps, and the record check found them within 2% of ``runs/signoff.csv``.
-The project's own checks, which ``make signoff`` runs after the command, were not part of this run.
+The project's own checks, which ``make signoff`` runs after the command, then ran on the same layout.
+The four-state, SLVT share (4.1%), scan shift and remap bound checks passed.
+The port skew check failed inside that batch although both of its corner logs ended in PASS, and passed when run again alone, with 16.9 ps at the widest group against a budget of 44.5 ps, so its harness is open.
