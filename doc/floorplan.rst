@@ -189,6 +189,8 @@ Vias join M1 to M2, M2 to M5, M5 to M6 and M8 to M9, and stacks through M6 and M
 The M6 pair takes 0.672 um of every 5.4 um period, from 0.513 um to 1.185 um, and each M8 strap sits in the middle of the free band above it, from 2.749 um to 4.349 um.
 The stacks from M5 therefore land on M6 clear of the other supply.
 The stacks use a cut pitch of 0.078 um and the M8 to M9 vias one of 0.114 um, because the generated arrays are closer than the V6 and V8 spacing rules allow.
+Each M5 to M8 stack is capped at six rows of cuts.
+Filled to the full 1.6 um of the M8 strap, a stack's M6 pad stood 1.536 um tall on a layer whose shapes may be at most 0.64 um wide, and the DRC deck flagged it, so the cap gives pads of 0.444 um.
 
 The grid generator also makes pins where the M6 and M8 straps meet the die edge.
 The flow removes them, so that the M9 straps are the block's only supply pins.
@@ -196,7 +198,8 @@ The kit gives M8 and M9 no resistance, so the flow's layer parasitics add 8.4e-3
 
 A static drop analysis of the placed design, at the slow corner with an activity of 0.1 on every net and the grid fed over its M9 straps, estimated 54.6 mW and a worst drop of 3.05% on VDD and 2.79% on VSS.
 The worst drops lie under two clock gates at (64, 63) um, whose gated clock nets have no tree yet, and the worst SRAM, V0, sees 2.0%.
-The clock tree spreads the gates' load, so the estimate is to be repeated on the routed design with the workload's activity.
+The clock tree spreads the gates' load.
+On the routed design with the workload's activity, the sign-off run measured a worst static drop of 1.74% (12.2 mV), within the 3% limit.
 
 Placement
 ---------
@@ -337,3 +340,31 @@ The input stage spreads along the SRAM columns, where it writes every copy, and 
 
 A trial of the stock flow beyond placement, through the clock tree and detailed routing, routed this floorplan with no router violations and 82 tracks of global-route overflow, most of them on M6.
 With abutted lane copies the same trial had left 12 spacing faults and shorts at the copies' lowest pins, which led to the gaps above.
+
+Clock tree and routing
+----------------------
+
+The hook before the tree estimates clock wires on M5, takes the eight SRAM clock pins off ``clk``, and builds the core tree from BUFx12f buffers under a BUFx24 root with its skew bounded to 30 ps.
+The hook after the tree gives each SRAM a BUFx12f of its own beside its clock pin, fed from the register tree's net whose arrival lies nearest 110 ps before the registers' mean arrival at SS, so that the SRAM inputs meet their hold without delay chains.
+V0, V3 and VO find no net that early within 100 um, and get 14 to 38 ps of lead at FF instead of about 60 ps, which hold repair covers.
+The same hook buffers every output port whose net also feeds logic, sets ``clock_tree_built``, sources the functional constraints again so that the port budgets count from the registers' mean arrival, and repairs setup and hold at both corners with margins of 10 and 15 ps.
+
+Signals route on M2 to M7 and clocks on M4 to M7.
+Global routing keeps the platform's reserve of 0.25 on every layer but M4 and M6, which carry the SRAM pin wires and get 0.15.
+The run records give the overflow, the slack at each stage and the sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - Result
+   * - ``make place``
+     - Placed design, ``3_place.def``
+   * - ``make cts``
+     - Clock tree, setup and hold repair, ``4_cts.odb``
+   * - ``make route``
+     - Global and detailed routing, ``5_route.odb``
+   * - ``make final``
+     - Final DEF, netlist and merged GDS in ``build/mcp``
+   * - ``make views``
+     - Hand-off views in ``build/views``
