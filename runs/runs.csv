@@ -1,4 +1,6 @@
 run,stage reached,setup WNS ps (slow),setup TNS ps (slow),hold WNS ps (fast),overflow tracks,DRC count,design area um2 (cells and SRAMs),utilization %,record
+first synthesis with two lanes,synthesis,-173,,,,,22284,49.8,synthesis.rst
+L floorplan and scan stitching,global placement,-26.5,-247.2,,,,,53.4,placement.rst
 stock clock tree trial,detailed route,-54.8,-137.3,+0.2,53,0,25636,42,clock_tree.rst
 own clock tree,clock tree,+15.6,0,+15.0,,,,41.9,clock_tree.rst
 global route at 0.25,global route,+19.2,0,+15.0,29,,,,first_route.rst

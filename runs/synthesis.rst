@@ -53,6 +53,7 @@ Each register keeps its polarity, so most flops come as an inverted-output flop 
      - 69,297
 
 Two lanes hold 14,908 registers and 22,284 um² of cells and SRAMs, of which the SRAMs are 12,449 um².
+Synthesis reports a worst slack of −173 ps with ideal clocks and wires estimated by fan-out, before any repair, and the first placement brought it to −26.5 ps.
 The cluster cull is 24% over its plan.
 Its four 24x24 multipliers take about 7,400 cells and the five alignment units another 7,400, so the exact 560-bit sum costs more than the review's estimate, and no function was cut to reach the plan.
 The view state is over its plan because its three banks of 960 bits (shadow and two active) alone need 2,880 flops.
