@@ -46,12 +46,12 @@ Review of the first plan
      - A 16-triangle meshlet behind a fully surviving 124-triangle one sees its first beat 29 cycles after its last survivor bit.
      - medium
      - The fetch holds a meshlet's last triangle pair until the previous meshlet's beats will leave within the bound, and the prefix array waits for the previous meshlet's last renumbered beat.
-     - RTL assertions on the bound, the compaction unit bench, bench run ``order``
+     - RTL assertions on the bound, the compaction unit bench (``make remap-bound``), bench run ``order``
    * - DR-7
      - A clock gate's enable powers up at 0, the bank behind it never sees its synchronous reset, and a slot that reads full holds ``ms_ready`` low.
      - medium
      - Every bank's synchronous clear forces its clock gate's enable.
-     - Four-state simulation after reset, gate-level runs from random and all-ones starts
+     - Four-state reset check (``make xstate``), the sign-off's gate-level runs from random and all-ones starts
    * - DR-8
      - The exact cone compare needs d·d and cutoff²·s, while all three multipliers are busy in every issue cycle.
      - low
@@ -61,12 +61,12 @@ Review of the first plan
      - An SRAM clock 110 ps early at SS leaves about 590 ps on every SRAM input path.
      - low
      - SRAM input paths are budgeted at 590 ps, and every SRAM input is registered beside its column.
-     - Placed timing report of the SRAM input paths at SS
+     - Run record of the first placement (SRAM input slack at SS) and the sign-off's setup slack
    * - DR-10
      - The exact sum with three multipliers comes to about 18,000 cells before the subtract stage, the compare multiplier and operand selection.
      - low
      - The cluster cull is budgeted at 25,000 cells and the block at about 60,000 placed cells.
-     - Cell count by unit at the first synthesis
+     - Run record of the first synthesis (cells by unit)
 
 Second review
 -------------
@@ -84,7 +84,7 @@ Second review
      - At power-up the commit request flop holds 1 and the shadow bank holds random bits. ``presetn`` protects a pending commit, so the random bank becomes current after the reset.
      - high
      - A copy of ``rst_n`` is synchronized into ``pclk``. While both resets are asserted, the request and the shadow bank are cleared unconditionally. Both resets must overlap at power-up.
-     - Bench run ``core_reset`` (both resets), gate-level runs from all-ones starts
+     - Bench run ``core_reset`` (both resets), the sign-off's gate-level runs from all-ones starts
    * - R2-2
      - ``rst_n`` asserted asynchronously drops ``ms_ready`` inside the exporter's setup window, and ``presetn`` reaches some shadow flops a cycle before the request flop.
      - medium
