@@ -9,9 +9,9 @@ The hooks in ``flow/clock_tree.tcl`` and ``flow/clock_repair.tcl`` now take the 
 Each SRAM then gets a BUFx12f of its own beside its clock pin, fed from the register tree net whose arrival, with the buffer and the wire to it, lies nearest 110 ps before the registers' mean at the slow corner.
 The SDC is sourced again with the tree in place, so the port budgets count from the registers' mean arrival, and setup and hold are repaired at both corners with margins of 10 and 15 ps.
 
+The tree builder reported latencies of 273.1 to 296.7 ps, 23.7 ps of skew and 38.3 ps of slew at the registers (its log line is kept with the tool notes in ``tools/log_excerpts.rst``).
 From the log of the clock tree step::
 
-   [INFO CTS-0901]  Latency 273.1 - 296.7 ps, skew 23.7 ps, largest slew at a register 38.3 ps, wire 28486 um
    clock repair: 13927 registers on clk, mean arrival 316.6 ps slow, 163.1 ps fast
    clock repair: u_vertex_copy_1.memory from clknet_2_0__f_clk, 118.2 ps before the mean at the slow corner, 57.0 ps at the fast
    clock repair: u_vertex_copy_0.memory from clknet_leaf_4_clk, 43.5 ps before the mean at the slow corner, 19.0 ps at the fast

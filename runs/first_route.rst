@@ -9,11 +9,9 @@ Every such edge still had free tracks, so the reserve alone was short.
 The route hook (``flow/global_route.tcl``, run before global routing) lowers the reserve on the two horizontal layers that carry the SRAM pin wires, M4 and M6, to 0.15.
 The placer still reads the platform's adjustments, so placement is unchanged.
 
-From the global route log::
-
-   [INFO LPN-0155] Adjustments of layers: M2 25%, M3 25%, M4 15%, M5 25%, M6 15%, M7 25%.
-   [INFO GRT-9010] 32 gcell edges exceed the adjusted capacity by 32 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (160.7, 83.2) (163.0, 85.5) um: 104% of what detailed routing can fill; 0.2% of the die is above 100%.
+The global route then took reserves of 25% on M2, M3, M5 and M7 and 15% on M4 and M6, and left 32 gcell edges over the adjusted capacity by 32 tracks, all with free tracks.
+Its tightest area, at (160.7, 83.2) to (163.0, 85.5) um, stood at 104% of what detailed routing can fill, and 0.2% of the die stood above 100%.
+The router's own log lines are kept with the tool notes in ``tools/log_excerpts.rst``.
 
 .. list-table::
    :header-rows: 1

@@ -6,9 +6,9 @@ For this run ``make final`` synthesized the current RTL and rebuilt the layout f
 The grid now caps the M5 to M8 stacks at six rows of cuts, and the hook after the clock tree buffers five scan outputs whose last flop also feeds logic::
 
    clock repair: scan_out[5] buffered apart from the logic on u_compact._00388_
-   [INFO CTS-0901]  Latency 279.7 - 297.1 ps, skew 17.4 ps, largest slew at a register 36.6 ps, wire 28630 um
-   [INFO GRT-9010] 12 gcell edges exceed the adjusted capacity by 13 tracks; all have free tracks.
    [INFO DRT-0199]   Number of violations = 0.
+
+The tree builder reported latencies of 279.7 to 297.1 ps and 17.4 ps of skew, and global routing left 12 gcell edges over capacity by 13 tracks, all with free tracks (log lines in ``tools/log_excerpts.rst``).
 
 The whole sign-off then ran with ``--record``, which wrote ``runs/signoff.csv``::
 
