@@ -12,7 +12,7 @@ SIGNOFF_JOBS = -j 4
 FUNC_SDC = constraints/mcp_func.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 
-.PHONY: all synth counts equiv bench mutants place early check-floorplan views ci signoff
+.PHONY: all synth counts equiv bench mutants unit place early check-floorplan views ci signoff
 
 all: synth counts equiv final
 
@@ -79,6 +79,27 @@ early: $(LAYOUT_PLACED_DEF)
 check-floorplan: $(LAYOUT_PLACED_DEF)
 	PLACED_DEF=$(LAYOUT_PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Unit benches of the lane, the view state and the cluster cull, in Verilator
+UNIT_DIR = $(BUILD)/unit
+UNIT_FLAGS = --binary --timing --timescale 1ns/1ps --x-initial unique -Wno-fatal -Irtl -j 4
+LANE_UNIT = rtl/mcp_pkg.sv rtl/mcp_lane.sv tests/unit/lane_tb.sv
+VIEW_UNIT = rtl/mcp_pkg.sv sim/ICGx1_ASAP7_75t_L.sv rtl/mcp_clock_gate.sv rtl/mcp_sync.sv rtl/mcp_reset_sync.sv \
+    rtl/mcp_view_shadow.sv rtl/mcp_view_banks.sv rtl/mcp_view_state.sv tests/unit/view_state_tb.sv
+CLUSTER_UNIT = rtl/mcp_pkg.sv rtl/mcp_clock_gate.sv sim/ICGx1_ASAP7_75t_L.sv $(filter rtl/mcp_cluster_%,$(RTL_FILES)) \
+    tests/unit/cluster_cull_tb.sv
+
+unit:
+	@mkdir -p $(UNIT_DIR)
+	verilator $(UNIT_FLAGS) --Mdir $(UNIT_DIR)/lane --top-module lane_tb -o tb $(LANE_UNIT) > $(UNIT_DIR)/lane.build.log
+	$(UNIT_DIR)/lane/tb | tee $(UNIT_DIR)/lane.log | tail -n 3
+	grep -q "^PASS" $(UNIT_DIR)/lane.log && ! grep -q "FAIL" $(UNIT_DIR)/lane.log
+	verilator $(UNIT_FLAGS) --Mdir $(UNIT_DIR)/view_state --top-module view_state_tb -o tb $(VIEW_UNIT) > $(UNIT_DIR)/view_state.build.log
+	$(UNIT_DIR)/view_state/tb +verilator+rand+reset+2 | tee $(UNIT_DIR)/view_state.log | tail -n 3
+	grep -q "^PASS" $(UNIT_DIR)/view_state.log && ! grep -q "FAIL" $(UNIT_DIR)/view_state.log
+	verilator $(UNIT_FLAGS) --Mdir $(UNIT_DIR)/cluster_cull --top-module cluster_cull_tb -o tb $(CLUSTER_UNIT) > $(UNIT_DIR)/cluster_cull.build.log
+	$(UNIT_DIR)/cluster_cull/tb | tee $(UNIT_DIR)/cluster_cull.log | tail -n 3
+	grep -q "^PASS" $(UNIT_DIR)/cluster_cull.log && ! grep -q "FAIL" $(UNIT_DIR)/cluster_cull.log
+
 # Hand-off views from the routed block
 # Each corner's timing model is written in a session of its own, from constraints without the driving cell,
 # so that the fast view keeps the fast delays and no arc carries the clock port's driver.
@@ -102,7 +123,7 @@ views: final
 
 # Continuous integration
 # A step that fails is open, not failed, while signoff/pending lists it under its own name.
-CI_STEPS = synth counts place equiv early check-floorplan mutants
+CI_STEPS = synth counts place equiv early check-floorplan unit mutants
 
 ci:
 	@passed=0; failed=0; open=0; \
