@@ -9,3 +9,4 @@ first sign-off,sign-off,+34.6,0,+8.4,32,238,25231,41.9,first_signoff.rst
 new netlist with capped grid stacks and port buffers,final,+35.3,0,+9.6,13,0,25459,42,second_signoff.rst
 second sign-off,sign-off,+42.6,0,+10.0,13,0,25313,42.1,second_signoff.rst
 third sign-off with fixed bench and configuration,sign-off,+42.6,0,+10.0,13,0,25313,42.1,second_signoff.rst
+make signoff from a clean checkout of 74da833,sign-off,+42.6,0,+10.0,13,0,25313,42.1,second_signoff.rst

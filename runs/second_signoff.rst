@@ -96,3 +96,14 @@ Every figure matched the run above, among them setup +42.6 ps and hold +10.0 ps,
 The project's own checks, which ``make signoff`` runs after the command, then ran on the same layout.
 The four-state, SLVT share (4.1%), scan shift and remap bound checks passed.
 The port skew check failed inside that batch although both of its corner logs ended in PASS, and passed when run again alone, with 16.9 ps at the widest group against a budget of 44.5 ps, so its harness is open.
+
+Clean checkout
+--------------
+
+``make signoff`` then ran in a fresh clone of commit 74da833, with an empty build folder.
+It synthesized the RTL, rebuilt the layout at the flow's pinned eight threads, ran the whole sign-off and the own checks, and ended::
+
+   SIGNOFF PASS mcp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   checks passed: xstate slvt-share port-skew scan-shift remap-bound
+
+Every recorded figure came out as in the run above, so the layout is rebuilt exactly from committed files.
