@@ -149,6 +149,8 @@ Not covered
 * Whether a ``presetn`` during which a commit completes clears the shadow bank afterwards, as the Resets section states, since the bench accepts either outcome.
 * ``apb_pready`` and ``apb_pslverr`` outside the access phase, and the read data of a refused access.
 * Clock periods other than the ones given, and ``pclk`` at any period but 5 ns.
+* The RTL's own assertions from an all-ones start, where they fire before the reset synchronizers assert, so such runs need the assertions off.
+  The gate-level runs of the sign-off cover those starts.
 
 Mutants
 -------
