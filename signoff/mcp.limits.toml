@@ -84,3 +84,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_meshlet"
 max = 80
+
+# Outline fixed at RTL freeze: the bounding box of the L, 291.06 x 207.90 um, from 50% utilization of the L's area
+[[goal]]
+figure = "die_area_um2"
+min = 60511
+max = 60512
