@@ -26,21 +26,45 @@ if ! command -v openroad > /dev/null; then
     exit 1
 fi
 mkdir -p "$work_dir"
+
+# Hold the work folder for this run alone
+# A second run in the same folder would delete and rewrite the logs that this one reads back.
+exec 9> "$work_dir/lock"
+if ! flock -n 9; then
+    echo "port skew: another run is using $work_dir, waiting for it to end"
+    if ! flock -w 3600 9; then
+        echo "port skew: $work_dir still in use after an hour"
+        echo "FAIL"
+        exit 1
+    fi
+fi
 rm -f "$work_dir"/*.txt "$work_dir"/*.log
 
-# Time both corners side by side, two threads each
+# Time both corners side by side, one thread each
 echo "port skew: timing $design_def at the slow and fast corners, logs in $work_dir"
+declare -A timer
 for corner in slow fast; do
     DESIGN_DEF=$design_def SDC_FILE=$sdc_file CORNER=$corner REPORT=$work_dir/$corner.txt \
-        timeout 1800 openroad -no_init -exit -threads 2 "$script_dir/port_skew.tcl" > "$work_dir/$corner.log" 2>&1 &
+        timeout 1800 openroad -no_init -exit -threads 1 "$script_dir/port_skew.tcl" > "$work_dir/$corner.log" 2>&1 9>&- &
+    timer[$corner]=$!
 done
-wait
 
 # Show each corner's progress and verdict
+# A corner passes only if its own timer exited cleanly, ended its log with PASS and wrote its table.
 failed=0
 for corner in slow fast; do
+    wait "${timer[$corner]}"
+    status=$?
     grep -E '^(port skew:|PASS$|FAIL$|Error)' "$work_dir/$corner.log"
-    if ! tail -n 1 "$work_dir/$corner.log" | grep -qx PASS; then
+    if [ "$status" -eq 124 ]; then
+        echo "port skew: the $corner corner did not end within 1800 s"
+        failed=1
+    elif [ "$status" -ne 0 ]; then
+        echo "port skew: the $corner corner's timer exited with $status"
+        failed=1
+    fi
+    if [ "$(tail -n 1 "$work_dir/$corner.log")" != PASS ]; then
+        echo "port skew: the $corner corner did not pass"
         failed=1
     fi
     if [ ! -f "$work_dir/$corner.txt" ]; then
