@@ -34,63 +34,436 @@ Hand-off views
 
 ``make views`` builds them all from the routed block.
 
-Clocks and resets
+Outline and notch
 -----------------
 
-Drive ``clk`` at 1.125 GHz and ``pclk`` at 200 MHz from unrelated sources.
-Both clocks must run while their reset is held.
-Assert ``rst_n`` and ``presetn`` together at power-up and hold the overlap for at least 8 ``pclk`` cycles, so that no commit is left pending.
+The block is an L.
+Its origin is the lower left corner, and the DEF gives the outline as a polygon of six corners.
 
-Reset the primitive setup unit together with ``rst_n``.
-A reset cuts any meshlet in flight, and an output stream cut in this way ends without its last beat.
-The block drops the rest of a cut input meshlet by itself, so the exporter needs no reset.
+.. list-table::
+   :header-rows: 1
 
-Timing at the boundary
-----------------------
+   * - Figure
+     - Value
+   * - Bounding box
+     - 291.06 x 207.90 um, 60,511 um²
+   * - Corners of the L
+     - (0, 0), (0, 207.90), (145.53, 207.90), (145.53, 103.95), (291.06, 103.95), (291.06, 0)
+   * - Notch
+     - x from 145.53 to 291.06 um, y from 103.95 to 207.90 um
+   * - Area of the L
+     - 45,384 um²
+   * - Row and site grid
+     - rows of 0.27 um from y = 0, sites of 0.054 um from x = 0
+
+The notch is left free for the tessellator's buffers, which you place there.
+The block keeps out of it on every layer from M1 to Pad: it has no rows, cells, wires, vias, pins or supply straps in the notch.
+Its own cells and signal wires run up to both notch edges, so treat each edge as the edge of any other block.
+Both edges lie on the row and site grid, so rows that you cut in the notch line up with the block's.
+
+The LEF abstract is the bounding box with the notch filled by obstructions on every layer, since a LEF macro is a rectangle.
+Take the free area from the DEF outline, or remove those obstructions in your floorplan, or your placer will keep the tessellator's buffers out of the notch.
+
+Pins
+----
+
+Every signal pin is a rectangle on the die edge.
+The table gives the placed pins of the routed layout that the third sign-off run checked, on the tree of commit 05068de.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
+     - Pins
      - Edge
-     - Budget
+     - Span along the edge
+     - Layers
    * - ``ms_*``
-     - West
-     - Inputs arrive up to 445 ps after the clock, and ``ms_ready`` leaves within 444 ps
-   * - ``prim_*``, ``vtx_*``
-     - East
-     - Outputs are valid 355 ps before the next clock edge, and readies may arrive up to 355 ps after it
-   * - ``apb_*``
+     - 261, ``ms_ready`` the only output
+     - West, x = 0
+     - y from 41.87 to 60.56 um
+     - M4 (162), M6 (99)
+   * - ``prim_*``
+     - 134, ``prim_ready`` the only input
+     - East, x = 291.06 um
+     - y from 35.05 to 52.11 um
+     - M4 (86), M6 (48)
+   * - ``vtx_*``
+     - 67, ``vtx_ready`` the only input
+     - East, x = 291.06 um
+     - y from 47.44 to 52.04 um
+     - M4 (43), M6 (24)
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - 83, ``pclk`` at x = 58.26 um and ``presetn`` at x = 66.32 um
+     - South, y = 0
+     - x from 37.52 to 66.32 um
+     - M5 (48), M7 (35)
+   * - ``clk``
+     - 1
      - South
-     - 2.0 ns in and out on ``pclk``
+     - x = 110.12 um
+     - M5
+   * - ``rst_n``, ``scan_en``
+     - 2
+     - South
+     - x = 129.42 and 125.96 um
+     - M5
+   * - ``test_mode``
+     - 1
+     - South
+     - x = 199.31 um
+     - M7
+   * - ``scan_in[3:0]``
+     - 4
+     - South
+     - x from 83.24 to 83.44 um
+     - M5, M7
+   * - ``scan_in[7:4]``
+     - 4
+     - South
+     - x from 207.63 to 207.85 um
+     - M5, M7
+   * - ``scan_out[7:0]``
+     - 8
+     - South
+     - x from 174.99 to 176.17 um
+     - M5, M7
 
-Budgets count from the mean clock arrival at the block's port registers, so the block's insertion delay must be matched by the neighbouring units' clock taps.
-The constraints state the driver (BUFx2 LVT) and the 4 fF load assumed at every port.
-
-Programming the view state
---------------------------
-
-#. Write CONTROL, the six planes, the camera and the screen edges.
-#. Write 1 to COMMIT.
-#. Poll COMMIT until bit 0 reads 0.
-
-Meshlets whose descriptors are sent after step 3 use the new state.
-Meshlets sent during the commit may use either the old or the new state, and switch once.
-A write during a pending commit is refused with ``apb_pslverr``.
+The pins of each interface sit close together within the stretch of edge that the floorplan allows them, so your wires to a neighbouring unit can stay short.
+Signals inside the block route on M1 to M7 only.
 
 Power
 -----
 
 The block's supply pins are its M9 straps, VDD and VSS.
-Connect them from the engine's grid at every strap.
-The static drop inside the block is held to its own 3% share, and the engine's grid drop adds to it.
-Take 4 mW for each SRAM in IR analysis.
+They belong to the grid below, which the flow builds from the cells' rails up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of each net
+     - Offset
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - rows
+     - rails on the cells' supply pins
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - 0.3 um
+     - straps across the rows and over the SRAMs' M4 supply stripes
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - 0.513 um
+     - straps
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 21.6 um
+     - 2.749 um
+     - main mesh
+   * - M9
+     - vertical
+     - 1.6 um
+     - 21.6 um
+     - 2.7 um
+     - main mesh and the supply pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 straps
+     - Centres of the straps
+     - Extent in y
+   * - VSS
+     - 14, 1.6 um wide
+     - x = 2.7 + 21.6 k um, k = 0 to 13
+     - 0 to 207.90 um for x below 145.53 um, 0 to 102.95 um in the east arm
+   * - VDD
+     - 13, 1.6 um wide
+     - x = 13.5 + 21.6 k um, k = 0 to 12
+     - 0 to 207.90 um for x below 145.53 um, 0 to 102.95 um in the east arm
+
+VSS and VDD straps alternate 10.8 um apart.
+Strap the engine's grid to every one of them.
+The block uses M9 itself, so your straps cross it on the Pad layer, which is free over the whole L, and drop V9 vias onto each M9 strap.
+
+Static drop
+~~~~~~~~~~~
+
+The specification allows a static drop of 3% per rail from the engine's supply to any cell.
+The block's drop and your grid's drop add, so the 3% is shared out between the two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the 3%
+     - Limit
+     - Measured
+   * - Block, from its M9 pins to its cells
+     - 2.0% (14 mV)
+     - VDD 1.74% (12.2 mV) at the clock buffer of V0, VSS 1.31% (9.2 mV) at VO
+   * - Engine grid, from the supply to the block's M9 pins
+     - 1.0% (7 mV)
+     - yours to measure, with the eight blocks at the workload power below
+
+The block takes 2.0%, above its measured drop so that a rebuilt layout still fits, and leaves 1.0% to your grid.
+The measured drops come from the third sign-off run, on the tree of commit 05068de, with the workload's activity, ideal supplies on the M9 pins and 4 mW for each SRAM.
+The percentages are of the 0.70 V supply that the run used.
+
+Workload power
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Clock network
+     - 5.01 mW
+   * - Flops
+     - 9.54 mW
+   * - Logic
+     - 5.23 mW
+   * - SRAMs, an estimate
+     - 57.38 mW
+   * - Total
+     - 77.16 mW
+   * - Of the total, leakage
+     - 1.18 mW
+   * - Workload run, length and energy
+     - 2,977.7 ns, 229.8 nJ
+
+The figures come from the third sign-off run, on the tree of commit 05068de, at the typical corner with the activity of the testbench's sustained workload run.
+The kit's SRAM has only an abstract model, so the SRAM share and the total are estimates.
+
+Clocks
+------
+
+Drive ``clk`` at 1.125 GHz and ``pclk`` at 200 MHz from unrelated sources.
+Each clock's tree inside the block starts at its pin, and the block's registers take the edge after the insertion delay below.
+Balance your tree with each clock pin of the block as a sink whose insertion delay is that mean arrival.
+The block's ``clk`` pin then takes its edge 287.6 ps before the exporter's and the setup unit's registers at the slow corner, and 172.9 ps before them at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``clk`` at SS
+     - ``clk`` at FF
+     - ``pclk`` at SS
+     - ``pclk`` at FF
+   * - Mean clock arrival at the registers, from the pin
+     - 287.6 ps
+     - 172.9 ps
+     - 206.5 ps
+     - 122.3 ps
+   * - Skew at the port registers
+     - 12.5 ps (740 registers)
+     - 9.7 ps (740 registers)
+     - 7.0 ps (964 registers)
+     - 6.6 ps (964 registers)
+   * - Skew over every register of the clock
+     - 32.0 ps
+     -
+     -
+     -
+
+The figures come from the third sign-off run, on the tree of commit 05068de, with parasitics extracted from the routed layout and a BUFx2 driving each clock pin, as the constraints assume.
+At the typical corner the mean arrivals are 213.9 ps on ``clk`` and 152.9 ps on ``pclk``.
+The eight SRAM clocks are taken from the register tree ahead of the registers, so they add nothing that you need to balance.
+
+Timing at the boundary
+----------------------
+
+The port budgets of the specification count from the mean clock arrival at the block's port registers, not from the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget for setup
+     - Budget for hold
+   * - ``ms_valid``, ``ms_data``, ``ms_kind``, ``ms_last``
+     - West
+     - ``clk``
+     - arrive at most 445 ps after the edge
+     - change no earlier than the edge
+   * - ``ms_ready``
+     - West
+     - ``clk``
+     - leaves within 444 ps of the edge, 445 ps before the next
+     - changes no earlier than the edge
+   * - ``prim_valid``, ``prim_data``, ``prim_count``, ``prim_last``, ``vtx_valid``, ``vtx_data``, ``vtx_last``
+     - East
+     - ``clk``
+     - leave within 534 ps of the edge, 355 ps before the next
+     - change no earlier than the edge
+   * - ``prim_ready``, ``vtx_ready``
+     - East
+     - ``clk``
+     - arrive at most 355 ps after the edge
+     - change no earlier than the edge
+   * - ``apb_*``
+     - South
+     - ``pclk``
+     - 2.0 ns in and out
+     - change no earlier than the edge
+   * - ``scan_in``, ``scan_out``, chains 0 to 6, functional mode
+     - South
+     - ``clk``
+     - 445 ps in and out
+     - change no earlier than the edge
+   * - ``scan_in[7]``, ``scan_out[7]``, functional mode
+     - South
+     - ``pclk``
+     - 2.0 ns in and out
+     - change no earlier than the edge
+   * - Every port, scan shift at 10 ns
+     - all
+     - both
+     - 2.0 ns in and out
+     - change no earlier than the edge
+   * - ``rst_n``, ``presetn``
+     - South
+     - none
+     - asynchronous
+     - asynchronous
+
+The constraints assume a BUFx2 (LVT) driving every input and 4 fF on every pin.
+In the third sign-off run, on the tree of commit 05068de, the outputs kept 134.9 ps of setup margin at the slow corner (``ms_ready``) and 36.9 ps of hold margin at the fast corner (``apb_pready``).
+
+Resets
+------
+
+Each reset enters a synchronizer of its own clock and acts on its domain alone.
+Both clocks must run while their reset is held.
+
+#. At power-up, assert ``rst_n`` and ``presetn`` together.
+#. Until the fourth rising ``clk`` edge after ``rst_n`` falls, the core outputs (``ms_ready``, ``prim_*``, ``vtx_*``) are undefined, and until the fourth ``pclk`` edge after ``presetn`` falls, so are the APB outputs. Keep the exporter idle, hold the setup unit in reset and make no APB access until then.
+#. Hold both resets for at least 8 ``pclk`` cycles (40 ns) of overlap. This clears the shadow bank and any commit request.
+#. Release them. Each domain leaves reset at the fourth rising edge of its clock after its pin rises, and ``ms_ready``, ``prim_valid`` and ``vtx_valid`` stay low until the core domain does.
+#. In the first cycle after the core reset ends, the block accepts a descriptor beat and discards any other beat. An APB access in the first cycle after the APB reset ends completes as usual.
+
+Later, either reset may be asserted alone, for at least 8 cycles of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect at the ports
+   * - ``rst_n`` alone
+     - ``ms_ready``, ``prim_valid`` and ``vtx_valid`` fall at the fourth ``clk`` edge after ``rst_n`` falls, and every meshlet in flight is lost. A beat accepted before then is lost with its meshlet. The shadow bank keeps its contents.
+   * - ``presetn`` alone
+     - ``apb_pready`` stays low, so an access waits. Meshlet traffic goes on.
+
+The port handshakes are gated by the synchronized reset, not by ``rst_n`` itself, so they change only on a ``clk`` edge.
+Reset the primitive setup unit together with ``rst_n``, since an output stream cut by the reset ends without its last beat.
+The block drops the rest of a cut input meshlet by itself, so the exporter needs no reset.
+
+Programming the view state
+--------------------------
+
+APB accesses take no wait states.
+Write only the registers that change, since the shadow bank keeps its contents, also through a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Address
+     - Data
+   * - 1
+     - Write CONTROL
+     - 0x000
+     - test enables in bits 7:0
+   * - 2
+     - Write PLANE, plane i (0 to 5), component k (A, B, C, D)
+     - 0x010 + 16i + 4k
+     - FP32
+   * - 3
+     - Write CAMERA x, y, z
+     - 0x070, 0x074, 0x078
+     - FP32
+   * - 4
+     - Write X_MIN, X_MAX, Y_MIN, Y_MAX
+     - 0x080, 0x084, 0x088, 0x08C
+     - signed, 8 fractional bits, in bits 21:0
+   * - 5
+     - Write COMMIT
+     - 0x100
+     - 1
+   * - 6
+     - Read COMMIT until bit 0 reads 0
+     - 0x100
+     -
+
+Every meshlet whose descriptor is accepted after step 6 uses the new state.
+Meshlets accepted during the commit may use either the old or the new state, and switch once.
+With no meshlet in flight a commit completes within 20 ``clk`` and 10 ``pclk`` cycles.
+A write to the shadow bank or to COMMIT while a commit is pending is refused with ``apb_pslverr`` and changes nothing.
 
 Scan
 ----
 
-Hold ``test_mode`` at 1 for any scan operation, which holds both internal resets inactive.
-With ``scan_en`` at 1 every flop but the reset synchronizers shifts.
-Chains 0 to 6 are on ``clk`` with 1,988 or 1,989 flops each, and chain 7 is on ``pclk`` with 962 flops.
-The chains invert, because the scan flop has only an inverted output.
-Shift at 100 MHz.
+Hold ``test_mode`` at 1 for any scan operation, which holds both internal resets inactive, and hold ``rst_n`` and ``presetn`` high while you shift.
+With ``scan_en`` at 1 every flop except the 18 of the reset and commit synchronizers shifts from its chain's ``scan_in`` to its ``scan_out``.
+Shift at 100 MHz on both clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``clk``
+     - 1,988
+     - same
+   * - 1
+     - ``clk``
+     - 1,988
+     - same
+   * - 2
+     - ``clk``
+     - 1,989
+     - inverted
+   * - 3
+     - ``clk``
+     - 1,988
+     - same
+   * - 4
+     - ``clk``
+     - 1,989
+     - inverted
+   * - 5
+     - ``clk``
+     - 1,988
+     - same
+   * - 6
+     - ``clk``
+     - 1,989
+     - inverted
+   * - 7
+     - ``pclk``
+     - 962
+     - same
+
+The lengths come from the final netlist of the layout that the third sign-off run checked, on the tree of commit 05068de, traced by ``scripts/scan_chains.py``.
+The scan flop has only an inverted output, so the data inverts at every flop, and a chain of odd length delivers its pattern inverted.
+Chains 0 to 6 each hold one stripe of the core clock's flops, taken from west to east, and chain 7 holds every flop on ``pclk``.
+The flow writes the order of every chain, from ``scan_in`` to ``scan_out``, to ``scan_chains.txt`` among its reports.
