@@ -70,3 +70,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first global placement, and scan_out is tied low until then"
+
+# Faults of the own checks
+[[fault]]
+name = "unreset_vertex_word"
+patch = "tests/faults/unreset_vertex_word.patch"
+command = "make xstate -o build/mcp/synth.v"
+says = "[84.455 ns] ERROR vtx_valid is unknown: x"
+needs = ["build/mcp/synth.v"]
+
+[[fault]]
+name = "slvt_logic"
+build = '''sed -i -E '/^ +- [^ ]+ (SDF|DFF|ICG)/!s/^( +- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)L /\1SL /' build/mcp/final.def'''
+command = "make slvt-share SLVT_DESIGN=build/mcp/final.def"
+says = "FAIL: SLVT share 82.6% is above 28%"
+needs = ["build/mcp/final.def"]
+
+[[fault]]
+name = "late_port_clock"
+build = "python3 tests/faults/late_port_clock.py build/mcp/final.def u_input.skid_valid"
+command = "make port-skew PORT_SKEW_DEF=build/mcp/final.def PORT_SKEW_SPEF="
+says = "port skew: 2 groups above their budget at the slow corner"
+needs = ["build/mcp/final.def"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = '''sed -i "s/[.]SI(.u_triangle_fetch[.]_0831_ ))/.SI(1'b0))/" build/mcp/final.v'''
+command = "make scan-shift SCAN_NETLIST=build/mcp/final.v"
+says = "FAIL: 1 of 8 chains broken or not stitched"
+needs = ["build/mcp/final.v"]
+
+[[fault]]
+name = "packer_lag"
+patch = "tests/faults/packer_lag.patch"
+command = "make remap-bound"
+says = "ERROR meshlet 9: first beat 7 cycles after its last lane result, bound 6"
+
+[[fault]]
+name = "index_sram_moved"
+build = "sed -i 's/^\\( *- u_index_copy[.]memory fakeram7_64x256 + FIXED ( \\)145530 /\\1135530 /' build/flow/results/asap7/mcp/base/3_place.def"
+command = "make check-floorplan -o build/flow/results/asap7/mcp/base/3_place.def LAYOUT_PLACED_DEF=build/flow/results/asap7/mcp/base/3_place.def"
+says = "FAIL sram_IX: at (135.530, 57.120) R0, fixed"
+needs = ["build/flow/results/asap7/mcp/base/3_place.def"]
