@@ -16,16 +16,35 @@ RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json
 
 all: synth counts equiv final
 
+# Content stamps
+# A stage runs again when the content of its committed inputs changes, not their dates, so that a new checkout keeps what was built.
+# A stamp's name holds the digest of the files that it stands for.
+stamp = $(1)/$(2).$(shell cat $(3) | sha1sum | cut -c1-16).stamp
+
+%.stamp:
+	mkdir -p $(dir $@)
+	rm -f $(basename $(basename $@)).*.stamp
+	touch $@
+
+SYNTH_STAMP := $(call stamp,$(SYNTH_DIR),synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT))
+PLACE_STAMP := $(call stamp,$(LAYOUT_WORK),place,$(FUNC_SDC) $(LAYOUT_PLACE_FILES))
+CTS_STAMP := $(call stamp,$(LAYOUT_WORK),cts,$(LAYOUT_CTS_FILES))
+ROUTE_STAMP := $(call stamp,$(LAYOUT_WORK),route,$(LAYOUT_ROUTE_FILES))
+
 # Synthesis
+# A netlist equal to the last one keeps its date, so that the layout is not run again for it.
 synth: $(SYNTH_DIR)/synth.v
 
-$(SYNTH_DIR)/synth.v: design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
+$(SYNTH_DIR)/synth.v: $(SYNTH_STAMP)
+	if [ -f $@ ]; then cp -p $@ $@.last; fi
 	$(SYNTHESIZE) $(SYNTH_DIR) 2 $(FUNC_SDC) $(RTL_FILES)
+	if cmp -s $@ $@.last; then touch -r $@.last $@; touch -r $@ $<; fi
+	rm -f $@.last
 
 # Cells by unit, for both lane counts
 counts: $(SYNTH_DIR)/cells_by_unit.txt
 
-$(SYNTH_DIR)/lanes1/unit_cells.txt: design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
+$(SYNTH_DIR)/lanes1/unit_cells.txt: $(SYNTH_STAMP)
 	$(SYNTHESIZE) $(SYNTH_DIR)/lanes1 1 $(FUNC_SDC) $(RTL_FILES)
 
 $(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_DIR)/synth.v $(SYNTH_DIR)/lanes1/unit_cells.txt
@@ -49,12 +68,12 @@ mutants:
 # Clear the earlier results first, so that every step runs again on the new netlist.
 place: $(LAYOUT_PLACED_DEF)
 
-$(LAYOUT_PLACED_DEF): $(SYNTH_DIR)/synth.v $(FUNC_SDC) $(wildcard flow/*)
+$(LAYOUT_PLACED_DEF): $(SYNTH_DIR)/synth.v $(PLACE_STAMP)
 	rm -rf $(LAYOUT_RESULTS)
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(SYNTH_DIR)/synth.v $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
-	$(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/config.mk $(LAYOUT_ARGS) \
+	$(LAYOUT_FLOW) $(LAYOUT_CONFIG) $(LAYOUT_ARGS) \
 	    -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc $(LAYOUT_GOALS)
 
 # Placed netlist

@@ -3,12 +3,19 @@
 # Goals and results
 LAYOUT_GOALS = run place
 LAYOUT_ARGS = RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=0_constraints
-LAYOUT_RESULTS = $(CURDIR)/build/flow/results/asap7/mcp/base
-LAYOUT_REPORTS = $(CURDIR)/build/flow/reports/asap7/mcp/base
-LAYOUT_LOGS = $(CURDIR)/build/flow/logs/asap7/mcp/base
+LAYOUT_WORK ?= $(CURDIR)/build/flow
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/mcp/base
+LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/mcp/base
+LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/mcp/base
 LAYOUT_PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 LAYOUT_TIMING = $(LAYOUT_REPORTS)/3_3_place_gp_timing.rpt
-LAYOUT_CONFIG = DESIGN_CONFIG=$(CURDIR)/flow/config.mk
+LAYOUT_CONFIG = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK)
+
+# Inputs of each stage
+LAYOUT_LATER_FILES = flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl flow/global_route.tcl flow/picture.tcl
+LAYOUT_PLACE_FILES = $(filter-out $(LAYOUT_LATER_FILES),$(wildcard flow/*))
+LAYOUT_CTS_FILES = flow/config.mk flow/layer_rc.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl
+LAYOUT_ROUTE_FILES = flow/config.mk flow/layer_rc.tcl flow/global_route.tcl
 
 # Steps after placement
 # Each runs its own stage of the flow on the database of the stage before, so that a change restarts at its stage.
@@ -26,13 +33,13 @@ FINAL_NETLIST = $(CURDIR)/build/mcp/final.v
 # Clock tree, timing and hold repair
 cts: $(LAYOUT_CTS)
 
-$(LAYOUT_CTS): $(LAYOUT_PLACED_DEF) flow/clock_tree.tcl flow/clock_repair.tcl
+$(LAYOUT_CTS): $(LAYOUT_PLACED_DEF) $(CTS_STAMP)
 	$(LAYOUT_FLOW) $(LAYOUT_CONFIG) do-cts
 
 # Global and detailed routing, filler cells
 route: $(LAYOUT_ROUTED)
 
-$(LAYOUT_ROUTED): $(LAYOUT_CTS) flow/global_route.tcl
+$(LAYOUT_ROUTED): $(LAYOUT_CTS) $(ROUTE_STAMP)
 	$(LAYOUT_FLOW) $(LAYOUT_CONFIG) do-route
 
 # Final DEF, netlist and merged GDS
