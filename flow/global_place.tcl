@@ -11,6 +11,9 @@ foreach blockage [$block getBlockages] {
 # Stitch the scan chains
 source $::env(LAYOUT_DIR)/scan_stitch.tcl
 
+# Build the scan enable tree
+source $::env(LAYOUT_DIR)/scan_enable.tcl
+
 # Move clk to its flops' centroid
 set centroid_x 0.0
 foreach flop $core_flops {
