@@ -153,6 +153,9 @@ foreach entry $sram_buffers {
     [expr {$late_mean - [get_property $pin arrival_max_rise]}] [expr {$early_mean - [get_property $pin arrival_min_rise]}]]
 }
 
+# Order the scan chains by clock leaf
+source $::env(LAYOUT_DIR)/scan_restitch.tcl
+
 # Buffer the outputs that share a net with logic
 # Stitching joins each chain's last QN to its scan_out after the flow buffered the ports, and that QN can also feed logic.
 set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
@@ -194,7 +197,13 @@ source $::env(FUNCTIONAL_SDC)
 estimate_parasitics -placement
 
 # Repair setup and hold
+# A scan input is selected only in shift mode, so functional repair leaves it to a pass of its own.
+# Within one clock leaf a shift path has no skew to cover, and its wire is a few microns, so it takes the smaller margin SCAN_HOLD_SLACK_MARGIN.
+set scan_inputs [get_pins -hierarchical */SI]
+set_false_path -hold -to $scan_inputs
 repair_timing_helper
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

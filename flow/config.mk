@@ -46,6 +46,11 @@ export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/east_arm.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place.tcl
+
+# Scan enable tree
+# Root, one buffer a chain, middle and leaf buffers, each driving at most SCAN_ENABLE_FANOUT.
+export SCAN_ENABLE_FANOUT = 32
+export SCAN_ENABLE_BUFFERS = root BUFx16f_ASAP7_75t_L chain BUFx12f_ASAP7_75t_L middle BUFx8_ASAP7_75t_L leaf BUFx4f_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/detail_place.tcl
 
 # Clock tree
@@ -70,6 +75,7 @@ export PORT_BUFFER = BUFx2_ASAP7_75t_L
 # Both margins are in ps and cover the step from estimated to extracted wires.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+export SCAN_HOLD_SLACK_MARGIN = 5
 
 # Global route
 # Placement keeps the platform's adjustments, and routing takes its own from this hook.

@@ -9,3 +9,8 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.15
+
+# Leave shift paths to their own repair
+# They were repaired after the clock tree at SCAN_HOLD_SLACK_MARGIN, and the repair after global routing takes the functional margin.
+set_false_path -hold -to [get_pins -hierarchical */SI]
+
