@@ -31,6 +31,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
+# The specification gives every port, the clocks among them, the same driver and load.
+# On an input the load stands for the parent's wire to the pin, and the hand-off views are written without the driver.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
@@ -87,7 +89,9 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[7]}]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 
-# rst_n and presetn are asynchronous to both clocks. Each enters its own synchronizers, and rst_n also forces ms_ready, prim_valid and vtx_valid low at once, so their paths are bounded to one core clock period and have no hold check.
+# rst_n and presetn are asynchronous to both clocks and reach only the first stages of their reset synchronizers, rst_n those on clk and on pclk.
+# The handshake ports are gated by the synchronized reset, so no port path starts at either pin.
+# Each path is bounded to one core clock period, so that the synchronizers that one reset feeds see it within a cycle of each other, and has no hold check.
 set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

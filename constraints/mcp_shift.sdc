@@ -35,6 +35,8 @@ set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports presetn]
 
 # Drivers and loads
+# The specification gives every port, the clocks among them, the same driver and load.
+# On an input the load stands for the parent's wire to the pin, and the hand-off views are written without the driver.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
