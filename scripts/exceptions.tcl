@@ -19,10 +19,33 @@ foreach input [list $design_def $sdc_file] {
   }
 }
 
+# Copy a library without the clock gate's enable condition
+# The kit's clock gate passes the rising clock edge only in its default arc, which a held scan_en disables.
+# Without the copy no flop behind a clock gate would capture in shift, and its paths would drop out of the count.
+proc without_gate_condition {library directory mode} {
+  set input [open $library]
+  if {[string match *.gz $library]} {
+    zlib push gunzip $input
+  }
+  set text [read $input]
+  close $input
+  set removed [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+  set copy [file join $directory [file rootname [file tail [regsub {\.gz$} $library ""]]]_$mode.lib]
+  set output [open $copy w]
+  puts -nonewline $output $text
+  close $output
+  puts "exceptions: $removed clock gate conditions left out of [file tail $library]"
+  return $copy
+}
+
 # Read the slow corner's libraries
+set work_dir [file dirname [file normalize $report_file]]
 foreach family {AO INVBUF OA SEQ SIMPLE} {
   foreach vt {LVT SLVT} {
     foreach library [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*] {
+      if {$family eq "SEQ"} {
+        set library [without_gate_condition $library $work_dir $mode]
+      }
       read_liberty $library
     }
   }
