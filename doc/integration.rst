@@ -57,7 +57,7 @@ Its origin is the lower left corner, and the DEF gives the outline as a polygon 
      - rows of 0.27 um from y = 0, sites of 0.054 um from x = 0
 
 The notch is left free for the tessellator's buffers, which you place there.
-The block keeps out of it on every layer from M1 to Pad: it has no rows, cells, wires, vias, pins or supply straps in the notch.
+The block has no rows, cells, wires, vias, pins or supply straps in the notch, on any layer from M1 to Pad.
 Its own cells and signal wires run up to both notch edges, so treat each edge as the edge of any other block.
 Both edges lie on the row and site grid, so rows that you cut in the notch line up with the block's.
 
