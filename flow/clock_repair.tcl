@@ -199,6 +199,7 @@ estimate_parasitics -placement
 # Repair setup and hold
 # A scan input is selected only in shift mode, so functional repair leaves it to a pass of its own.
 # Within one clock leaf a shift path has no skew to cover, and its wire is a few microns, so it takes the smaller margin SCAN_HOLD_SLACK_MARGIN.
+# The repair after global routing leaves shift paths alone, so that margin also covers the step to extracted wires, about 3 ps on the worst.
 set scan_inputs [get_pins -hierarchical */SI]
 set_false_path -hold -to $scan_inputs
 repair_timing_helper

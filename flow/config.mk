@@ -75,7 +75,7 @@ export PORT_BUFFER = BUFx2_ASAP7_75t_L
 # Both margins are in ps and cover the step from estimated to extracted wires.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
-export SCAN_HOLD_SLACK_MARGIN = 5
+export SCAN_HOLD_SLACK_MARGIN = 10
 
 # Global route
 # Placement keeps the platform's adjustments, and routing takes its own from this hook.
