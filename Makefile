@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/docs.mk
 
 BUILD = build
 SYNTH_DIR = $(BUILD)/mcp

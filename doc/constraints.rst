@@ -210,7 +210,7 @@ Counting the endpoints
 The script reads the kit's LEFs and slow Liberty, sources the mode's constraints with the clock tree marked as built, and reads every exception statement of the file.
 It finds the endpoints of each path exception with ``find_timing_paths -unique_paths_to_endpoint``, after lifting every false path with ``unset_path_exceptions`` so that the paths under it are reported.
 It finds the pins that a held port reaches with ``get_fanout -endpoints_only``.
-The rows of each mode go to ``build/docs_h/exceptions_func.txt`` and ``exceptions_shift.txt``, grouped by unit and register, and the target ends with the totals of both modes.
+The rows of each mode go to ``build/docs/exceptions_func.txt`` and ``exceptions_shift.txt``, grouped by unit and register, and the target ends with the totals of both modes.
 The script fails when an input is missing, when it cannot read an exception's options, or when no path of the mode lies under an exception.
 
 The kit's clock gate passes the rising clock edge only in an arc without a condition, and a timer disables that arc once ``scan_en`` is held at 1.

@@ -1,6 +1,6 @@
 # Figures for the documents
 
-DOCS_DIR = build/docs_h
+DOCS_DIR = build/docs
 DOCS_DEF ?= $(or $(FINAL_DEF),$(CURDIR)/build/mcp/final.def)
 DOCS_NETLIST ?= $(or $(FINAL_NETLIST),$(CURDIR)/build/mcp/final.v)
 EXCEPTION_MODES = func shift
