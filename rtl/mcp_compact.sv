@@ -240,13 +240,25 @@ module mcp_compact
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) bound_active && !bound_exempt |-> bound_age != 3'd7)
+`ifndef SYNTHESIS
+  // Arm the checks at the first core reset
+  // From an all-ones start the synchronized reset reads released until its fourth edge, and the checks would judge
+  // state that no reset has set.
+  bit armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) bound_active && !bound_exempt |-> bound_age != 3'd7)
     else $error("first primitive beat of slot %0d more than 6 cycles after its last lane result", bound_slot);
 
   // Check that both lanes deliver together
   for (genvar l = 1; l < LANES; l++) begin : lane_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) result_valid[l] == result_valid[0] && (!result_valid[0] || result_tag[l].slot == result_slot))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) result_valid[l] == result_valid[0] && (!result_valid[0] || result_tag[l].slot == result_slot))
       else $error("lane %0d result out of step with lane 0", l);
   end
+`endif
 
 endmodule

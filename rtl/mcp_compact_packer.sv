@@ -276,10 +276,22 @@ module mcp_compact_packer (
       staging[i] <= emit_full ? merged[i + 4] : merged[i];
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first core reset
+  // From an all-ones start the synchronized reset reads released until its fourth edge, and the checks would judge
+  // state that no reset has set.
+  bit armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      armed <= 1'b1;
+  end
+
   // Check the word buffer
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) 3'(word_count) + 3'(inflight) <= 3'd2)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) 3'(word_count) + 3'(inflight) <= 3'd2)
     else $error("packer word buffer overrun");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) pack_return |-> active)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) pack_return |-> active)
     else $error("index data returned to a packer without a meshlet");
+`endif
 
 endmodule

@@ -278,10 +278,22 @@ module mcp_compact_renumber (
   assign prim_last = out_beat.last;
   assign prim_slot = out_beat.slot;
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first core reset
+  // From an all-ones start the synchronized reset reads released until its fourth edge, and the checks would judge
+  // state that no reset has set.
+  bit armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      armed <= 1'b1;
+  end
+
   // Check the queue and the prefix sequence
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_push |-> !tail_valid)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) beat_push |-> !tail_valid)
     else $error("renumbering queue overrun");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) a_load |-> !a_valid && !b_valid)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) a_load |-> !a_valid && !b_valid)
     else $error("prefix requested while the previous one is still forming");
+`endif
 
 endmodule

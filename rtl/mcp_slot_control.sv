@@ -207,30 +207,42 @@ module mcp_slot_control (
       index_addr <= index_address;
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first core reset
+  // From an all-ones start the synchronized reset reads released until its fourth edge, and the checks would judge
+  // state that no reset has set.
+  bit armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      armed <= 1'b1;
+  end
+
   // Check the slot protocol
   for (genvar s = 0; s < 4; s++) begin : slot_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) result_valid && result_slot == 2'(s) |-> busy[s] && !cluster_done[s])
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) result_valid && result_slot == 2'(s) |-> busy[s] && !cluster_done[s])
       else $error("cluster-cull result for slot %0d, which is not waiting for one", s);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) fetch_pass && fetch_take && fetch_slot == 2'(s) |-> fetch_ready[s])
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) fetch_pass && fetch_take && fetch_slot == 2'(s) |-> fetch_ready[s])
       else $error("fetch took slot %0d before it was ready", s);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) tested && tested_slot == 2'(s) |-> started[s] && !slot_tested_q[s])
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) tested && tested_slot == 2'(s) |-> started[s] && !slot_tested_q[s])
       else $error("triangle tests of slot %0d ended twice or before the fetch took it", s);
   end
 
   // Check that the units pass only slots in use
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) pack_pass |-> busy[pack_slot] && !pack_passed[pack_slot])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) pack_pass |-> busy[pack_slot] && !pack_passed[pack_slot])
     else $error("packer passed slot %0d, which is free or already packed", pack_slot);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) vertex_pass |-> busy[vertex_slot] && !vertex_passed[vertex_slot])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) vertex_pass |-> busy[vertex_slot] && !vertex_passed[vertex_slot])
     else $error("vertex output passed slot %0d, which is free or already passed", vertex_slot);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) prim_done |-> busy[prim_slot] && started[prim_slot] && !prim_sent[prim_slot])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) prim_done |-> busy[prim_slot] && started[prim_slot] && !prim_sent[prim_slot])
     else $error("last primitive beat of slot %0d, which has no meshlet in the lanes' order", prim_slot);
 
   // Check that the index memory serves only slots in use
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) pack_read |-> busy[pack_address[5:4]] && started[pack_address[5:4]])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) pack_read |-> busy[pack_address[5:4]] && started[pack_address[5:4]])
     else $error("packer read of a slot that the fetch has not taken");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) fetch_read |-> busy[fetch_address[5:4]] && filled[fetch_address[5:4]])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) fetch_read |-> busy[fetch_address[5:4]] && filled[fetch_address[5:4]])
     else $error("fetch read of a slot that is not filled");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) index_write |-> busy[index_address[5:4]] && !filled[index_address[5:4]])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) index_write |-> busy[index_address[5:4]] && !filled[index_address[5:4]])
     else $error("index write to a slot that is not being filled");
+`endif
 
 endmodule

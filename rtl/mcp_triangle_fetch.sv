@@ -333,12 +333,24 @@ module mcp_triangle_fetch
         lane_vertex[l][k] <= copy_rdata[3 * l + k][64 * s2_select[l][k] +: 64];
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first core reset
+  // From an all-ones start the synchronized reset reads released until its fourth edge, and the checks would judge
+  // state that no reset has set.
+  bit armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      armed <= 1'b1;
+  end
+
   // Check the buffer and the copy ports
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) buffer_count + inflight <= 3'd4)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) buffer_count + inflight <= 3'd4)
     else $error("index buffer overrun");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) read_return |-> inflight != 3'd0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) read_return |-> inflight != 3'd0)
     else $error("index data returned with no read in flight");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) copy_we != '0 |-> copy_ce == '1 && !s1_valid)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) copy_we != '0 |-> copy_ce == '1 && !s1_valid)
     else $error("vertex write in a cycle with a lane read");
+`endif
 
 endmodule

@@ -255,10 +255,22 @@ module mcp_vertex_out (
   assign vtx_data = out_beat.data;
   assign vtx_last = out_beat.last;
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first core reset
+  // From an all-ones start the synchronized reset reads released until its fourth edge, and the checks would judge
+  // state that no reset has set.
+  bit armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      armed <= 1'b1;
+  end
+
   // Check the port and the read sequence
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) finish |-> !read_full && !read_sent)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) finish |-> !read_full && !read_sent)
     else $error("vertex output ended a meshlet with a word still read");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) move |-> word_live[read_word])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) move |-> word_live[read_word])
     else $error("vertex output read a word without live vertices");
+`endif
 
 endmodule

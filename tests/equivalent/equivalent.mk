@@ -1,9 +1,16 @@
-# Mutant proof
+# Mutant proof and all-ones RTL runs
 
 EQUIVALENT_DIR ?= build/equivalent
 EQUIVALENT_JOB = tests/equivalent/hold_plane_enable.sby
 EQUIVALENT_FILES = $(EQUIVALENT_JOB) $(wildcard tests/equivalent/*.sv tests/equivalent/*.ys)
-.PHONY: equivalent
+ONES_DIR ?= build/ones
+ONES_RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+ONES_BENCH := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+ONES_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+ONES_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+ONES_FLAGS = --binary --timing --assert --timescale 1ns/1ps --x-initial unique -Wno-fatal -Irtl -j 2
+
+.PHONY: equivalent ones-rtl
 
 # The hold_plane_enable mutant of the cone compare, proved equal at the cluster cull unit's ports
 # The control task inverts ready_plane_enable instead, which the bench catches, and must fail.
@@ -25,3 +32,28 @@ equivalent: $(EQUIVALENT_FILES)
 	done; \
 	if [ $$status -eq 0 ]; then echo "equivalent: PASS"; else echo "equivalent: FAIL"; fi; \
 	exit $$status
+
+# Every bench run on the RTL from an all-ones start, with the RTL's assertions on
+ones-rtl: $(ONES_RTL) $(ONES_BENCH)
+	@mkdir -p $(ONES_DIR)
+	@echo "ones-rtl: building the bench with assertions, log in $(ONES_DIR)/build.log"
+	verilator $(ONES_FLAGS) --top-module $(ONES_TOP) --Mdir $(ONES_DIR)/obj -o bench \
+	    $(ONES_RTL) sim/ICGx1_ASAP7_75t_L.sv sim/fakeram7_64x256.sv $(ONES_BENCH) \
+	    > $(ONES_DIR)/build.log 2>&1
+	@python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' > $(ONES_DIR)/runs.txt
+	@passed=0; failed=0; \
+	while read -r plusargs; do \
+	    name=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); \
+	    timeout 120 $(ONES_DIR)/obj/bench +verilator+rand+reset+1 $$plusargs +period_ns=$(ONES_PERIOD) \
+	        > $(ONES_DIR)/$$name.log 2>&1 < /dev/null; \
+	    code=$$?; \
+	    if [ $$code -eq 0 ] && tail -n 8 $(ONES_DIR)/$$name.log | grep -qx "BENCH PASS" \
+	        && ! grep -q "BENCH FAIL\|Assertion failed\|%Error" $(ONES_DIR)/$$name.log; then \
+	        passed=$$((passed + 1)); echo "ones-rtl: $$name passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ones-rtl: $$name FAILED (exit $$code)"; \
+	        grep -m 3 "BENCH FAIL\|Assertion failed\|%Error" $(ONES_DIR)/$$name.log; \
+	    fi; \
+	done < $(ONES_DIR)/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
