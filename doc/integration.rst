@@ -7,32 +7,51 @@ The ports, registers and behaviour are specified in the interface page.
 Hand-off views
 --------------
 
+``make views`` builds every view from the routed block into ``build/views``, and ``make check-views`` compares the LEF, both timing models and the netlist with that block.
+The LEF and the Liberty models name their generator in their first line.
+
 .. list-table::
    :header-rows: 1
 
    * - View
      - File in ``build/views``
+     - Corner
      - Contents
+     - SRAM
    * - GDS
      - ``mcp.gds``
-     - Merged layout of the cells and wires, in which the SRAMs stand as their abstracts, since the kit has no layout for fakeram7_64x256
+     - Any
+     - Merged layout of the cells, wires and power grid
+     - Its abstract only, since the kit has no layout for fakeram7_64x256
    * - LEF
      - ``mcp.lef``
-     - Abstract of the bounding box of the L, with the notch obstructed on every layer
+     - Any
+     - Abstract of the bounding box, with every pin as placed and the notch obstructed on every routing layer
+     - Obstructed on M1 to M4 over the whole macro, and above it wherever the power grid runs
    * - Liberty
      - ``mcp_SS.lib``, ``mcp_FF.lib``
-     - Timing models, each written in a session with one corner loaded and without the driving cell on the ports
+     - SS and FF, one a file
+     - Setup and hold at the inputs, clock-to-output delays at the outputs and the clock's insertion delay, from the routed parasitics with no derate and no driving cell on the ports
+     - Timed from its typical-only view at both corners, so paths through it are estimates
    * - Netlist
      - ``mcp_final.v``
-     - Final netlist with scan chains
+     - Any
+     - Final netlist with scan chains, the one that the sign-off read
+     - Eight instances of fakeram7_64x256
    * - SPEF
      - ``mcp.spef``
-     - Parasitics extracted from the routed layout, which ASAP7 gives as one set for every corner
+     - Any, since ASAP7 gives one set of parasitics for every corner
+     - Parasitics extracted from the routed layout
+     - The wires to its pins, nothing inside it
    * - SDC
      - ``mcp_func.sdc``, ``mcp_shift.sdc``
+     - SS and FF
      - The functional and scan-shift constraints
+     - Its own delays derated by 10% either way, since its view is typical-only
 
-``make views`` builds them all from the routed block.
+Apply your own on-chip variation to the timing models, since they carry none.
+Time them with propagated clocks, because with an ideal clock a timer takes the insertion delay out of every clock-to-output delay.
+A timer reads a clock-to-output table at your load plus the output pin's capacitance, which is the block's own wire to the pin.
 
 Outline and notch
 -----------------
