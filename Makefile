@@ -4,6 +4,8 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/docs.mk
+include scripts/reports.mk
+include tests/equivalent/equivalent.mk
 
 BUILD = build
 SYNTH_DIR = $(BUILD)/mcp

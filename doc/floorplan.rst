@@ -224,6 +224,44 @@ The scan flop has only an inverted output, so the data inverts at every flop.
 The chains hold 1,988 or 1,989 flops on ``clk`` and 962 on ``pclk``, with 2.1 to 5.5 mm of wire each from flop to flop.
 The order of every chain is written to ``scan_chains.txt`` in the flow's reports, for the scan shift simulation.
 
+Once the clock tree stands, ``flow/scan_restitch.tcl`` orders each chain again, keeping its flops and its ends.
+It groups the chain's flops by the clock net at their clock pins, takes the groups in strips of about 40 um, up one and down the next, by their mean place, and follows one group's flops before the next group's.
+Consecutive flops then share a clock leaf, so that a shift path sees no skew and keeps the flop's own hold margin of about 12 ps at FF, and only a step between leaves may need a delay cell.
+Shift paths are repaired apart from the functional ones, at a hold margin of 10 ps in place of 15, and the repair after global routing leaves them alone.
+
+Scan enable
+~~~~~~~~~~~
+
+``flow/scan_enable.tcl`` builds the ``scan_en`` tree after the first global placement, from the chain order, in place of the buffers that placement would add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Buffer
+     - Drives
+     - Placed at
+   * - Root
+     - BUFx16f
+     - The eight chain buffers
+     - Beside the ``scan_en`` pin
+   * - Chain
+     - BUFx12f
+     - Up to 32 middle buffers of one chain
+     - Mean place of its middle buffers
+   * - Middle
+     - BUFx8
+     - Up to 32 leaf buffers
+     - Mean place of its leaf buffers
+   * - Leaf
+     - BUFx4f
+     - Up to 32 SE pins of consecutive flops of one chain, and the clock gates nearest them
+     - Mean place of its loads
+
+Each clock gate's test enable joins the chain of its nearest scan flop.
+Timing repair sees ``scan_en`` as a constant in both modes and would take the buffers out, so the tree's cells and nets are kept from it.
+``make scan-enable`` times the tree on the routed layout at SS, with ``scan_en`` freed from its case and launched from the ``clk`` port, and reports its insertion delay and transition against the 10 ns shift period.
+
 Checks
 ------
 
