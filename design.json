@@ -60,7 +60,8 @@
       "+test=apb_reset",
       "+test=random_both",
       "+test=random_prim",
-      "+test=random_vtx"
+      "+test=random_vtx",
+      "+test=commit_window"
     ]
   },
   "spec": "doc/interface.rst",

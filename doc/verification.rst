@@ -22,7 +22,7 @@ Parts
    * - ``tests/cases/RUN/``
      - One run's export beats, script, view-state table and expected beats, read with ``$readmemh``
    * - ``tb/mcp_tb.sv``
-     - Top module ``mcp_tb``: clocks, resets, export driver, ready driver, script and figures
+     - Top module ``mcp_tb``: clocks, resets, export driver, ready driver, script, figures and the directed steps
    * - ``tb/mcp_tb_scoreboard.sv``
      - Scoreboard class that matches the output streams with the expected beats
    * - ``tb/mcp_tb_stream_check.sv``
@@ -34,6 +34,10 @@ Parts
 
 Each run's script drives the export stream, APB accesses, resets and the output readies.
 For every meshlet the generator stores the expected beats under each view state that the run commits, so the testbench looks up the state that a meshlet may use once it knows when the meshlet's descriptor was accepted.
+The directed steps have no case files.
+Each depends on what the block has answered so far, so the testbench builds their small meshlets and expected beats itself.
+They use the reset values and two view states added after the run's own: a plane that rejects meshlets centred right of it, and zero-area culling.
+The ``commit``, ``core_reset`` and ``apb_reset`` runs take them after their script, and ``commit_window`` is made of them alone, because the sign-off takes at most twelve runs.
 
 What the testbench checks
 -------------------------
@@ -44,6 +48,8 @@ What the testbench checks
 * ``ms_ready``, ``prim_valid`` and ``vtx_valid`` are low from the fourth ``clk`` edge after ``rst_n`` falls until the fourth after it rises.
 * Every APB access completes with no wait state outside the APB reset, and none completes inside it.
   ``apb_pslverr`` and the read data match the register model, and ``apb_prdata`` is zero outside a read's access phase.
+* ``apb_pready`` is low in every cycle of the APB reset, in and out of the access phase.
+  ``apb_pslverr`` is high only together with ``apb_pready`` in an access phase, and a refused read gives zero read data.
 * A meshlet accepted after a commit request and before COMMIT reads 0 may use the old or the new view state.
   Within each such window the scoreboard accepts the old state up to some meshlet and the new one from there on, and nothing else.
 * Meshlets accepted before a core reset are forgotten, so their beats need only match as far as they came out before the reset.
@@ -93,20 +99,31 @@ Runs
    * - ``+test=commit +seed=8``
      - Commits in mid-traffic that switch between culling back and front faces, a write racing the completion, a commit whose first meshlet is rejected, commits after meshlets that were all rejected, back-to-back commits and a commit with no meshlet after it.
        Unmapped and unaligned accesses, read-back formats, and writes refused while a commit is held pending by the core reset.
+       Then directed steps: writes to COMMIT with bit 0 clear (0, 0xFFFFFFFE, 0x80000000) with no commit pending, where they are taken and start nothing, and twice while the core reset holds a commit pending, where each is refused with ``apb_pslverr`` and the commit still completes with its values.
+       Refused reads and writes at unmapped and unaligned addresses next to registers full of ones, refused accesses waiting in ``presetn``, and refused and mapped accesses back to back.
      - DR-2, Commit, Registers, Shared resources and order
    * - ``+test=apb_reset +seed=9``
      - ``presetn`` from the edge that takes a commit request to well after it, with traffic running, and an access waiting in each reset that must complete in the first cycle after it.
        ``presetn`` with no commit pending, which clears the shadow bank, and ``presetn`` during a commit held pending by ``prim_ready`` low with meshlets in flight while ``apb_pwdata`` changes every cycle.
+       Then directed steps, three times with different reset lengths: ``presetn`` while meshlets stalled behind low readies hold a commit pending, with the readies raised inside the reset so that the commit completes there.
+       COMMIT then reads 0, every shadow register reads 0, the following meshlets use the committed values, and a commit of the cleared bank brings the reset values.
      - DR-3, R2-3, Resets
    * - ``+test=core_reset +seed=10``
      - Power-on with no commit pending and nothing culled.
        ``rst_n`` in mid-meshlet, falling 300 ps before an edge, and in mid-output.
        A non-descriptor beat and a descriptor offered in the first cycle after the reset.
        ``rst_n`` alone with a commit pending, which completes after it, and both resets with a commit pending, which clears it.
-     - DR-5, DR-7, R2-1, R2-2, Resets
+       Then directed steps: ``rst_n`` after the bank copy and before any read of COMMIT, three times with nothing in flight, 20 ``clk`` and 11, 14 and 31 ``pclk`` cycles after the request, and three times in traffic, once a meshlet that used the new bank has sent a beat.
+       COMMIT reads 0 in and after the reset, the shadow bank keeps its values, the following meshlets use the reset values, and the kept shadow bank commits again.
+     - DR-5, DR-7, R2-1, R2-2, Resets, Commit
    * - ``+test=order``
      - Long and short meshlets in turn, meshlets of 124 triangles of which only the last four survive, single-triangle meshlets, and meshlets whose streams differ greatly in length (124 triangles on one vertex, 64 vertices under few triangles), with both readies high.
      - DR-4, DR-6, Output
+   * - ``+test=commit_window``
+     - Twelve commits while meshlets arrive every 8 cycles, each request one ``clk`` cycle later against the stream, with COMMIT polled from each ``pclk`` edge in turn.
+       The first meshlet that used the new bank was accepted after the copy, so every read of COMMIT more than three ``pclk`` cycles after its descriptor must give 0.
+       This bounds the window of the ``rst_n`` case of ``core_reset``.
+     - Resets, Commit
 
 DR-7 is also covered by the four-state simulation and by the gate-level reruns of every run from random and all-ones starts, in which a bank that missed its reset would hold ``ms_ready`` low or cull wrongly.
 DR-9 and DR-10 concern timing and size, so no run covers them.
@@ -133,21 +150,28 @@ Build the testbench with Verilator and run each entry from the project root, wit
    build/tb/obj/mcp_tb +test=workload +period_ns=0.889
 
 Add ``+trace`` to print every accepted beat.
-The eleven runs take about 3 s together once built.
-Runs that fail on the current RTL are listed in ``tb/pending``.
+The twelve runs take about 4 s together once built.
+Runs that fail on the current RTL are listed under Misses below.
+
+Misses
+------
+
+``+test=commit_window`` fails on the current RTL.
+COMMIT reads 1 up to 21.0 ns after the descriptor of a meshlet that already used the copy, where the Resets section allows three ``pclk`` cycles after the copy.
+COMMIT bit 0 follows the request and the synchronized acknowledge, so it falls only once the whole four-phase handshake has ended, about 4.5 ``pclk`` cycles after the copy.
+For the same reason the RTL does not lose a commit when ``rst_n`` follows the copy within that time.
+The acknowledge stays high through the core reset, and ``mcp_view_banks`` copies the shadow bank again after it.
 
 Not covered
 -----------
 
 * Scan: ``test_mode``, ``scan_en`` and ``scan_in`` stay at 0 and ``scan_out`` is not read.
   The scan shift simulation covers the chains.
-* A write to COMMIT with bit 0 clear while a commit is pending, which the Registers section answers with an error.
-* ``rst_n`` between the bank copy and the read of COMMIT = 0.
-  The runs request commits only while ``rst_n`` is held or well before it.
+* ``rst_n`` in the first cycles after the bank copy, before a meshlet that used the new bank can have come out.
+  At the ports it looks like a reset before the copy, so ``+test=commit_window`` checks only how long COMMIT reads 1.
 * The 6-cycle bound from the last triangle result to the first primitive beat, which only RTL assertions can see.
   The bench measures the sustained rate alone.
-* Whether a ``presetn`` during which a commit completes clears the shadow bank afterwards, as the Resets section states, since the bench accepts either outcome.
-* ``apb_pready`` and ``apb_pslverr`` outside the access phase, and the read data of a refused access.
+* ``apb_pready`` outside the access phase and outside the APB reset, which the Registers section leaves free.
 * Clock periods other than the ones given, and ``pclk`` at any period but 5 ns.
 * The RTL's own assertions from an all-ones start, where they fire before the reset synchronizers assert, so such runs need the assertions off.
   The gate-level runs of the sign-off cover those starts.

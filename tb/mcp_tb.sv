@@ -91,7 +91,13 @@ module mcp_tb;
   int meshlet_count = 0;
   int state_count = 0;
   int script_count = 0;
+  int segment_count = 0;
+  int primitive_count = 0;
+  int vertex_count = 0;
   bit workload = 1'b0;
+  bit directed = 1'b0;
+  int plane_state = 1;
+  int zero_area_state = 2;
   longint watchdog_cycles = 400000;
 
   mcp_tb_scoreboard scoreboard;
@@ -556,11 +562,6 @@ module mcp_tb;
 
   task automatic load_cases();
     string folder;
-    int meshlet;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      fail("no +test given");
-      finish_run();
-    end
     folder = {"tests/cases/", test_name, "/"};
     $readmemh({folder, "config.hex"}, config_words);
     if (config_words[9] !== CASE_MAGIC) begin
@@ -578,22 +579,31 @@ module mcp_tb;
       fail("case files larger than the bench's memories");
       finish_run();
     end
+    segment_count = int'(config_words[4]);
+    primitive_count = int'(config_words[5]);
+    vertex_count = int'(config_words[6]);
     $readmemh({folder, "stimulus.hex"}, stimulus);
     $readmemh({folder, "script.hex"}, script);
     $readmemh({folder, "table.hex"}, table_words);
     $readmemh({folder, "segments.hex"}, segment_words);
-    if (config_words[5] != 0) $readmemh({folder, "primitive.hex"}, primitive_words);
-    if (config_words[6] != 0) $readmemh({folder, "vertex.hex"}, vertex_words);
+    if (primitive_count != 0) $readmemh({folder, "primitive.hex"}, primitive_words);
+    if (vertex_count != 0) $readmemh({folder, "vertex.hex"}, vertex_words);
+    share_cases();
+    $display("test %s: %0d beats, %0d meshlets, %0d view states, %0d script words, clk %0d ps, seed %0d", test_name,
+             beat_count, meshlet_count, state_count, script_count, period_ps, seed);
+  endtask
 
-    // Hand the expected output to the scoreboard
+  // Hand the expected output to the scoreboard
+  task automatic share_cases();
+    int meshlet;
     scoreboard.states = state_count;
     scoreboard.table_entries = new[meshlet_count * state_count];
     foreach (scoreboard.table_entries[i]) scoreboard.table_entries[i] = table_words[i];
-    scoreboard.segments = new[config_words[4]];
+    scoreboard.segments = new[segment_count];
     foreach (scoreboard.segments[i]) scoreboard.segments[i] = segment_words[i];
-    scoreboard.primitive_expected = new[config_words[5]];
+    scoreboard.primitive_expected = new[primitive_count];
     foreach (scoreboard.primitive_expected[i]) scoreboard.primitive_expected[i] = primitive_words[i];
-    scoreboard.vertex_expected = new[config_words[6]];
+    scoreboard.vertex_expected = new[vertex_count];
     foreach (scoreboard.vertex_expected[i]) scoreboard.vertex_expected[i] = vertex_words[i];
 
     // Number the meshlets by their descriptor beats
@@ -607,8 +617,6 @@ module mcp_tb;
       end
     end
     if (meshlet != meshlet_count) fail($sformatf("stimulus holds %0d descriptors, expected %0d", meshlet, meshlet_count));
-    $display("test %s: %0d beats, %0d meshlets, %0d view states, %0d script words, clk %0d ps, seed %0d", test_name,
-             beat_count, meshlet_count, state_count, script_count, period_ps, seed);
   endtask
 
   // Script
@@ -631,7 +639,15 @@ module mcp_tb;
     trace = $test$plusargs("trace");
     input_noise = seed ^ 32'h1f2e_3d4c;
     ready_noise = seed ^ 32'h7a69_5b4d;
-    load_cases();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test given");
+      finish_run();
+    end
+    directed = test_name == "commit_window";
+    if (directed)
+      $display("test %s: directed run built in the bench, clk %0d ps", test_name, period_ps);
+    else
+      load_cases();
 
     // Power-on: both resets together, the overlap held for 10 pclk cycles
     rst_n = 1'b0;
@@ -647,6 +663,11 @@ module mcp_tb;
     join
     scoreboard.bank_reset_time = $realtime;
     $display("[%0t] power-on reset released", $realtime);
+    if (directed) begin
+      start_directed();
+      run_commit_window();
+      end_run();
+    end
 
     for (int pc = 0; pc < script_count; pc++) begin
       word = script[pc];
@@ -699,11 +720,8 @@ module mcp_tb;
         OP_BOTH_RESETS: both_resets(int'(b));
         OP_WAIT_PRIM: wait_primitive(int'(c));
         OP_END: begin
-          wait_quiet(400);
-          scoreboard.next_segment(1'b0, $realtime);
-          if (scoreboard.commit_pending()) fail("a commit is still pending at the end of the run");
-          if (workload) report_rate();
-          finish_run();
+          extend_run();
+          end_run();
         end
         default: fail($sformatf("unknown script operation %0d at word %0d", op, pc));
       endcase
@@ -711,6 +729,427 @@ module mcp_tb;
     fail("script ended without END");
     finish_run();
   end
+
+  // Directed steps
+  // They build their meshlets in the bench, since each step depends on what the block answered before it.
+  // Three runs take them after their script, and commit_window is made of them alone.
+
+  task automatic extend_run();
+    case (test_name)
+      "commit": begin
+        start_directed();
+        run_commit_clear();
+        run_apb_phases();
+      end
+      "core_reset": begin
+        start_directed();
+        run_commit_lost();
+      end
+      "apb_reset": begin
+        start_directed();
+        run_commit_apb_reset();
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Add the two directed view states after the run's own, and start from the reset values
+  task automatic start_directed();
+    int old_states;
+    wait_quiet(400);
+    scoreboard.next_segment(1'b0, $realtime);
+    old_states = state_count;
+    plane_state = old_states > 0 ? old_states : 1;
+    zero_area_state = plane_state + 1;
+    state_count = zero_area_state + 1;
+    for (int m = meshlet_count - 1; m >= 0; m--) begin
+      for (int s = state_count - 1; s >= 0; s--)
+        table_words[m * state_count + s] = s < old_states ? table_words[m * old_states + s] : 16'hffff;
+    end
+    share_cases();
+    prim_mode = READY_HIGH;
+    vtx_mode = READY_HIGH;
+    input_gap = 0;
+    if (!directed) begin
+      for (int i = 0; i < SHADOW_WORDS; i++) expect_write(shadow_address(i), '0, 1'b0, "before the directed steps");
+      commit(8'd0, STATE_OPEN);
+      poll(1'b0, 400);
+    end
+    $display("[%0t] directed steps with view states %0d and %0d", $realtime, plane_state, zero_area_state);
+  endtask
+
+  // Append a meshlet of four vertices and three triangles, the last of zero area.
+  // The plane state rejects it when its center lies right of plane 0, and the zero-area state culls one triangle.
+  task automatic add_meshlet(input bit right);
+    logic [255:0] descriptor;
+    logic [63:0] vertex [4];
+    logic [31:0] triangle [3];
+    int number;
+    int x, y;
+    number = meshlet_count;
+
+    // Center at x = 100 or -100, radius 1
+    descriptor = '0;
+    descriptor[31:0] = right ? 32'h42c8_0000 : 32'hc2c8_0000;
+    descriptor[127:96] = 32'h3f80_0000;
+    descriptor[255:248] = 8'd127;
+
+    // Place the vertices and number them by their depth
+    for (int k = 0; k < 4; k++) begin
+      x = (10 + 3 * k) * 256;
+      y = (20 + 7 * (k % 2)) * 256;
+      vertex[k] = {4'd0, 16'(4 * number + k), 22'(y), 22'(x)};
+    end
+    triangle[0] = {7'(number), 1'b1, 8'd1, 8'd2, 8'd0};
+    triangle[1] = {7'h40, 1'b1, 8'd3, 8'd2, 8'd1};
+    triangle[2] = {7'h20, 1'b1, 8'd1, 8'd0, 8'd0};
+
+    // Store the beats
+    stimulus[beat_count] = {2'b00, 2'd0, descriptor};
+    stimulus[beat_count + 1] = {2'b00, 2'd1, vertex[3], vertex[2], vertex[1], vertex[0]};
+    stimulus[beat_count + 2] = {2'b01, 2'd2, 160'd0, triangle[2], triangle[1], triangle[0]};
+    beat_count += 3;
+
+    // Store the output under each state: all three triangles, the two of nonzero area, or nothing
+    primitive_words[primitive_count] = {1'b1, 3'd3, 32'd0, triangle[2], triangle[1], triangle[0]};
+    primitive_words[primitive_count + 1] = {1'b1, 3'd2, 64'd0, triangle[1], triangle[0]};
+    for (int k = 0; k < 4; k++) vertex_words[vertex_count + k] = {k == 3, vertex[k]};
+    segment_words[segment_count] = {16'(primitive_count), 16'd1, 16'(vertex_count), 16'd4};
+    segment_words[segment_count + 1] = {16'(primitive_count + 1), 16'd1, 16'(vertex_count), 16'd4};
+    segment_words[segment_count + 2] = '0;
+    for (int state = 0; state < state_count; state++) table_words[number * state_count + state] = 16'hffff;
+    table_words[number * state_count + STATE_OPEN] = 16'(segment_count);
+    table_words[number * state_count + zero_area_state] = 16'(segment_count + 1);
+    table_words[number * state_count + plane_state] = 16'(right ? segment_count + 2 : segment_count);
+    meshlet_count++;
+    primitive_count += 2;
+    vertex_count += 4;
+    segment_count += 3;
+  endtask
+
+  // Send more meshlets
+  task automatic send(input int count, input bit right);
+    for (int i = 0; i < count; i++) add_meshlet(right);
+    share_cases();
+    send_limit = beat_count;
+  endtask
+
+  // Drain the outputs and check them
+  task automatic settle();
+    wait_quiet(400);
+    scoreboard.next_segment(1'b0, $realtime);
+  endtask
+
+  // Accesses with their expected answers
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input bit refused, input string when_text);
+    logic [31:0] data;
+    logic [31:0] mask;
+    bit error;
+    realtime when;
+    apb_access(1'b0, address, '0, data, error, when);
+    mask = address == ADDR_COMMIT ? 32'h1 : 32'hffff_ffff;
+    if (error !== refused)
+      fail($sformatf("read of %h %s: apb_pslverr %b, expected %b", address, when_text, error, refused));
+    else if ((data & mask) !== (expected & mask))
+      fail($sformatf("read of %h %s gives %h, expected %h", address, when_text, data, expected));
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input bit refused, input string when_text);
+    logic [31:0] read_data;
+    bit error;
+    realtime when;
+    apb_access(1'b1, address, data, read_data, error, when);
+    if (error !== refused)
+      fail($sformatf("write of %h to %h %s: apb_pslverr %b, expected %b", data, address, when_text, error, refused));
+  endtask
+
+  // Write a directed view state into the shadow bank
+  task automatic program_view(input int state);
+    logic [31:0] control;
+    control = state == plane_state ? PLANE_ENABLE : (state == zero_area_state ? ZERO_AREA_ENABLE : '0);
+    expect_write(ADDR_CONTROL, control, 1'b0, "with no commit pending");
+    expect_write(ADDR_PLANE, state == STATE_OPEN ? '0 : MINUS_ONE, 1'b0, "with no commit pending");
+  endtask
+
+  task automatic switch_view(input int state);
+    program_view(state);
+    commit(8'd0, state);
+    poll(1'b0, 400);
+  endtask
+
+  // Assert presetn until its internal reset has acted, and release it until the logic leaves reset
+  task automatic apb_reset_assert();
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (5) @(posedge pclk);
+    $display("[%0t] presetn asserted", $realtime);
+  endtask
+
+  task automatic apb_reset_release();
+    @(negedge pclk);
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    $display("[%0t] presetn released", $realtime);
+  endtask
+
+  // A write to COMMIT with bit 0 clear
+  task automatic run_commit_clear();
+    logic [31:0] clear_values [3];
+    clear_values = '{32'h0, 32'hffff_fffe, 32'h8000_0000};
+
+    // Check it is taken and starts nothing with no commit pending
+    expect_read(ADDR_COMMIT, 0, 1'b0, "with no commit pending");
+    program_view(plane_state);
+    foreach (clear_values[i]) expect_write(ADDR_COMMIT, clear_values[i], 1'b0, "with no commit pending");
+    expect_read(ADDR_COMMIT, 0, 1'b0, "after writes with bit 0 clear");
+    send(3, 1'b1);
+    settle();
+    $display("[%0t] writes with bit 0 clear and no commit pending started no commit", $realtime);
+
+    // Check it is refused while the core reset holds a commit pending, and leaves the commit alone
+    for (int round = 0; round < 2; round++) begin
+      core_reset_assert(0);
+      repeat (6) @(posedge clk);
+      commit(8'd0, round == 0 ? plane_state : zero_area_state);
+      foreach (clear_values[i]) expect_write(ADDR_COMMIT, clear_values[i], 1'b1, "while a commit is pending");
+      expect_read(ADDR_COMMIT, 1, 1'b0, "after the refused writes");
+      expect_read(ADDR_CONTROL, round == 0 ? PLANE_ENABLE : ZERO_AREA_ENABLE, 1'b0, "after the refused writes");
+      core_reset_release(1'b0);
+      poll(1'b0, 400);
+      send(3, 1'b1);
+      settle();
+      $display("[%0t] commit %0d completed with its values after refused writes with bit 0 clear", $realtime, round);
+      if (round == 0) program_view(zero_area_state);
+    end
+
+    // Check it is taken again once the commit has completed
+    foreach (clear_values[i]) expect_write(ADDR_COMMIT, clear_values[i], 1'b0, "after the commit");
+    expect_read(ADDR_COMMIT, 0, 1'b0, "after the commit");
+  endtask
+
+  // A core reset between the bank copy and the read of COMMIT = 0
+  task automatic run_commit_lost();
+    realtime requested;
+    realtime copied;
+    int extra_pclk [3];
+    extra_pclk = '{0, 3, 20};
+
+    // Let the copy be made with nothing in flight, then reset the core before COMMIT is read.
+    // The bound of 20 clk and 11 pclk cycles, less the read itself, covers the copy however the two clocks lie.
+    for (int trial = 0; trial < 3; trial++) begin
+      switch_view(plane_state);
+      program_view(zero_area_state);
+      commit(8'd0, zero_area_state);
+      requested = scoreboard.request_time[scoreboard.request_time.size() - 1];
+      copied = requested + 20.0 * period_ns + (11.0 + extra_pclk[trial]) * 5.0;
+      while ($realtime < copied) @(posedge clk);
+      scoreboard.commit_done($realtime);
+      $display("[%0t] commit copied %0.1f ns ago at the latest, COMMIT not read since", $realtime, $realtime - requested);
+      core_reset_assert(0);
+      repeat (8) @(posedge clk);
+      expect_read(ADDR_COMMIT, 0, 1'b0, "in the core reset that followed the copy");
+      core_reset_release(1'b0);
+
+      // Check the commit is lost and the shadow bank kept
+      expect_read(ADDR_COMMIT, 0, 1'b0, "after the core reset that followed the copy");
+      expect_read(ADDR_CONTROL, ZERO_AREA_ENABLE, 1'b0, "after the core reset");
+      expect_read(ADDR_PLANE, MINUS_ONE, 1'b0, "after the core reset");
+      send(3, 1'b1);
+      settle();
+      $display("[%0t] trial %0d: meshlets after the core reset used the reset values", $realtime, trial);
+
+      // Check the kept shadow bank commits again
+      commit(8'd0, zero_area_state);
+      poll(1'b1, 400);
+      send(2, 1'b1);
+      settle();
+    end
+
+    // Reset the core once a meshlet that used the new bank has sent a beat, so the copy was made, before COMMIT is read
+    for (int trial = 0; trial < 3; trial++) begin
+      int first;
+      switch_view(plane_state);
+      program_view(zero_area_state);
+      first = beat_count;
+      send(12, 1'b1);
+      wait_sent(first + 9);
+      commit(8'd0, zero_area_state);
+      wait_primitive(1);
+      repeat (5 * trial) @(posedge clk);
+      scoreboard.commit_done($realtime);
+      $display("[%0t] trial %0d: a meshlet that used the committed state has sent a beat, COMMIT not read since", $realtime,
+               trial + 3);
+      core_reset_assert(0);
+      repeat (8) @(posedge clk);
+      expect_read(ADDR_COMMIT, 0, 1'b0, "in the core reset that followed the copy");
+      core_reset_release(1'b0);
+      expect_read(ADDR_COMMIT, 0, 1'b0, "after the core reset that followed the copy");
+      send(3, 1'b1);
+      settle();
+      $display("[%0t] trial %0d: meshlets after the core reset used the reset values", $realtime, trial + 3);
+    end
+  endtask
+
+  // How long COMMIT reads 1 after the copy, which bounds the window of the core reset case
+  task automatic run_commit_window();
+    logic [31:0] data;
+    bit error;
+    realtime when;
+    realtime last_pending;
+    realtime first_new;
+    int first;
+    int meshlets;
+    int switched;
+
+    // Poll COMMIT from each pclk edge in turn while meshlets stream, and find the first meshlet that used the new bank.
+    // The request moves by one clk cycle a trial against the stream, which takes a descriptor every 8 cycles.
+    for (int trial = 0; trial < 12; trial++) begin
+      switch_view(plane_state);
+      program_view(zero_area_state);
+      first = beat_count;
+      send(14, 1'b1);
+      wait_sent(first + 9);
+      repeat (trial) @(posedge clk);
+      commit(8'd0, zero_area_state);
+      last_pending = scoreboard.request_time[scoreboard.request_time.size() - 1];
+      repeat (trial % 3) @(posedge pclk);
+      for (int n = 0; n < 40; n++) begin
+        apb_access(1'b0, ADDR_COMMIT, '0, data, error, when);
+        if (error || data[0] !== 1'b1) break;
+        last_pending = when;
+      end
+      if (error || data[0] !== 1'b0) fail("read of COMMIT refused or still pending after 40 reads");
+      wait_quiet(400);
+
+      // Each meshlet sends one primitive beat under the new state and none under the old one
+      meshlets = scoreboard.accepted_time.size();
+      switched = meshlets - scoreboard.primitive_seen.size();
+      if (switched < 0 || switched >= meshlets) begin
+        fail($sformatf("trial %0d: %0d primitive beats from %0d meshlets", trial, scoreboard.primitive_seen.size(), meshlets));
+      end else begin
+        first_new = scoreboard.accepted_time[switched];
+        $display("[%0t] trial %0d: meshlet %0d of the trial first used the new bank, COMMIT last read 1 %0.1f ns after its descriptor",
+                 $realtime, trial, switched, last_pending - first_new);
+        if (last_pending - first_new > 3.0 * 5.0)
+          fail($sformatf("trial %0d: COMMIT read 1 %0.1f ns after a descriptor that already used the copy, more than three pclk cycles",
+                         trial, last_pending - first_new));
+      end
+      scoreboard.next_segment(1'b0, $realtime);
+    end
+  endtask
+
+  // presetn during which a commit completes
+  task automatic run_commit_apb_reset();
+    logic [31:0] data;
+    bit error;
+    realtime when;
+    int hold_pclk [3];
+    hold_pclk = '{0, 7, 40};
+
+    for (int trial = 0; trial < 3; trial++) begin
+      // Stall meshlets that use the current bank behind low readies
+      switch_view(plane_state);
+      prim_mode = READY_LOW;
+      vtx_mode = READY_LOW;
+      send(8, 1'b0);
+      repeat (300) @(posedge clk);
+
+      // Commit into the free bank, then request a commit into the stalled meshlets' bank
+      switch_view(zero_area_state);
+      program_view(plane_state);
+      commit(8'd0, plane_state);
+      repeat (40) @(posedge clk);
+      apb_access(1'b0, ADDR_COMMIT, '0, data, error, when);
+      if (error || data[0] !== 1'b1) begin
+        fail($sformatf("trial %0d: the commit was not held pending by the stalled meshlets (COMMIT %h), so the case is not reached",
+                       trial, data));
+        finish_run();
+      end
+
+      // Let the commit complete inside presetn
+      apb_reset_assert();
+      prim_mode = READY_HIGH;
+      vtx_mode = READY_HIGH;
+      wait_quiet(100);
+      repeat (20) @(posedge clk);
+      repeat (12 + hold_pclk[trial]) @(posedge pclk);
+      $display("[%0t] trial %0d: outputs drained and the commit bound passed inside presetn", $realtime, trial);
+      apb_reset_release();
+
+      // Check the commit completed with its values and the shadow bank cleared afterwards
+      expect_read(ADDR_COMMIT, 0, 1'b0, "after presetn");
+      for (int i = 0; i < SHADOW_WORDS; i++)
+        expect_read(shadow_address(i), '0, 1'b0, "after presetn during which the commit completed");
+      send(3, 1'b1);
+      settle();
+      $display("[%0t] trial %0d: meshlets after presetn used the committed values", $realtime, trial);
+
+      // Check a commit of the cleared shadow bank brings the reset values
+      commit(8'd0, STATE_OPEN);
+      poll(1'b1, 400);
+      send(3, 1'b1);
+      settle();
+    end
+  endtask
+
+  // APB outputs outside the access phase and the read data of refused accesses
+  task automatic run_apb_phases();
+    logic [11:0] refused [20];
+    logic [31:0] data;
+    bit error;
+    realtime when;
+    refused = '{12'h004, 12'h008, 12'h00c, 12'h07c, 12'h090, 12'h0fc, 12'h104, 12'h108, 12'h200, 12'h800, 12'hffc,
+                12'h001, 12'h002, 12'h003, 12'h011, 12'h072, 12'h08f, 12'h101, 12'h102, 12'h103};
+
+    // Fill the shadow bank with ones, so that a refused read that returned a neighbour would show
+    for (int i = 0; i < SHADOW_WORDS; i++) expect_write(shadow_address(i), 32'hffff_ffff, 1'b0, "with no commit pending");
+
+    // Check refused reads return zero and refused writes change nothing
+    foreach (refused[i]) begin
+      expect_read(refused[i], '0, 1'b1, "at a refused address");
+      expect_write(refused[i], '0, 1'b1, "at a refused address");
+    end
+    expect_read(ADDR_CONTROL, 32'h0000_00ff, 1'b0, "after the refused writes");
+    for (int i = 1; i < SHADOW_WORDS; i++) expect_read(shadow_address(i), 32'hffff_ffff, 1'b0, "after the refused writes");
+    expect_read(ADDR_COMMIT, 0, 1'b0, "after the refused writes");
+
+    // Hold the bus idle, then in presetn with a refused read waiting
+    repeat (20) @(posedge pclk);
+    apb_reset_assert();
+    apb_start(1'b0, 12'h00c, '0);
+    repeat (6) @(posedge pclk);
+    apb_reset_release();
+    apb_finish(data, error, when);
+    if (error !== 1'b1 || data !== '0)
+      fail($sformatf("refused read waiting in presetn: apb_pslverr %b, read data %h", error, data));
+
+    // Check presetn with no commit pending cleared the ones, with a refused write waiting through the next one
+    expect_read(ADDR_PLANE, '0, 1'b0, "after presetn");
+    apb_reset_assert();
+    apb_start(1'b1, 12'h003, 32'hffff_ffff);
+    repeat (9) @(posedge pclk);
+    apb_reset_release();
+    apb_finish(data, error, when);
+    if (error !== 1'b1) fail("refused write waiting in presetn completed without apb_pslverr");
+
+    // Mix refused and mapped accesses back to back
+    for (int i = 0; i < 40; i++) begin
+      logic [11:0] address;
+      address = i % 3 == 0 ? refused[i % 20] : shadow_address(i % SHADOW_WORDS);
+      expect_read(address, '0, i % 3 == 0, "after presetn");
+    end
+    repeat (20) @(posedge pclk);
+  endtask
+
+  // Drain the outputs, check the last segment and end
+  task automatic end_run();
+    wait_quiet(400);
+    scoreboard.next_segment(1'b0, $realtime);
+    if (scoreboard.commit_pending()) fail("a commit is still pending at the end of the run");
+    if (workload) report_rate();
+    finish_run();
+  endtask
 
   // Sustained rate: first primitive beats of the fifth and the last meshlet
   task automatic report_rate();

@@ -82,6 +82,19 @@ module mcp_tb_apb_master (
     if (enable && !(phase == ACCESS && !apb_pwrite) && apb_prdata !== '0)
       fail($sformatf("apb_prdata %h outside a read's access phase", apb_prdata));
 
+    // Check apb_pready is low in the APB reset, and apb_pslverr is raised only with apb_pready in the access phase
+    if (enable) begin
+      if ($isunknown({apb_pready, apb_pslverr}))
+        fail($sformatf("unknown apb_pready %b or apb_pslverr %b", apb_pready, apb_pslverr));
+      else if (in_reset && apb_pready !== 1'b0)
+        fail($sformatf("apb_pready high in the APB reset, psel %b penable %b", apb_psel, apb_penable));
+      else if (phase != ACCESS && apb_pslverr !== 1'b0)
+        fail($sformatf("apb_pslverr high outside the access phase, psel %b penable %b address %h", apb_psel, apb_penable,
+                       apb_paddr));
+      else if (apb_pslverr === 1'b1 && apb_pready !== 1'b1)
+        fail($sformatf("apb_pslverr high without apb_pready, address %h", apb_paddr));
+    end
+
     case (phase)
       IDLE: begin
         if (done_count != request_count) begin
@@ -112,6 +125,8 @@ module mcp_tb_apb_master (
           done_time = $realtime;
           if ($isunknown(apb_pslverr) || (!apb_pwrite && $isunknown(apb_prdata)))
             fail($sformatf("unknown apb_pslverr %b or apb_prdata %h", apb_pslverr, apb_prdata));
+          if (enable && apb_pslverr === 1'b1 && !apb_pwrite && apb_prdata !== '0)
+            fail($sformatf("refused read of %h gives read data %h", apb_paddr, apb_prdata));
           apb_psel <= 1'b0;
           apb_penable <= 1'b0;
           apb_pwdata <= noise;

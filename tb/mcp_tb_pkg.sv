@@ -32,7 +32,24 @@ package mcp_tb_pkg;
   localparam int READY_LOW = 2;
 
   // Register addresses
+  localparam logic [11:0] ADDR_CONTROL = 12'h000;
+  localparam logic [11:0] ADDR_PLANE = 12'h010;
   localparam logic [11:0] ADDR_COMMIT = 12'h100;
+  localparam int SHADOW_WORDS = 32;
+
+  // Address of each shadow register: CONTROL, PLANE, CAMERA, then the screen edges
+  function automatic logic [11:0] shadow_address(int index);
+    if (index == 0) return ADDR_CONTROL;
+    if (index <= 24) return ADDR_PLANE + 12'(4 * (index - 1));
+    if (index <= 27) return 12'h070 + 12'(4 * (index - 25));
+    return 12'h080 + 12'(4 * (index - 28));
+  endfunction
+
+  // Directed view states: the reset values are state 0 of every run, the others follow the run's own
+  localparam int STATE_OPEN = 0;
+  localparam logic [31:0] PLANE_ENABLE = 32'h01;
+  localparam logic [31:0] ZERO_AREA_ENABLE = 32'h20;
+  localparam logic [31:0] MINUS_ONE = 32'hbf80_0000;
 
   // Case-file limits
   localparam int MAX_BEATS = 8192;
