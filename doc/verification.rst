@@ -153,6 +153,10 @@ Add ``+trace`` to print every accepted beat.
 The twelve runs take about 4 s together once built.
 Runs that fail on the current RTL are listed under Misses below.
 
+``make gate-workload`` builds the testbench around the routed netlist in Verilator and runs ``+test=workload`` on it from a random start, in about six minutes.
+It takes the kit's cell models except for the flops, which ``tests/gate/flop_models.sv`` models with nonblocking assignments, because Verilator can pass a value through a chain of the kit's flops in one clock edge.
+It prints ``cycles_per_meshlet``, 76.81 on the current netlist, and fails when the figure is missing or above 80, or when the run does not pass.
+
 Misses
 ------
 
