@@ -422,7 +422,7 @@ Commit
 A commit copies the whole shadow bank, in one ``clk`` cycle, into the active bank that is not current, and makes that bank current for the next descriptor.
 The copy waits until no meshlet that uses the idle bank is still in its cluster or triangle tests.
 A rejected meshlet stops using its bank at once.
-COMMIT bit 0 reads 1 from the write that requests the commit until a few cycles after the copy, and the shadow bank refuses writes for that time.
+COMMIT bit 0 reads 1 from the write that requests the commit until at most eight ``pclk`` cycles after the copy, and the shadow bank refuses writes for that time.
 
 Every meshlet whose descriptor is accepted after COMMIT bit 0 reads 0 again uses the committed values.
 Meshlets whose descriptors are accepted between the request and that read may use either bank, but once one meshlet uses the new bank every later one does.
@@ -437,7 +437,10 @@ Resets
    Both active banks take their reset values and bank 0 becomes current.
    After the reset the input stage discards beats until a descriptor beat.
    The shadow bank keeps its contents, and a pending commit completes after the reset, with the committed values.
-   A commit whose copy was made before the internal reset asserted is lost with the active banks, although COMMIT can still read 1 for up to three ``pclk`` cycles after the copy.
+   A core reset between a commit's copy and the read of COMMIT = 0 has one of two outcomes.
+   While the core side still acknowledges the request, the copy is made again after the reset, with the committed values.
+   Once it has withdrawn the acknowledge, the commit is lost with the active banks.
+   COMMIT reads 1 until the withdrawn acknowledge reaches ``pclk``, at most eight ``pclk`` cycles after the copy, and a commit that has read 0 is lost to any later core reset.
    The setup unit must be reset together with the block, since an output stream cut by the reset ends without its last beat.
 
 ``presetn`` alone

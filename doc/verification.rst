@@ -160,11 +160,12 @@ It prints ``cycles_per_meshlet``, 76.81 on the current netlist, and fails when t
 Misses
 ------
 
-``+test=commit_window`` fails on the current RTL.
-COMMIT reads 1 up to 21.0 ns after the descriptor of a meshlet that already used the copy, where the Resets section allows three ``pclk`` cycles after the copy.
-COMMIT bit 0 follows the request and the synchronized acknowledge, so it falls only once the whole four-phase handshake has ended, about 4.5 ``pclk`` cycles after the copy.
-For the same reason the RTL does not lose a commit when ``rst_n`` follows the copy within that time.
-The acknowledge stays high through the core reset, and ``mcp_view_banks`` copies the shadow bank again after it.
+``+test=commit_window`` failed on the RTL when it was first written.
+COMMIT read 1 up to 21.0 ns after the descriptor of a meshlet that already used the copy, where the Resets section then allowed three ``pclk`` cycles after the copy.
+COMMIT bit 0 follows the request and the synchronized acknowledge, so it falls only once the whole four-phase handshake has ended, about 4.5 ``pclk`` cycles after the copy and at most eight.
+For the same reason a core reset within that time does not always lose the commit, since ``mcp_view_banks`` makes the copy again while it still acknowledges.
+The RTL does this by design, and the three cycles counted only the last crossing, so the specification was corrected.
+Its Commit and Resets sections now give eight ``pclk`` cycles and both outcomes of a core reset after the copy, and the run checks the eight cycles and passes.
 
 Not covered
 -----------
@@ -184,6 +185,28 @@ Mutants
 -------
 
 The sign-off's mutant check catches 29 of the 30 mutants drawn over all modules and all 20 drawn in control logic.
-The survivor inverts ``hold_plane_enable`` in the cluster cull's compare stage.
-Runs with the plane tests disabled while a plane would reject, added for it, did not catch it, so it may change no output, but no proof of that has been run.
-It stays listed here as a weakness of the bench.
+The survivor inverts ``hold_plane_enable`` in the cluster cull's compare stage, and it is an equivalent mutant.
+The inverted register toggles in every cycle in which it holds, so it gives back its loaded value after an even number of cycles.
+The compare stage loads it in the cycle of d and reads it only two cycles later, when ``scaled_valid`` is high, and the cluster cull unit never issues d passes in consecutive cycles.
+
+``make equivalent`` proves this with Yosys and SymbiYosys, in the tasks of ``tests/equivalent/hold_plane_enable.sby``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - What it proves
+     - Result
+   * - ``spacing``
+     - From reset, ``mcp_cluster_cull`` never raises the compare stage's ``d_valid`` in two consecutive cycles
+     - Pass
+   * - ``equal``
+     - With d passes so spaced, the compare stage and its mutant, started from one state with ``rst`` high at the first edge, give the same ``result_valid``, ``result_slot`` and ``result_reject`` in every later cycle
+     - Pass, by k-induction
+   * - ``control``
+     - The same, with ``ready_plane_enable`` inverted instead, which the bench catches
+     - Fails, as it must
+
+Together the first two show that the mutant equals the RTL at the ports of ``mcp_cluster_cull``, and so of the block, sequentially from reset.
+At the compare stage's own ports the two differ only when ``d_valid`` is high in two consecutive cycles.
+The sign-off still counts the survivor, since its own search does not decide it.

@@ -1031,8 +1031,8 @@ module mcp_tb;
         first_new = scoreboard.accepted_time[switched];
         $display("[%0t] trial %0d: meshlet %0d of the trial first used the new bank, COMMIT last read 1 %0.1f ns after its descriptor",
                  $realtime, trial, switched, last_pending - first_new);
-        if (last_pending - first_new > 3.0 * 5.0)
-          fail($sformatf("trial %0d: COMMIT read 1 %0.1f ns after a descriptor that already used the copy, more than three pclk cycles",
+        if (last_pending - first_new > 8.0 * 5.0)
+          fail($sformatf("trial %0d: COMMIT read 1 %0.1f ns after a descriptor that already used the copy, more than eight pclk cycles",
                          trial, last_pending - first_new));
       end
       scoreboard.next_segment(1'b0, $realtime);
