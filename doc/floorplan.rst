@@ -384,8 +384,95 @@ Clock tree and routing
 
 The hook before the tree estimates clock wires on M5, takes the eight SRAM clock pins off ``clk``, and builds the core tree from BUFx12f buffers under a BUFx24 root with its skew bounded to 30 ps.
 The hook after the tree gives each SRAM a BUFx12f of its own beside its clock pin, fed from the register tree's net whose arrival lies nearest 110 ps before the registers' mean arrival at SS, so that the SRAM inputs meet their hold without delay chains.
-V0, V3 and VO find no net that early within 100 um, and get 14 to 38 ps of lead at FF instead of about 60 ps, which hold repair covers.
-The same hook buffers every output port whose net also feeds logic, sets ``clock_tree_built``, sources the functional constraints again so that the port budgets count from the registers' mean arrival, and repairs setup and hold at both corners with margins of 10 and 15 ps.
+The same hook orders the scan chains by clock leaf, buffers every output port whose net also feeds logic, sets ``clock_tree_built``, sources the functional constraints again so that the port budgets count from the registers' mean arrival, and repairs setup and hold at both corners with margins of 10 and 15 ps, shift paths apart at 10 ps.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Only V2 reaches the planned lead.
+The others find no tree net that early within 100 um, and the wire to a farther one costs about 0.5 ps a micron.
+The hook's log of the closing run gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Lead at SS
+     - Lead at FF
+   * - V0
+     - 55.6 ps
+     - 23.2 ps
+   * - V1
+     - 97.1 ps
+     - 46.2 ps
+   * - V2
+     - 113.5 ps
+     - 54.5 ps
+   * - V3
+     - 55.0 ps
+     - 22.6 ps
+   * - V4
+     - 96.3 ps
+     - 45.4 ps
+   * - V5
+     - 70.0 ps
+     - 34.2 ps
+   * - IX
+     - 98.8 ps
+     - 47.6 ps
+   * - VO
+     - 61.6 ps
+     - 28.4 ps
+
+The lead that they have is enough, because no path through an SRAM limits any path group.
+On the routed layout (``make worst-paths``), the worst setup path from an SRAM output keeps +467.3 ps at SS and the worst into an SRAM input +469.0 ps, against +45.6 ps for the block's worst path, in the cluster cull.
+A smaller lead only moves slack from the read paths to the write paths, and both have over 400 ps to give.
+Hold into the SRAM inputs keeps +24.3 ps at FF, at VO's address, with no hold buffer on any SRAM input.
+A branch of their own would add buffers and skew for no slack that any path group needs.
+
+Clock gates
+~~~~~~~~~~~
+
+``make gated-flops`` counts the flops whose clock passes a clock gate, on the final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Behind a clock gate
+   * - Cluster cull
+     - 3,915
+     - 13.2%
+   * - View state
+     - 2,891
+     - 99.6%
+   * - Compaction
+     - 2,688
+     - 95.9%
+   * - Input stage
+     - 2,584
+     - 99.4%
+   * - Triangle fetch
+     - 1,471
+     - 94.0%
+   * - Vertex output
+     - 429
+     - 90.0%
+   * - Lanes, each
+     - 409 and 400
+     - 0%
+   * - Slot control
+     - 100
+     - 0%
+   * - Reset synchronizers
+     - 12
+     - 0%
+   * - Block
+     - 14,899
+     - 69.2%
+
+The lanes and slot control advance in every cycle, so they have no enable to gate, and the cluster cull gates only its holding and result registers.
 
 Signals route on M2 to M7 and clocks on M4 to M7.
 Global routing keeps the platform's reserve of 0.25 on every layer but M4 and M6, which carry the SRAM pin wires and get 0.15.

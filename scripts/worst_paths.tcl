@@ -42,7 +42,8 @@ source $sdc_file
 
 # Report the worst endpoint of each group
 puts "worst paths: $delay at $corner with [file tail $sdc_file]"
-report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -fields {fanout} -digits 1 > $report_file
+set count [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 10}]
+report_checks -path_delay $delay -group_path_count $count -endpoint_path_count 1 -fields {fanout} -digits 1 > $report_file
 puts "worst paths: written to $report_file"
 
 # Report the paths through the SRAM pins
