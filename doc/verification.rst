@@ -125,6 +125,8 @@ Runs
        This bounds the window of the ``rst_n`` case of ``core_reset``.
      - Resets, Commit
 
+``make ones-rtl`` runs every bench run on the RTL from an all-ones start, with the RTL's assertions on, which arm at the first core reset: 12 of 12 passed.
+
 DR-7 is also covered by the four-state simulation and by the gate-level reruns of every run from random and all-ones starts, in which a bank that missed its reset would hold ``ms_ready`` low or cull wrongly.
 DR-9 and DR-10 concern timing and size, so no run covers them.
 The placed timing report and the cell count by unit cover them.
@@ -178,8 +180,6 @@ Not covered
   The bench measures the sustained rate alone.
 * ``apb_pready`` outside the access phase and outside the APB reset, which the Registers section leaves free.
 * Clock periods other than the ones given, and ``pclk`` at any period but 5 ns.
-* The RTL's own assertions from an all-ones start, where they fire before the reset synchronizers assert, so such runs need the assertions off.
-  The gate-level runs of the sign-off cover those starts.
 
 Mutants
 -------
