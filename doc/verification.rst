@@ -121,7 +121,7 @@ Runs
      - DR-4, DR-6, Output
    * - ``+test=commit_window``
      - Twelve commits while meshlets arrive every 8 cycles, each request one ``clk`` cycle later against the stream, with COMMIT polled from each ``pclk`` edge in turn.
-       The first meshlet that used the new bank was accepted after the copy, so every read of COMMIT more than three ``pclk`` cycles after its descriptor must give 0.
+       The first meshlet that used the new bank was accepted after the copy, so every read of COMMIT more than eight ``pclk`` cycles after its descriptor must give 0.
        This bounds the window of the ``rst_n`` case of ``core_reset``.
      - Resets, Commit
 
