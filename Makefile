@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/gate.mk
 include scripts/docs.mk
 include scripts/reports.mk
 include tests/equivalent/equivalent.mk
