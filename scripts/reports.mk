@@ -30,14 +30,14 @@ scan-hops:
 	    openroad -no_init -exit -threads 1 scripts/scan_hops.tcl 2>&1 | grep -E "^(scan hops:|PASS|FAIL|Error)"
 
 # Worst paths by mode and corner, and the paths through the SRAMs
-# In functional mode the scan inputs are still timed, and the worst hold paths end there, so those that end at a data input are listed apart.
+# In functional mode the scan inputs are still timed, and the worst hold paths end there, so those that end at a flop's data input are listed apart.
 worst-paths: $(addprefix worst-paths-,$(REPORT_CASES))
 	for case in $(REPORT_CASES); do \
 	    echo "worst paths: $$case"; \
 	    python3 scripts/worst_paths.py $(REPORT_DIR)/$$case.rpt || exit 1; \
 	done
 	echo "worst paths: func_FF_min, data inputs only"
-	python3 scripts/worst_paths.py --data-only $(REPORT_DIR)/func_FF_min.rpt
+	python3 scripts/worst_paths.py $(REPORT_DIR)/func_FF_min.rpt.data
 	for case in SS_max.from SS_max.to FF_min.to; do \
 	    echo "worst paths: SRAM $$case"; \
 	    python3 scripts/worst_paths.py --count 3 $(REPORT_DIR)/sram_func_$$case.rpt || exit 1; \
@@ -46,7 +46,7 @@ worst-paths: $(addprefix worst-paths-,$(REPORT_CASES))
 $(addprefix worst-paths-,$(REPORT_CASES)): worst-paths-%:
 	mkdir -p $(REPORT_DIR)
 	case=$*; set -- $$(echo $$case | tr _ ' '); \
-	DESIGN_DEF=$(REPORT_DEF) SPEF_FILE=$(REPORT_SPEF) SDC_FILE=constraints/mcp_$$1.sdc CORNER=$$2 PATH_DELAY=$$3 PATH_COUNT=400 \
+	DESIGN_DEF=$(REPORT_DEF) SPEF_FILE=$(REPORT_SPEF) SDC_FILE=constraints/mcp_$$1.sdc CORNER=$$2 PATH_DELAY=$$3 \
 	    REPORT=$(REPORT_DIR)/$*.rpt SRAM_REPORT=$(REPORT_DIR)/sram_$* \
 	    openroad -no_init -exit -threads 1 scripts/worst_paths.tcl > $(REPORT_DIR)/$*.log 2>&1 || (tail -n 20 $(REPORT_DIR)/$*.log; exit 1)
 	grep "^worst paths:" $(REPORT_DIR)/$*.log

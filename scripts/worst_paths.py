@@ -15,7 +15,7 @@ def unit(pin):
 
 
 def read_paths(path):
-    """Return (slack, start, end, cells, end pin) for each path in an STA report."""
+    """Return (slack, start, end, cells) for each path in an STA report."""
     with open(path) as report:
         text = report.read()
     paths = []
@@ -28,18 +28,16 @@ def read_paths(path):
         arrival = block.split("data arrival time")[0]
         cells = []
         data = False
-        end_pin = ""
         for line in arrival.splitlines():
             cell = re.search(r"\s(\S+)/\w+ \((\w+)\)\s*$", line)
             if not cell:
                 continue
-            end_pin = re.search(r"\s(\S+/\w+) \(", line).group(1)
             if cell.group(1).replace("\\", "") == start.replace("\\", ""):
                 data = True
                 continue
             if data and cell.group(1).replace("\\", "") != end.replace("\\", ""):
                 cells.append(cell.group(2).replace("_ASAP7_75t", ""))
-        paths.append((float(slack.group(1)), start, end, cells, end_pin))
+        paths.append((float(slack.group(1)), start, end, cells))
     return paths
 
 
@@ -47,7 +45,6 @@ def main():
     parser = argparse.ArgumentParser(description="List the worst paths of STA reports with their units and logic")
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--count", type=int, default=10)
-    parser.add_argument("--data-only", action="store_true", help="leave out paths that end at a scan input")
     arguments = parser.parse_args()
 
     paths = []
@@ -59,11 +56,8 @@ def main():
         print("FAIL")
         sys.exit(1)
 
-    if arguments.data_only:
-        paths = [path for path in paths if not path[4].endswith("/SI")]
-
     # Print the worst, with the cells between the registers folded by kind
-    for slack, start, end, cells, end_pin in sorted(paths)[: arguments.count]:
+    for slack, start, end, cells in sorted(paths)[: arguments.count]:
         kinds = {}
         for cell in cells:
             kind = re.sub(r"(x\d+\w*|xp\d+\w*)_(L|SL|R)$", "", cell)

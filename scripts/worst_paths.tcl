@@ -42,9 +42,14 @@ source $sdc_file
 
 # Report the worst endpoint of each group
 puts "worst paths: $delay at $corner with [file tail $sdc_file]"
-set count [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 10}]
-report_checks -path_delay $delay -group_path_count $count -endpoint_path_count 1 -fields {fanout} -digits 1 > $report_file
+report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -fields {fanout} -digits 1 > $report_file
 puts "worst paths: written to $report_file"
+
+# Report the paths that end at a data input
+# In functional mode the scan inputs are still timed, and at the fast corner they lead the list.
+set data_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && !is_clock && lib_pin_name != SI && lib_pin_name != SE"]
+report_checks -path_delay $delay -to $data_pins -group_path_count 10 -endpoint_path_count 1 -fields {fanout} -digits 1 > $report_file.data
+puts "worst paths: paths to data inputs written to $report_file.data"
 
 # Report the paths through the SRAM pins
 if {[info exists ::env(SRAM_REPORT)]} {
