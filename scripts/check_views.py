@@ -389,7 +389,7 @@ def check_liberty(corner, flat, load, views):
         say(f"liberty {corner} {group}_*: {counts[group]} arcs, largest difference {difference:+.2f} ps{where}")
         if not counts[group]:
             problems.append(f"no {group}_* arc was compared")
-    return problems, f"{sum(counts.values())} arcs within {TOLERANCE_PS} ps"
+    return problems, f"{sum(counts.values())} arcs compared with a tolerance of {TOLERANCE_PS} ps"
 
 
 def main():
