@@ -20,8 +20,8 @@ SESSION_SECONDS = 1800
 # Both are timed on the same parasitics, with no derate and no port driver, so setup and hold agree to
 # the model's rounding. A timer reads a clock-to-output table at its load plus the output pin's own
 # capacitance, which holds the wire to the pin, but it leaves out that wire's resistance. The most
-# resistive output wire (scan_out[7], 2.4 kOhm from its buffer) delays the 4 fF load by at most 10 ps.
-TOLERANCE_PS = 10.0
+# resistive output wire (prim_data[83], 3.0 kOhm from its buffer) delays the 4 fF load by at most 12 ps.
+TOLERANCE_PS = 12.0
 
 
 def say(text):
