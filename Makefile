@@ -146,7 +146,7 @@ views: final
 
 # Continuous integration
 # A step that fails is open, not failed, while signoff/pending lists it under its own name.
-CI_STEPS = synth counts place equiv early check-floorplan unit mutants
+CI_STEPS = synth counts place equiv early check-floorplan unit equivalent ones-rtl mutants
 
 ci:
 	@passed=0; failed=0; open=0; \

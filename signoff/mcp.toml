@@ -76,26 +76,26 @@ reason = "the chains are stitched after the first global placement, and scan_out
 name = "unreset_vertex_word"
 patch = "tests/faults/unreset_vertex_word.patch"
 command = "make xstate -o build/mcp/synth.v"
-says = "[84.455 ns] ERROR vtx_valid is unknown: x"
+says = "ERROR vtx_valid is unknown: x"
 needs = ["build/mcp/synth.v"]
 
 [[fault]]
 name = "slvt_logic"
 build = '''sed -i -E '/^ +- [^ ]+ (SDF|DFF|ICG)/!s/^( +- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)L /\1SL /' build/mcp/final.def'''
 command = "make slvt-share SLVT_DESIGN=build/mcp/final.def"
-says = "FAIL: SLVT share 82.6% is above 28%"
+says = "is above 28%"
 needs = ["build/mcp/final.def"]
 
 [[fault]]
 name = "late_port_clock"
 build = "python3 tests/faults/late_port_clock.py build/mcp/final.def u_input.skid_valid"
-command = "make port-skew PORT_SKEW_DEF=build/mcp/final.def PORT_SKEW_SPEF="
-says = "port skew: 2 groups above their budget at the slow corner"
-needs = ["build/mcp/final.def"]
+command = "make port-skew PORT_SKEW_DEF=build/mcp/final.def PORT_SKEW_SPEF=build/flow/results/asap7/mcp/base/6_final.spef"
+says = "above their budget at the slow corner"
+needs = ["build/mcp/final.def", "build/flow/results/asap7/mcp/base/6_final.spef"]
 
 [[fault]]
 name = "scan_chain_cut"
-build = '''sed -i "s/[.]SI(.u_triangle_fetch[.]_0831_ ))/.SI(1'b0))/" build/mcp/final.v'''
+build = '''sed -i "0,/[.]SI([^)]*)/s//.SI(1'b0)/" build/mcp/final.v'''
 command = "make scan-shift SCAN_NETLIST=build/mcp/final.v"
 says = "FAIL: 1 of 8 chains broken or not stitched"
 needs = ["build/mcp/final.v"]
