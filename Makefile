@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/views.mk
 include scripts/gate.mk
 include scripts/docs.mk
 include scripts/reports.mk
@@ -20,20 +21,10 @@ RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json
 
 all: synth counts equiv final
 
-# Content stamps
-# A stage runs again when the content of its committed inputs changes, not their dates, so that a new checkout keeps what was built.
-# A stamp's name holds the digest of the files that it stands for.
-stamp = $(1)/$(2).$(shell cat $(3) | sha1sum | cut -c1-16).stamp
-
-%.stamp:
-	mkdir -p $(dir $@)
-	rm -f $(basename $(basename $@)).*.stamp
-	touch $@
-
+# Content stamps of synthesis and placement
+# The stamp function and those of the later stages stand in the layout's include.
 SYNTH_STAMP := $(call stamp,$(SYNTH_DIR),synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT))
 PLACE_STAMP := $(call stamp,$(LAYOUT_WORK),place,$(FUNC_SDC) $(LAYOUT_PLACE_FILES))
-CTS_STAMP := $(call stamp,$(LAYOUT_WORK),cts,$(LAYOUT_CTS_FILES))
-ROUTE_STAMP := $(call stamp,$(LAYOUT_WORK),route,$(LAYOUT_ROUTE_FILES))
 
 # Synthesis
 # A netlist equal to the last one keeps its date, so that the layout is not run again for it.
@@ -123,27 +114,6 @@ unit:
 	$(UNIT_DIR)/cluster_cull/tb | tee $(UNIT_DIR)/cluster_cull.log | tail -n 3
 	grep -q "^PASS" $(UNIT_DIR)/cluster_cull.log && ! grep -q "FAIL" $(UNIT_DIR)/cluster_cull.log
 
-# Hand-off views from the routed block
-# Each corner's timing model is written in a session of its own, from constraints without the driving cell,
-# so that the fast view keeps the fast delays and no arc carries the clock port's driver.
-VIEW_DIR = $(BUILD)/views
-VIEW_SDC = $(VIEW_DIR)/mcp_func_views.sdc
-VIEW_SPEF = $(LAYOUT_RESULTS)/6_final.spef
-
-views: final
-	mkdir -p $(VIEW_DIR)
-	grep -v set_driving_cell $(FUNC_SDC) > $(VIEW_SDC)
-	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=none VIEW_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/write_views.tcl
-	for corner in SS FF; do \
-	    VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_DEF=$(FINAL_DEF) VIEW_SDC=$(VIEW_SDC) VIEW_SPEF=$(VIEW_SPEF) \
-	        openroad -no_init -exit scripts/write_views.tcl || exit 1; \
-	done
-	cp $(FINAL_GDS) $(VIEW_DIR)/mcp.gds
-	cp $(FINAL_NETLIST) $(VIEW_DIR)/mcp_final.v
-	cp $(VIEW_SPEF) $(VIEW_DIR)/mcp.spef
-	cp constraints/mcp_func.sdc constraints/mcp_shift.sdc $(VIEW_DIR)/
-	ls -l $(VIEW_DIR)
-
 # Continuous integration
 # A step that fails is open, not failed, while signoff/pending lists it under its own name.
 CI_STEPS = synth counts place equiv early check-floorplan unit equivalent ones-rtl mutants
@@ -164,8 +134,12 @@ ci:
 	test $$failed -eq 0
 
 # Whole sign-off and the own checks, outside CI
-signoff: final
+# SIGNOFF_FLAGS takes --record after a change that moves the figures, or --release.
+SIGNOFF_FLAGS ?=
+
+signoff: views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status

@@ -197,13 +197,35 @@ source $::env(FUNCTIONAL_SDC)
 estimate_parasitics -placement
 
 # Repair setup and hold
-# A scan input is selected only in shift mode, so functional repair leaves it to a pass of its own.
-# Within one clock leaf a shift path has no skew to cover, and its wire is a few microns, so it takes the smaller margin SCAN_HOLD_SLACK_MARGIN.
-# The repair after global routing leaves shift paths alone, so that margin also covers the step to extracted wires, about 3 ps on the worst.
+# A scan input is selected only in shift mode, so functional repair leaves it to passes of its own.
+# A shift path within one clock leaf has no skew to cover, and its wire is a few microns, so it takes the smaller margin SCAN_HOLD_SLACK_MARGIN.
+# A step between leaves sees the skew of two branches, which routing moves by up to 8 ps, so it takes the functional margin.
+# The repair after global routing leaves shift paths alone.
 set scan_inputs [get_pins -hierarchical */SI]
 set_false_path -hold -to $scan_inputs
 repair_timing_helper
 unset_path_exceptions -hold -to $scan_inputs
+
+# Find the shift paths within one leaf
+set same_leaf {}
+foreach pin $scan_inputs {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set launch_clock [get_pins -of_objects [get_cells -of_objects $driver] -filter "is_clock"]
+  set capture_clock [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+  if {[llength $launch_clock] == 1 && [llength $capture_clock] == 1
+      && [get_full_name [get_nets -of_objects $launch_clock]] eq [get_full_name [get_nets -of_objects $capture_clock]]} {
+    lappend same_leaf $pin
+  }
+}
+puts "clock repair: [llength $same_leaf] of [llength $scan_inputs] scan inputs are driven from their own clock leaf"
+
+# Repair the steps between leaves, then those within one
+set_false_path -hold -to $same_leaf
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_path_exceptions -hold -to $same_leaf
 repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

@@ -12,10 +12,23 @@ LAYOUT_TIMING = $(LAYOUT_REPORTS)/3_3_place_gp_timing.rpt
 LAYOUT_CONFIG = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK)
 
 # Inputs of each stage
-LAYOUT_LATER_FILES = flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl flow/global_route.tcl flow/picture.tcl
+LAYOUT_LATER_FILES = flow/flow.mk flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl flow/global_route.tcl flow/picture.tcl
 LAYOUT_PLACE_FILES = $(filter-out $(LAYOUT_LATER_FILES),$(wildcard flow/*))
 LAYOUT_CTS_FILES = flow/config.mk flow/layer_rc.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl
 LAYOUT_ROUTE_FILES = flow/config.mk flow/layer_rc.tcl flow/global_route.tcl
+
+# Content stamps
+# A stage runs again when the content of its committed inputs changes, not their dates, so that a new checkout keeps what was built.
+# A stamp's name holds the digest of the files that it stands for.
+stamp = $(1)/$(2).$(shell cat $(3) | sha1sum | cut -c1-16).stamp
+
+%.stamp:
+	mkdir -p $(dir $@)
+	rm -f $(basename $(basename $@)).*.stamp
+	touch $@
+
+CTS_STAMP := $(call stamp,$(LAYOUT_WORK),cts,$(LAYOUT_CTS_FILES))
+ROUTE_STAMP := $(call stamp,$(LAYOUT_WORK),route,$(LAYOUT_ROUTE_FILES))
 
 # Steps after placement
 # Each runs its own stage of the flow on the database of the stage before, so that a change restarts at its stage.
