@@ -112,3 +112,31 @@ build = "sed -i 's/^\\( *- u_index_copy[.]memory fakeram7_64x256 + FIXED ( \\)14
 command = "make check-floorplan -o build/flow/results/asap7/mcp/base/3_place.def LAYOUT_PLACED_DEF=build/flow/results/asap7/mcp/base/3_place.def"
 says = "FAIL sram_IX: at (135.530, 57.120) R0, fixed"
 needs = ["build/flow/results/asap7/mcp/base/3_place.def"]
+
+# Faults of the view check
+[[fault]]
+name = "moved_view_pin"
+build = '''python3 -c "import pathlib; p = pathlib.Path('build/views/mcp.lef'); t = p.read_text(); j = t.index(' RECT ', t.index('PIN ms_data[0]')) + 1; k = t.index(';', j); x = t[j:k].split(); x[2:5:2] = [f'{float(v) + 1:g}' for v in x[2:5:2]]; p.write_text(t[:j] + ' '.join(x) + ' ' + t[k:])"'''
+command = "make check-views"
+says = "check-views: FAIL (lef pins)"
+needs = ["build/views/mcp.lef", "build/views/mcp_SS.lib", "build/views/mcp_FF.lib", "build/views/mcp_final.v", "build/mcp/final.def", "build/mcp/final.v", "build/mcp/synth.v", "build/flow/results/asap7/mcp/base/6_final.spef"]
+
+[[fault]]
+name = "shifted_view_arc"
+build = '''python3 -c "import pathlib; p = pathlib.Path('build/views/mcp_SS.lib'); t = p.read_text(); i = t.index('values(', t.index('setup_rising', t.index('ms_data[0]'))) + 8; k = t.index(')', i) - 1; p.write_text(t[:i] + f'{float(t[i:k]) + 20:.5f}' + t[k:])"'''
+command = "make check-views"
+says = "check-views: FAIL (liberty SS)"
+needs = ["build/views/mcp.lef", "build/views/mcp_SS.lib", "build/views/mcp_FF.lib", "build/views/mcp_final.v", "build/mcp/final.def", "build/mcp/final.v", "build/mcp/synth.v", "build/flow/results/asap7/mcp/base/6_final.spef"]
+
+# Hand-off views, committed as generated files
+[[rebuilt]]
+committed = "views/mcp.lef"
+built = "build/views/mcp.lef"
+
+[[rebuilt]]
+committed = "views/mcp_SS.lib"
+built = "build/views/mcp_SS.lib"
+
+[[rebuilt]]
+committed = "views/mcp_FF.lib"
+built = "build/views/mcp_FF.lib"
