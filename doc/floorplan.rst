@@ -227,7 +227,7 @@ The order of every chain is written to ``scan_chains.txt`` in the flow's reports
 Once the clock tree stands, ``flow/scan_restitch.tcl`` orders each chain again, keeping its flops and its ends.
 It groups the chain's flops by the clock net at their clock pins, takes the groups in strips of about 40 um, up one and down the next, by their mean place, and follows one group's flops before the next group's.
 Consecutive flops then share a clock leaf, so that a shift path sees no skew and keeps the flop's own hold margin of about 12 ps at FF, and only a step between leaves may need a delay cell.
-Shift paths are repaired apart from the functional ones, at a hold margin of 10 ps in place of 15, and the repair after global routing leaves them alone.
+Shift paths are repaired apart from the functional ones, at a hold margin of 10 ps within one leaf and of 15 ps, the functional margin, for a step between leaves, and the repair after global routing leaves them alone.
 
 Scan enable
 ~~~~~~~~~~~
@@ -384,7 +384,7 @@ Clock tree and routing
 
 The hook before the tree estimates clock wires on M5, takes the eight SRAM clock pins off ``clk``, and builds the core tree from BUFx12f buffers under a BUFx24 root with its skew bounded to 30 ps.
 The hook after the tree gives each SRAM a BUFx12f of its own beside its clock pin, fed from the register tree's net whose arrival lies nearest 110 ps before the registers' mean arrival at SS, so that the SRAM inputs meet their hold without delay chains.
-The same hook orders the scan chains by clock leaf, buffers every output port whose net also feeds logic, sets ``clock_tree_built``, sources the functional constraints again so that the port budgets count from the registers' mean arrival, and repairs setup and hold at both corners with margins of 10 and 15 ps, shift paths apart at 10 ps.
+The same hook orders the scan chains by clock leaf, buffers every output port whose net also feeds logic, sets ``clock_tree_built``, sources the functional constraints again so that the port budgets count from the registers' mean arrival, and repairs setup and hold at both corners with margins of 10 and 15 ps, shift paths apart, at 10 ps within one clock leaf and 15 ps between leaves.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
@@ -425,9 +425,9 @@ The hook's log of the closing run gives:
      - 28.4 ps
 
 The lead that they have is enough, because no path through an SRAM limits any path group.
-On the routed layout (``make worst-paths``), the worst setup path from an SRAM output keeps +467.3 ps at SS and the worst into an SRAM input +469.0 ps, against +45.6 ps for the block's worst path, in the cluster cull.
+On the routed layout (``make worst-paths``), the worst setup path from an SRAM output keeps +444.4 ps at SS and the worst into an SRAM input +468.4 ps, against +33.6 ps for the block's worst path, in lane 0.
 A smaller lead only moves slack from the read paths to the write paths, and both have over 400 ps to give.
-Hold into the SRAM inputs keeps +24.3 ps at FF, at VO's address, with no hold buffer on any SRAM input.
+Hold into the SRAM inputs keeps +23.5 ps at FF, at VO's address, with no hold buffer on any SRAM input.
 A branch of their own would add buffers and skew for no slack that any path group needs.
 
 Clock gates
