@@ -1,12 +1,15 @@
-run,stage reached,setup WNS ps (slow),setup TNS ps (slow),hold WNS ps (fast),overflow tracks,DRC count,design area um2 (cells and SRAMs),utilization %,record
+run,stage reached,setup WNS ps (slow),setup TNS ps (slow),hold WNS ps (fast),overflow tracks,DRC count,design area um2 (cells and SRAMs),utilization of the L % (cells taps and SRAMs),record
 first synthesis with two lanes,synthesis,-173,,,,,22284,49.8,synthesis.rst
 L floorplan and scan stitching,global placement,-26.5,-247.2,,,,,53.4,placement.rst
-stock clock tree trial,detailed route,-54.8,-137.3,+0.2,53,0,25636,42,clock_tree.rst
-own clock tree,clock tree,+15.6,0,+15.0,,,,41.9,clock_tree.rst
+stock clock tree trial,detailed route,-54.8,-137.3,+0.2,53,0,25636,56.0,clock_tree.rst
+own clock tree,clock tree,+15.6,0,+15.0,,,,55.9,clock_tree.rst
 global route at 0.25,global route,+19.2,0,+15.0,29,,,,first_route.rst
-global route at 0.15 on M4 and M6,final,+28.2,0,+13.0,32,0,25376,42,first_route.rst
-first sign-off,sign-off,+34.6,0,+8.4,32,238,25231,41.9,first_signoff.rst
-new netlist with capped grid stacks and port buffers,final,+35.3,0,+9.6,13,0,25459,42,second_signoff.rst
-second sign-off,sign-off,+42.6,0,+10.0,13,0,25313,42.1,second_signoff.rst
-third sign-off with fixed bench and configuration,sign-off,+42.6,0,+10.0,13,0,25313,42.1,second_signoff.rst
-make signoff from a clean checkout of 74da833,sign-off,+42.6,0,+10.0,13,0,25313,42.1,second_signoff.rst
+global route at 0.15 on M4 and M6,final,+28.2,0,+13.0,32,0,25376,56.0,first_route.rst
+first sign-off,sign-off,+34.6,0,+8.4,32,238,25231,55.9,first_signoff.rst
+new netlist with capped grid stacks and port buffers,final,+35.3,0,+9.6,13,0,25459,56.0,second_signoff.rst
+second sign-off,sign-off,+42.6,0,+10.0,13,0,25313,56.1,second_signoff.rst
+third sign-off with fixed bench and configuration,sign-off,+42.6,0,+10.0,13,0,25313,56.1,second_signoff.rst
+make signoff from a clean checkout of 74da833,sign-off,+42.6,0,+10.0,13,0,25313,56.1,second_signoff.rst
+"scan chains by clock leaf, shift margin 5 ps, VO write register below VO, trial",final,+43.9,0,+2.5,0,0,,,closure.rst
+"closing layout with shift margin 10 ps, first sign-off",sign-off,+50.3,0,+2.5,0,0,24542,54.4,closure.rst
+"steps between leaves at 15 ps, closing sign-off",sign-off,+39.3,0,+7.2,0,0,24562,54.4,closure.rst
