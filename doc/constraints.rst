@@ -126,7 +126,8 @@ Every path exception has a partner of the same scope, a ``set_max_delay`` of one
 
 The endpoints of a path exception are the register inputs and output ports at the ends of the paths that it matches.
 The endpoints of a ``set_case_analysis`` are the register pins and output ports that the held pin reaches, since no path from that pin is timed any more.
-The figures come from ``make exceptions`` on the routed layout that the third sign-off run checked, on the tree of commit 05068de, at the slow corner.
+The figures come from ``make exceptions`` on the routed layout of commit 05068de, at the slow corner.
+The closing layout, of commit bc17148, has the same netlist and exceptions, and its sign-off reported the same totals.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +198,7 @@ The six ``set_case_analysis`` count as exceptions and add no endpoints.
      - 1,923
      -
 
-``make exceptions`` gives the figures of the table, and the third sign-off run, on the tree of commit 05068de, reported the same 16 exceptions and 7,700 endpoints.
+``make exceptions`` gives the figures of the table, and the closing sign-off run, on the tree of commit bc17148, reported the same 16 exceptions and 7,700 endpoints.
 
 The first sign-off run reported 8,100 endpoints with the same constraints.
 Its netlist still gated ``ms_ready``, ``prim_valid`` and ``vtx_valid`` with ``rst_n`` itself, so each of the two reset exceptions also reached the 200 handshake and payload outputs of the three streams, 203 endpoints in place of 3.

@@ -87,7 +87,7 @@ Pins
 ----
 
 Every signal pin is a rectangle on the die edge.
-The table gives the placed pins of the routed layout that the third sign-off run checked, on the tree of commit 05068de.
+The table gives the placed pins of the routed layout that the closing sign-off run checked, on the tree of commit bc17148.
 
 .. list-table::
    :header-rows: 1
@@ -231,13 +231,13 @@ The block's drop and your grid's drop add, so the 3% is shared out between the t
      - Measured
    * - Block, from its M9 pins to its cells
      - 2.0% (14 mV)
-     - VDD 1.74% (12.2 mV) at the clock buffer of V0, VSS 1.31% (9.2 mV) at VO
+     - VDD 1.78% (12.5 mV) at the clock buffer of V0, VSS 1.31% (9.2 mV) at VO
    * - Engine grid, from the supply to the block's M9 pins
      - 1.0% (7 mV)
      - yours to measure, with the eight blocks at the workload power below
 
 The block takes 2.0%, above its measured drop so that a rebuilt layout still fits, and leaves 1.0% to your grid.
-The measured drops come from the third sign-off run, on the tree of commit 05068de, with the workload's activity, ideal supplies on the M9 pins and 4 mW for each SRAM.
+The measured drops come from the closing sign-off run, on the tree of commit bc17148, with the workload's activity, ideal supplies on the M9 pins and 4 mW for each SRAM.
 The percentages are of the 0.70 V supply that the run used.
 
 Workload power
@@ -249,21 +249,21 @@ Workload power
    * - Part
      - Power
    * - Clock network
-     - 5.01 mW
+     - 4.81 mW
    * - Flops
-     - 9.54 mW
+     - 9.57 mW
    * - Logic
      - 5.23 mW
    * - SRAMs, an estimate
-     - 57.38 mW
+     - 57.37 mW
    * - Total
-     - 77.16 mW
+     - 76.98 mW
    * - Of the total, leakage
-     - 1.18 mW
+     - 1.17 mW
    * - Workload run, length and energy
-     - 2,977.7 ns, 229.8 nJ
+     - 2,977.7 ns, 229.2 nJ
 
-The figures come from the third sign-off run, on the tree of commit 05068de, at the typical corner with the activity of the testbench's sustained workload run.
+The figures come from the closing sign-off run, on the tree of commit bc17148, at the typical corner with the activity of the testbench's sustained workload run.
 The kit's SRAM has only an abstract model, so the SRAM share and the total are estimates.
 
 Clocks
@@ -272,7 +272,7 @@ Clocks
 Drive ``clk`` at 1.125 GHz and ``pclk`` at 200 MHz from unrelated sources.
 Each clock's tree inside the block starts at its pin, and the block's registers take the edge after the insertion delay below.
 Balance your tree with each clock pin of the block as a sink whose insertion delay is that mean arrival.
-The block's ``clk`` pin then takes its edge 287.6 ps before the exporter's and the setup unit's registers at the slow corner, and 172.9 ps before them at the fast corner.
+The block's ``clk`` pin then takes its edge 290.9 ps before the exporter's and the setup unit's registers at the slow corner, and 174.3 ps before them at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -283,23 +283,23 @@ The block's ``clk`` pin then takes its edge 287.6 ps before the exporter's and t
      - ``pclk`` at SS
      - ``pclk`` at FF
    * - Mean clock arrival at the registers, from the pin
-     - 287.6 ps
-     - 172.9 ps
-     - 206.5 ps
-     - 122.3 ps
+     - 290.9 ps
+     - 174.3 ps
+     - 214.0 ps
+     - 127.3 ps
    * - Skew at the port registers
-     - 12.5 ps (740 registers)
-     - 9.7 ps (740 registers)
-     - 7.0 ps (964 registers)
-     - 6.6 ps (964 registers)
+     - 22.8 ps (739 registers)
+     - 16.8 ps (739 registers)
+     - 9.2 ps (963 registers)
+     - 10.0 ps (963 registers)
    * - Skew over every register of the clock
-     - 32.0 ps
+     - 45.8 ps
      -
      -
      -
 
-The figures come from the third sign-off run, on the tree of commit 05068de, with parasitics extracted from the routed layout and a BUFx2 driving each clock pin, as the constraints assume.
-At the typical corner the mean arrivals are 213.9 ps on ``clk`` and 152.9 ps on ``pclk``.
+The figures come from the closing sign-off run, on the tree of commit bc17148, with parasitics extracted from the routed layout and a BUFx2 driving each clock pin, as the constraints assume.
+At the typical corner the mean arrivals are 215.9 ps on ``clk`` and 158.4 ps on ``pclk``.
 The eight SRAM clocks are taken from the register tree ahead of the registers, so they add nothing that you need to balance.
 
 Timing at the boundary
@@ -362,7 +362,7 @@ The port budgets of the specification count from the mean clock arrival at the b
      - asynchronous
 
 The constraints assume a BUFx2 (LVT) driving every input and 4 fF on every pin.
-In the third sign-off run, on the tree of commit 05068de, the outputs kept 134.9 ps of setup margin at the slow corner (``ms_ready``) and 36.9 ps of hold margin at the fast corner (``apb_pready``).
+In the closing sign-off run, on the tree of commit bc17148, the outputs kept 138.4 ps of setup margin at the slow corner (``ms_ready``) and 36.3 ps of hold margin at the fast corner (``apb_pready``).
 
 Resets
 ------
@@ -482,7 +482,8 @@ Shift at 100 MHz on both clocks.
      - 962
      - same
 
-The lengths come from the final netlist of the layout that the third sign-off run checked, on the tree of commit 05068de, traced by ``scripts/scan_chains.py``.
+The lengths come from the final netlist of the layout that the closing sign-off run checked, on the tree of commit bc17148, traced by ``scripts/scan_chains.py``.
 The scan flop has only an inverted output, so the data inverts at every flop, and a chain of odd length delivers its pattern inverted.
 Chains 0 to 6 each hold one stripe of the core clock's flops, taken from west to east, and chain 7 holds every flop on ``pclk``.
+Within a chain the flops follow each other by clock leaf, so that 94.6% of the steps between flops stay on one leaf.
 The flow writes the order of every chain, from ``scan_in`` to ``scan_out``, to ``scan_chains.txt`` among its reports.
