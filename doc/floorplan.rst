@@ -36,9 +36,9 @@ The notch's corner at 0.7 H and 0.5 H and the width of 1.4 H then fall on the ro
      - x above 145.53 um and y above 103.95 um
    * - Area of the L
      - 45,384 um²
-   * - Utilization at synthesis
+   * - Utilization of the L at synthesis, cells and SRAMs
      - 49.8%
-   * - Utilization when placed, with scan flops, taps and buffers
+   * - Utilization of the L when placed, with scan flops, taps and buffers, in the placement run
      - 53.4%
 
 The die is a polygon of six corners in the DEF, not the bounding rectangle.
