@@ -69,6 +69,20 @@ The figures come from the closing sign-off run on commit bc17148, whose design f
 
 The sign-off ended in SIGNOFF PASS with 30 checks passed and frozen, antenna, levels and record not applicable, and the own checks and the view check passed.
 
+Release run
+-----------
+
+From a clean clone of the release commit, 35f5e86, with an empty build folder, ``make signoff SIGNOFF_FLAGS=--release`` synthesized the RTL, rebuilt the layout, whose final DEF and netlist equal the closing run's byte for byte, wrote the views and ran the whole sign-off with the release bars, then the own checks and the view check, and ``make views`` followed::
+
+   PASS  rebuilt      3 of 3 items passed
+   PASS  faults       8 of 8 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS mcp: 31 passed; not applicable: frozen, antenna, levels
+   checks passed: xstate slvt-share port-skew scan-shift remap-bound
+   check-views: PASS
+
+``runs/release_signoff.txt`` keeps every check's line.
+
 What is open
 ------------
 

@@ -13,3 +13,4 @@ make signoff from a clean checkout of 74da833,sign-off,+42.6,0,+10.0,13,0,25313,
 "scan chains by clock leaf, shift margin 5 ps, VO write register below VO, trial",final,+43.9,0,+2.5,0,0,,,closure.rst
 "closing layout with shift margin 10 ps, first sign-off",sign-off,+50.3,0,+2.5,0,0,24542,54.4,closure.rst
 "steps between leaves at 15 ps, closing sign-off",sign-off,+39.3,0,+7.2,0,0,24562,54.4,closure.rst
+release 1.0 from a clean clone of 35f5e86 with --release,sign-off,+39.3,0,+7.2,0,0,24562,54.4,release_signoff.txt
