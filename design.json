@@ -68,7 +68,7 @@
   "model": "model/mcp_model.py",
   "macros": ["fakeram7_64x256"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mcp_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mcp_period.sdc", "constraints/mcp_func.sdc"]},
   "goal": {"figure": "bench_cycles_per_meshlet", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

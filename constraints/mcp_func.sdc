@@ -1,7 +1,12 @@
 # Moncalieri-MCP functional mode
 
+# Core clock period in ps, from the grade's period file, which is read first
+if {![info exists core_period]} {
+    error "core_period is not set: read the grade's period file ahead of [info script]"
+}
+
 # Core clock
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -92,15 +97,15 @@ set_input_delay 0 -clock pclk [get_ports presetn]
 # rst_n and presetn are asynchronous to both clocks and reach only the first stages of their reset synchronizers, rst_n those on clk and on pclk.
 # The handshake ports are gated by the synchronized reset, so no port path starts at either pin.
 # Each path is bounded to one core clock period, so that the synchronizers that one reset feeds see it within a cycle of each other, and has no hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB to core crossing
 # The commit request enters a two-flop synchronizer on clk, and the shadow bank is copied only after the synchronized request, while the bank is held. Both are bounded to one core clock period, with no phase relation to time.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Core to APB crossing
 # The commit acknowledge enters a two-flop synchronizer on pclk, bounded in the same way.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,5 +1,10 @@
 # Moncalieri-MCP scan shift mode
 
+# Core clock period in ps, from the grade's period file, which is read first
+if {![info exists core_period]} {
+    error "core_period is not set: read the grade's period file ahead of [info script]"
+}
+
 # Core clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -64,10 +69,10 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # APB to core crossing
 # The commit request and the shadow bank reach clk as in functional mode, and the tester's two clocks have no fixed phase.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Core to APB crossing
 # The commit acknowledge reaches pclk as in functional mode.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

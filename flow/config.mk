@@ -9,8 +9,9 @@ export DESIGN_NAME = mcp
 export DESIGN_NICKNAME = mcp
 export WORK_HOME ?= $(PROJECT_DIR)/build/flow
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/mcp/synth.v
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/mcp_func.sdc
-export CONSTRAINT_FILES ?= $(PROJECT_DIR)/constraints/mcp_func.sdc $(PROJECT_DIR)/constraints/mcp_shift.sdc
+# The build joins each mode's constraints to the grade's period file, and passes the joined files to the flow.
+export SDC_FILE ?= $(PROJECT_DIR)/build/mcp/constraints/mcp_func.sdc
+export CONSTRAINT_FILES ?= $(PROJECT_DIR)/build/mcp/constraints/mcp_func.sdc $(PROJECT_DIR)/build/mcp/constraints/mcp_shift.sdc
 export NUM_CORES ?= 8
 
 # Libraries and corners
@@ -60,7 +61,7 @@ export POST_CTS_TCL = $(LAYOUT_DIR)/clock_repair.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/mcp_func.sdc
+export FUNCTIONAL_SDC ?= $(PROJECT_DIR)/build/mcp/constraints/mcp_func.sdc
 
 # SRAM clock
 # The SRAMs take their clock 110 ps before the registers' mean at the slow corner, about 60 ps at the fast one, so that their 50 ps input hold needs no delay cells.

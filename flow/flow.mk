@@ -4,18 +4,25 @@
 LAYOUT_GOALS = run place
 LAYOUT_ARGS = RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=0_constraints
 LAYOUT_WORK ?= $(CURDIR)/build/flow
-LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/mcp/base
-LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/mcp/base
-LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/mcp/base
+LAYOUT_VARIANT ?= base
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/mcp/$(LAYOUT_VARIANT)
+LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/mcp/$(LAYOUT_VARIANT)
+LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/mcp/$(LAYOUT_VARIANT)
 LAYOUT_PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 LAYOUT_TIMING = $(LAYOUT_REPORTS)/3_3_place_gp_timing.rpt
-LAYOUT_CONFIG = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK)
+# A grade's variant file takes the shared settings and changes its own; the grade's joined constraints stand in for the committed ones.
+LAYOUT_DESIGN_CONFIG = $(CURDIR)/$(or $(LAYOUT_VARIANT_CONFIG),flow/config.mk)
+LAYOUT_CONFIG = DESIGN_CONFIG=$(LAYOUT_DESIGN_CONFIG) WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=$(LAYOUT_VARIANT) \
+    SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/synth.v SDC_FILE=$(CURDIR)/$(FUNC_SDC) FUNCTIONAL_SDC=$(CURDIR)/$(FUNC_SDC) \
+    CONSTRAINT_FILES="$(CURDIR)/$(FUNC_SDC) $(CURDIR)/$(SHIFT_SDC)"
 
 # Inputs of each stage
+# A grade's variant file counts for that grade alone.
 LAYOUT_LATER_FILES = flow/flow.mk flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl flow/global_route.tcl flow/picture.tcl
-LAYOUT_PLACE_FILES = $(filter-out $(LAYOUT_LATER_FILES),$(wildcard flow/*))
-LAYOUT_CTS_FILES = flow/config.mk flow/layer_rc.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl
-LAYOUT_ROUTE_FILES = flow/config.mk flow/layer_rc.tcl flow/global_route.tcl
+LAYOUT_VARIANT_FILES = $(wildcard flow/variant_*.mk)
+LAYOUT_PLACE_FILES = $(filter-out $(LAYOUT_LATER_FILES) $(LAYOUT_VARIANT_FILES),$(wildcard flow/*)) $(LAYOUT_VARIANT_CONFIG)
+LAYOUT_CTS_FILES = flow/config.mk $(LAYOUT_VARIANT_CONFIG) flow/layer_rc.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl
+LAYOUT_ROUTE_FILES = flow/config.mk $(LAYOUT_VARIANT_CONFIG) flow/layer_rc.tcl flow/global_route.tcl
 
 # Content stamps
 # A stage runs again when the content of its committed inputs changes, not their dates, so that a new checkout keeps what was built.
@@ -37,9 +44,9 @@ LAYOUT_ROUTED = $(LAYOUT_RESULTS)/5_route.odb
 LAYOUT_FINAL = $(LAYOUT_RESULTS)/6_final.gds
 
 # Sign-off inputs
-FINAL_DEF = $(CURDIR)/build/mcp/final.def
-FINAL_GDS = $(CURDIR)/build/mcp/final.gds
-FINAL_NETLIST = $(CURDIR)/build/mcp/final.v
+FINAL_DEF = $(CURDIR)/$(SYNTH_DIR)/final.def
+FINAL_GDS = $(CURDIR)/$(SYNTH_DIR)/final.gds
+FINAL_NETLIST = $(CURDIR)/$(SYNTH_DIR)/final.v
 
 .PHONY: cts route final layout-picture route-picture
 
@@ -75,10 +82,10 @@ $(FINAL_NETLIST): $(LAYOUT_FINAL)
 layout-picture: $(LAYOUT_PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_PLACED_DEF) PICTURE=$(LAYOUT_RESULTS)/3_place.png \
 	    openroad -no_init -exit flow/picture.tcl
-	convert $(LAYOUT_RESULTS)/3_place.png -resize 50% -colors 64 runs/place.png
+	convert $(LAYOUT_RESULTS)/3_place.png -resize 50% -colors 64 runs/place$(GRADE_SUFFIX).png
 
 # Draw the routed design
 route-picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(LAYOUT_RESULTS)/6_final.png WIRES=1 \
 	    openroad -no_init -exit flow/picture.tcl
-	convert $(LAYOUT_RESULTS)/6_final.png -resize 50% -colors 64 runs/route.png
+	convert $(LAYOUT_RESULTS)/6_final.png -resize 50% -colors 64 runs/route$(GRADE_SUFFIX).png

@@ -1,20 +1,20 @@
 # Own checks
 
-CHECKS_DIR = build/checks
+CHECKS_DIR = $(GRADE_WORK)/checks
 CHECKS = xstate slvt-share port-skew scan-shift remap-bound
-CHECK_RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+CHECK_RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("$(GRADE_DESIGN)"))["files"])')
 CHECK_MODELS = sim/ICGx1_ASAP7_75t_L.sv sim/fakeram7_64x256.sv
 CHECK_CELLS = $(CHECKS_DIR)/cells.v
 SIMULATE = bash tools/simulate.sh
 
 # Inputs from synthesis and the routed layout
-CHECK_RESULTS = $(or $(LAYOUT_RESULTS),$(CURDIR)/build/flow/results/asap7/mcp/base)
-XSTATE_NETLIST ?= build/mcp/synth.v
-SLVT_DESIGN ?= $(or $(FINAL_DEF),$(CURDIR)/build/mcp/final.def)
-PORT_SKEW_DEF ?= $(or $(FINAL_DEF),$(CURDIR)/build/mcp/final.def)
-PORT_SKEW_SDC ?= constraints/mcp_func.sdc
+CHECK_RESULTS = $(LAYOUT_RESULTS)
+XSTATE_NETLIST ?= $(SYNTH_DIR)/synth.v
+SLVT_DESIGN ?= $(FINAL_DEF)
+PORT_SKEW_DEF ?= $(FINAL_DEF)
+PORT_SKEW_SDC ?= $(FUNC_SDC)
 PORT_SKEW_SPEF ?= $(CHECK_RESULTS)/6_final.spef
-SCAN_NETLIST ?= $(or $(FINAL_NETLIST),$(CURDIR)/build/mcp/final.v)
+SCAN_NETLIST ?= $(FINAL_NETLIST)
 
 .PHONY: checks $(CHECKS) xstate-rtl xstate-netlist
 
@@ -49,7 +49,7 @@ slvt-share: $(SLVT_DESIGN)
 	python3 scripts/slvt_share.py $(SLVT_DESIGN)
 
 # Clock arrival and skew at the port registers
-port-skew: $(PORT_SKEW_DEF)
+port-skew: $(PORT_SKEW_DEF) $(PORT_SKEW_SDC)
 	SPEF_FILE=$(PORT_SKEW_SPEF) bash scripts/port_skew.sh $(PORT_SKEW_DEF) $(PORT_SKEW_SDC) $(CHECKS_DIR)/port_skew
 
 # Scan shift through every chain of the stitched netlist

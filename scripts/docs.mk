@@ -1,8 +1,8 @@
 # Figures for the documents
 
-DOCS_DIR = build/docs
-DOCS_DEF ?= $(or $(FINAL_DEF),$(CURDIR)/build/mcp/final.def)
-DOCS_NETLIST ?= $(or $(FINAL_NETLIST),$(CURDIR)/build/mcp/final.v)
+DOCS_DIR = $(GRADE_WORK)/docs
+DOCS_DEF ?= $(FINAL_DEF)
+DOCS_NETLIST ?= $(FINAL_NETLIST)
 EXCEPTION_MODES = func shift
 EXCEPTION_TARGETS = $(foreach mode,$(EXCEPTION_MODES),exceptions-$(mode))
 
@@ -17,10 +17,10 @@ exceptions: $(EXCEPTION_TARGETS)
 
 $(EXCEPTION_TARGETS): SHELL = /bin/bash
 $(EXCEPTION_TARGETS): .SHELLFLAGS = -o pipefail -c
-$(EXCEPTION_TARGETS): exceptions-%:
+$(EXCEPTION_TARGETS): exceptions-%: $(GRADE_SDC_DIR)/mcp_%.sdc
 	mkdir -p $(DOCS_DIR)
 	rm -f $(DOCS_DIR)/exceptions_$*.txt
-	MODE=$* SDC_FILE=constraints/mcp_$*.sdc DESIGN_DEF=$(DOCS_DEF) REPORT=$(DOCS_DIR)/exceptions_$*.txt \
+	MODE=$* SDC_FILE=$(GRADE_SDC_DIR)/mcp_$*.sdc DESIGN_DEF=$(DOCS_DEF) REPORT=$(DOCS_DIR)/exceptions_$*.txt \
 	    openroad -no_init -exit -threads 1 scripts/exceptions.tcl 2>&1 | tee $(DOCS_DIR)/exceptions_$*.log | grep -E "^(exceptions:|PASS|FAIL|Error)"
 	cat $(DOCS_DIR)/exceptions_$*.txt
 

@@ -1,16 +1,16 @@
 # Workload run on the routed netlist
 
-GATE_DIR = build/gate
-GATE_NETLIST ?= $(or $(FINAL_NETLIST),$(CURDIR)/build/mcp/final.v)
+GATE_DIR = $(GRADE_WORK)/gate
+GATE_NETLIST ?= $(FINAL_NETLIST)
 GATE_CELLS = $(GATE_DIR)/cells.v
 GATE_FLOPS = tests/gate/flop_models.sv
 GATE_MODELS = sim/ICGx1_ASAP7_75t_L.sv sim/fakeram7_64x256.sv $(GATE_FLOPS)
-GATE_BENCH := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+GATE_BENCH := $(shell python3 -c 'import json; print(*json.load(open("$(GRADE_DESIGN)"))["bench"]["files"])')
 GATE_INPUTS = $(GATE_CELLS) $(GATE_MODELS) $(GATE_NETLIST) $(GATE_BENCH)
 GATE_BINARY = $(GATE_DIR)/obj/mcp_tb
 GATE_THREADS = 4
 GATE_LIMIT = 80
-GATE_PERIOD_NS = 0.889
+GATE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])')
 GATE_SECONDS = 600
 
 # Every flop and memory word starts at a random value, as in silicon

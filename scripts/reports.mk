@@ -1,8 +1,8 @@
 # Reports on the routed layout
 
-REPORT_DIR = build/reports
-REPORT_DEF ?= $(or $(FINAL_DEF),$(CURDIR)/build/mcp/final.def)
-REPORT_NETLIST ?= $(or $(FINAL_NETLIST),$(CURDIR)/build/mcp/final.v)
+REPORT_DIR = $(GRADE_WORK)/reports
+REPORT_DEF ?= $(FINAL_DEF)
+REPORT_NETLIST ?= $(FINAL_NETLIST)
 REPORT_SPEF ?= $(LAYOUT_RESULTS)/6_final.spef
 REPORT_CASES = func_SS_max func_FF_min shift_FF_min
 
@@ -19,14 +19,14 @@ hold-buffers:
 	python3 scripts/hold_buffers.py $(REPORT_NETLIST)
 
 # Scan enable tree at SS in shift mode
-scan-enable:
-	DESIGN_DEF=$(REPORT_DEF) SPEF_FILE=$(REPORT_SPEF) SDC_FILE=constraints/mcp_shift.sdc \
+scan-enable: $(SHIFT_SDC)
+	DESIGN_DEF=$(REPORT_DEF) SPEF_FILE=$(REPORT_SPEF) SDC_FILE=$(SHIFT_SDC) \
 	    openroad -no_init -exit -threads 1 scripts/scan_enable.tcl 2>&1 | grep -E "^(scan enable:|PASS|FAIL|Error)"
 
 # Steps between scan flops at FF
 # Functional constraints time them, since the clock gates pass no edge in the timer with their test enable held at 1.
-scan-hops:
-	DESIGN_DEF=$(REPORT_DEF) SPEF_FILE=$(REPORT_SPEF) SDC_FILE=constraints/mcp_func.sdc \
+scan-hops: $(FUNC_SDC)
+	DESIGN_DEF=$(REPORT_DEF) SPEF_FILE=$(REPORT_SPEF) SDC_FILE=$(FUNC_SDC) \
 	    openroad -no_init -exit -threads 1 scripts/scan_hops.tcl 2>&1 | grep -E "^(scan hops:|PASS|FAIL|Error)"
 
 # Worst paths by mode and corner, and the paths through the SRAMs
@@ -43,10 +43,10 @@ worst-paths: $(addprefix worst-paths-,$(REPORT_CASES))
 	    python3 scripts/worst_paths.py --count 3 $(REPORT_DIR)/sram_func_$$case.rpt || exit 1; \
 	done
 
-$(addprefix worst-paths-,$(REPORT_CASES)): worst-paths-%:
+$(addprefix worst-paths-,$(REPORT_CASES)): worst-paths-%: $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(REPORT_DIR)
 	case=$*; set -- $$(echo $$case | tr _ ' '); \
-	DESIGN_DEF=$(REPORT_DEF) SPEF_FILE=$(REPORT_SPEF) SDC_FILE=constraints/mcp_$$1.sdc CORNER=$$2 PATH_DELAY=$$3 \
+	DESIGN_DEF=$(REPORT_DEF) SPEF_FILE=$(REPORT_SPEF) SDC_FILE=$(GRADE_SDC_DIR)/mcp_$$1.sdc CORNER=$$2 PATH_DELAY=$$3 \
 	    REPORT=$(REPORT_DIR)/$*.rpt SRAM_REPORT=$(REPORT_DIR)/sram_$* \
 	    openroad -no_init -exit -threads 1 scripts/worst_paths.tcl > $(REPORT_DIR)/$*.log 2>&1 || (tail -n 20 $(REPORT_DIR)/$*.log; exit 1)
 	grep "^worst paths:" $(REPORT_DIR)/$*.log

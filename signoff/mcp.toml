@@ -11,11 +11,11 @@ gds = "build/mcp/final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/mcp_func.sdc"]
+sdc = ["constraints/mcp_period.sdc", "constraints/mcp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mcp_shift.sdc"]
+sdc = ["constraints/mcp_period.sdc", "constraints/mcp_shift.sdc"]
 
 # Scan pins in functional mode
 # They carry no data there and take the budgets of the other ports on their chain's clock, pclk for chain 7.

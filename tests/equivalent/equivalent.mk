@@ -4,10 +4,10 @@ EQUIVALENT_DIR ?= build/equivalent
 EQUIVALENT_JOB = tests/equivalent/hold_plane_enable.sby
 EQUIVALENT_FILES = $(EQUIVALENT_JOB) $(wildcard tests/equivalent/*.sv tests/equivalent/*.ys)
 ONES_DIR ?= build/ones
-ONES_RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
-ONES_BENCH := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
-ONES_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-ONES_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+ONES_RTL := $(shell python3 -c 'import json; print(*json.load(open("$(GRADE_DESIGN)"))["files"])')
+ONES_BENCH := $(shell python3 -c 'import json; print(*json.load(open("$(GRADE_DESIGN)"))["bench"]["files"])')
+ONES_TOP := $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["bench"]["top"])')
+ONES_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])')
 ONES_FLAGS = --binary --timing --assert --timescale 1ns/1ps --x-initial unique -Wno-fatal -Irtl -j 2
 
 .PHONY: equivalent ones-rtl
@@ -40,7 +40,7 @@ ones-rtl: $(ONES_RTL) $(ONES_BENCH)
 	verilator $(ONES_FLAGS) --top-module $(ONES_TOP) --Mdir $(ONES_DIR)/obj -o bench \
 	    $(ONES_RTL) sim/ICGx1_ASAP7_75t_L.sv sim/fakeram7_64x256.sv $(ONES_BENCH) \
 	    > $(ONES_DIR)/build.log 2>&1
-	@python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' > $(ONES_DIR)/runs.txt
+	@python3 -c 'import json; print(*json.load(open("$(GRADE_DESIGN)"))["bench"]["plusargs"], sep="\n")' > $(ONES_DIR)/runs.txt
 	@passed=0; failed=0; \
 	while read -r plusargs; do \
 	    name=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); \

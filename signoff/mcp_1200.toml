@@ -1,0 +1,151 @@
+# Moncalieri-MCP sign-off, 1.2 GHz grade
+# The same block as release 1.0, closed at 833 ps; its build, views and faults are the grade's own.
+
+include = "signoff/mcp_1200.limits.toml"
+design = "design_1200.json"
+
+[files]
+synth = "build/mcp_1200/synth.v"
+def = "build/mcp_1200/final.def"
+gds = "build/mcp_1200/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mcp_1200_period.sdc", "constraints/mcp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcp_1200_period.sdc", "constraints/mcp_shift.sdc"]
+
+# Scan pins in functional mode
+# They carry no data there and take the budgets of the other ports on their chain's clock, pclk for chain 7.
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+# SRAM
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asynchronous at the pin, synchronized on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset, asynchronous at the pin, synchronized on pclk"
+
+# Commit handshake and shadow bank
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_view_state.shadow_side.commit_request*", "u_view_state.shadow_side.commit_abort*", "u_view_state.bank_side.commit_ack*"]
+reason = "four-phase commit handshake, each signal through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_view_state.shadow_side.word*"]
+reason = "the shadow bank holds still from the commit request until the acknowledge returns, and the synchronized request enables the copy"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after the first global placement, and scan_out is tied low until then"
+
+# Faults of the own checks
+[[fault]]
+name = "unreset_vertex_word"
+patch = "tests/faults/unreset_vertex_word.patch"
+command = "make GRADE=mcp_1200 xstate -o build/mcp_1200/synth.v"
+says = "ERROR vtx_valid is unknown: x"
+needs = ["build/mcp_1200/synth.v"]
+
+[[fault]]
+name = "slvt_logic"
+build = '''sed -i -E '/^ +- [^ ]+ (SDF|DFF|ICG)/!s/^( +- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)L /\1SL /' build/mcp_1200/final.def'''
+command = "make GRADE=mcp_1200 slvt-share SLVT_DESIGN=build/mcp_1200/final.def"
+says = "is above 28%"
+needs = ["build/mcp_1200/final.def"]
+
+[[fault]]
+name = "late_port_clock"
+build = "python3 tests/faults/late_port_clock.py build/mcp_1200/final.def u_input.skid_valid"
+command = "make GRADE=mcp_1200 port-skew PORT_SKEW_DEF=build/mcp_1200/final.def PORT_SKEW_SPEF=build/flow_1200/results/asap7/mcp/1200/6_final.spef"
+says = "above their budget at the slow corner"
+needs = ["build/mcp_1200/final.def", "build/flow_1200/results/asap7/mcp/1200/6_final.spef"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = '''sed -i "0,/[.]SI([^)]*)/s//.SI(1'b0)/" build/mcp_1200/final.v'''
+command = "make GRADE=mcp_1200 scan-shift SCAN_NETLIST=build/mcp_1200/final.v"
+says = "FAIL: 1 of 8 chains broken or not stitched"
+needs = ["build/mcp_1200/final.v"]
+
+[[fault]]
+name = "packer_lag"
+patch = "tests/faults/packer_lag.patch"
+command = "make GRADE=mcp_1200 remap-bound"
+says = "ERROR meshlet 9: first beat 7 cycles after its last lane result, bound 6"
+
+[[fault]]
+name = "index_sram_moved"
+build = "sed -i 's/^\\( *- u_index_copy[.]memory fakeram7_64x256 + FIXED ( \\)145530 /\\1135530 /' build/flow_1200/results/asap7/mcp/1200/3_place.def"
+command = "make GRADE=mcp_1200 check-floorplan -o build/flow_1200/results/asap7/mcp/1200/3_place.def LAYOUT_PLACED_DEF=build/flow_1200/results/asap7/mcp/1200/3_place.def"
+says = "FAIL sram_IX: at (135.530, 57.120) R0, fixed"
+needs = ["build/flow_1200/results/asap7/mcp/1200/3_place.def"]
+
+# Faults of the view check
+[[fault]]
+name = "moved_view_pin"
+build = '''python3 -c "import pathlib; p = pathlib.Path('build/mcp_1200/views/mcp.lef'); t = p.read_text(); j = t.index(' RECT ', t.index('PIN ms_data[0]')) + 1; k = t.index(';', j); x = t[j:k].split(); x[2:5:2] = [f'{float(v) + 1:g}' for v in x[2:5:2]]; p.write_text(t[:j] + ' '.join(x) + ' ' + t[k:])"'''
+command = "make GRADE=mcp_1200 check-views"
+says = "check-views: FAIL (lef pins)"
+needs = ["build/mcp_1200/views/mcp.lef", "build/mcp_1200/views/mcp_SS.lib", "build/mcp_1200/views/mcp_FF.lib", "build/mcp_1200/views/mcp_final.v", "build/mcp_1200/final.def", "build/mcp_1200/final.v", "build/mcp_1200/synth.v", "build/flow_1200/results/asap7/mcp/1200/6_final.spef"]
+
+[[fault]]
+name = "shifted_view_arc"
+build = '''python3 -c "import pathlib; p = pathlib.Path('build/mcp_1200/views/mcp_SS.lib'); t = p.read_text(); i = t.index('values(', t.index('setup_rising', t.index('ms_data[0]'))) + 8; k = t.index(')', i) - 1; p.write_text(t[:i] + f'{float(t[i:k]) + 20:.5f}' + t[k:])"'''
+command = "make GRADE=mcp_1200 check-views"
+says = "check-views: FAIL (liberty SS)"
+needs = ["build/mcp_1200/views/mcp.lef", "build/mcp_1200/views/mcp_SS.lib", "build/mcp_1200/views/mcp_FF.lib", "build/mcp_1200/views/mcp_final.v", "build/mcp_1200/final.def", "build/mcp_1200/final.v", "build/mcp_1200/synth.v", "build/flow_1200/results/asap7/mcp/1200/6_final.spef"]
+
+# Fault of the footprint check
+[[fault]]
+name = "moved_footprint_pin"
+build = '''python3 -c "import pathlib; p = pathlib.Path('build/mcp_1200/views/mcp.lef'); t = p.read_text(); j = t.index(' RECT ', t.index('PIN vtx_data[0]')) + 1; k = t.index(';', j); x = t[j:k].split(); x[1:4:2] = [f'{float(v) + 0.2:g}' for v in x[1:4:2]]; p.write_text(t[:j] + ' '.join(x) + ' ' + t[k:])"'''
+command = "make GRADE=mcp_1200 footprint"
+says = "footprint: FAIL (pins)"
+needs = ["build/mcp_1200/views/mcp.lef"]
+
+# Hand-off views, committed as generated files
+[[rebuilt]]
+committed = "views/mcp_1200/mcp.lef"
+built = "build/mcp_1200/views/mcp.lef"
+
+[[rebuilt]]
+committed = "views/mcp_1200/mcp_SS.lib"
+built = "build/mcp_1200/views/mcp_SS.lib"
+
+[[rebuilt]]
+committed = "views/mcp_1200/mcp_FF.lib"
+built = "build/mcp_1200/views/mcp_FF.lib"
