@@ -158,7 +158,7 @@ unit:
 
 # Continuous integration
 # A step that fails is open, not failed, while signoff/pending lists it under its own name.
-CI_STEPS = synth counts place equiv early check-floorplan unit equivalent ones-rtl mutants
+CI_STEPS = synth counts place equiv early check-floorplan synth-1200 place-1200 equiv-1200 early-1200 check-floorplan-1200 unit equivalent ones-rtl mutants
 
 ci:
 	@passed=0; failed=0; open=0; \

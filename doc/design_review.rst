@@ -105,3 +105,43 @@ Second review
      - medium
      - A meshlet without survivors sends no beat on either output, frees its slot and is exempt from the latency bound.
      - Bench run ``malformed``
+
+Review of the 1.2 GHz grade
+---------------------------
+
+These cases come from a reading of the grade's plan and limits against the specification, before the grade's first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - Once the limits hold the grade, a clean clone of the release 1.0 commit lacks the grade's limits file and fails the lock check and CI's bench step.
+     - medium
+     - Release 1.0 is rebuilt and signed off from the later tree, whose ``mcp`` level and committed views equal release 1.0's. The release notes say so.
+     - ``make signoff`` on ``signoff/mcp.toml`` from a clean clone of the release 1.1 commit, with the ``record`` check comparing against ``runs/signoff.csv``
+   * - SG-2
+     - The grade could pass on a working tree whose database was kept by hand while a clean checkout cannot rebuild it.
+     - high
+     - ``make signoff`` rebuilds and signs off both levels from a clean checkout. The grade needed no ECO stage.
+     - One ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone that passes ``mcp`` and ``mcp_1200``
+   * - SG-3
+     - The shift constraints bounded the crossings at 889 ps, and the power check runs the workload at the design file's clock, so the grade's ``sdc`` check would fail against its 833 ps bound and its power would be taken at the old clock.
+     - high
+     - Each grade's period stands in one file (``constraints/mcp_period.sdc``, ``constraints/mcp_1200_period.sdc``) that both modes read first, the crossings' bound included. The grade has its own design file with ``clk`` at 833 ps, and ``make gate-workload`` takes the period from the grade's design file.
+     - The grade's ``sdc`` and ``power`` checks
+   * - SG-4
+     - A hard +6 ps hold goal would fail a grade that meets every target with less, while the specification asks for hold met.
+     - medium
+     - The sign-off holds the grade to hold met. The 6 ps reserve for the parent's flat timing is a target of the grade's layout, stated with its figure in the grade's run record and the integration notes.
+     - ``runs/speed_1200.rst`` and the integration notes
+   * - SG-5
+     - The outline goal checks only the bounding-box area, so pins could move while the grade still passes.
+     - medium
+     - ``make footprint`` compares the outline and every pin of the grade's abstract with release 1.0's ``views/mcp.lef`` and fails on any difference. It runs in ``make signoff`` for both levels.
+     - ``make footprint``, and its ``moved_footprint_pin`` fault in the grade's sign-off configuration

@@ -2,3 +2,8 @@
 # The grade takes every setting of release 1.0 and changes only those below.
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Placement
+# Repair at 833 ps adds cells, and the first run overflowed global routing by a track at four edges in the east arm's inner corner.
+# A lower density there spreads the renumbering network further from that corner.
+export EAST_ARM_DENSITY = 35
