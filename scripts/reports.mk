@@ -7,7 +7,7 @@ REPORT_SPEF ?= $(LAYOUT_RESULTS)/6_final.spef
 REPORT_CASES = func_SS_max func_FF_min shift_FF_min
 
 # The layout is read as it stands, and never rebuilt from here
-.PHONY: layout-reports hold-buffers scan-enable scan-hops worst-paths $(addprefix worst-paths-,$(REPORT_CASES))
+.PHONY: layout-reports hold-buffers scan-enable scan-hops worst-paths $(addprefix worst-paths-,$(REPORT_CASES)) path-classes
 
 layout-reports: hold-buffers scan-enable scan-hops worst-paths
 
@@ -50,3 +50,33 @@ $(addprefix worst-paths-,$(REPORT_CASES)): worst-paths-%: $(FUNC_SDC) $(SHIFT_SD
 	    REPORT=$(REPORT_DIR)/$*.rpt SRAM_REPORT=$(REPORT_DIR)/sram_$* \
 	    openroad -no_init -exit -threads 1 scripts/worst_paths.tcl > $(REPORT_DIR)/$*.log 2>&1 || (tail -n 20 $(REPORT_DIR)/$*.log; exit 1)
 	grep "^worst paths:" $(REPORT_DIR)/$*.log
+
+# Worst paths by class of endpoint
+# Functional mode, setup at SS and hold at FF, against the grade's constraints or PATH_CLASS_SDC, such as another grade's.
+# Each endpoint counts once, by its worst path, in the first class that this path matches; scripts/path_classes.tcl lists them.
+# The two corners run side by side on two threads each.
+PATH_CLASS_SDC ?=
+PATH_CLASS_CONSTRAINTS = $(or $(PATH_CLASS_SDC),$(FUNC_SDC))
+PATH_CLASS_THREADS = 2
+
+path-classes: SHELL = /bin/bash
+path-classes: .SHELLFLAGS = -o pipefail -c
+path-classes: $(if $(PATH_CLASS_SDC),,$(FUNC_SDC))
+	mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/path_classes*
+	for case in SS_max FF_min; do \
+	    set -- $$(echo $$case | tr _ ' '); \
+	    DESIGN_DEF=$(REPORT_DEF) SPEF_FILE=$(REPORT_SPEF) SDC_FILE=$(PATH_CLASS_CONSTRAINTS) CORNER=$$1 PATH_DELAY=$$2 \
+	        REPORT=$(REPORT_DIR)/path_classes_$$case.tsv \
+	        openroad -no_init -exit -threads $(PATH_CLASS_THREADS) scripts/path_classes.tcl > $(REPORT_DIR)/path_classes_$$case.log 2>&1 & \
+	done; \
+	failed=0; \
+	for case in SS_max FF_min; do \
+	    wait -n || failed=1; \
+	done; \
+	for case in SS_max FF_min; do \
+	    grep -E "^(path classes:|FAIL|Error)" $(REPORT_DIR)/path_classes_$$case.log || failed=1; \
+	done; \
+	if [ $$failed != 0 ]; then echo "path classes: a timing run failed, see $(REPORT_DIR)/path_classes_*.log"; echo FAIL; exit 1; fi
+	python3 scripts/path_classes.py $(REPORT_DIR)/path_classes_SS_max.tsv --hold $(REPORT_DIR)/path_classes_FF_min.tsv \
+	    | tee $(REPORT_DIR)/path_classes.txt
