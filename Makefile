@@ -13,6 +13,7 @@ SYNTH_DIR = build/mcp
 LAYOUT_WORK = $(CURDIR)/build/flow
 LAYOUT_VARIANT = base
 LAYOUT_VARIANT_CONFIG =
+LAYOUT_VARIANT_INPUTS =
 GRADE_SUFFIX =
 else ifeq ($(GRADE),mcp_1200)
 GRADE_DESIGN = design_1200.json
@@ -21,6 +22,7 @@ SYNTH_DIR = build/mcp_1200
 LAYOUT_WORK = $(CURDIR)/build/flow_1200
 LAYOUT_VARIANT = 1200
 LAYOUT_VARIANT_CONFIG = flow/variant_1200.mk
+LAYOUT_VARIANT_INPUTS = views/mcp.lef
 GRADE_SUFFIX = _1200
 else
 $(error GRADE is one of $(GRADES), not $(GRADE))

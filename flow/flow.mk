@@ -17,10 +17,10 @@ LAYOUT_CONFIG = DESIGN_CONFIG=$(LAYOUT_DESIGN_CONFIG) WORK_HOME=$(LAYOUT_WORK) F
     CONSTRAINT_FILES="$(CURDIR)/$(FUNC_SDC) $(CURDIR)/$(SHIFT_SDC)"
 
 # Inputs of each stage
-# A grade's variant file counts for that grade alone.
+# A grade's variant file, and the files that it reads, count for that grade alone.
 LAYOUT_LATER_FILES = flow/flow.mk flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl flow/global_route.tcl flow/picture.tcl
 LAYOUT_VARIANT_FILES = $(wildcard flow/variant_*.mk)
-LAYOUT_PLACE_FILES = $(filter-out $(LAYOUT_LATER_FILES) $(LAYOUT_VARIANT_FILES),$(wildcard flow/*)) $(LAYOUT_VARIANT_CONFIG)
+LAYOUT_PLACE_FILES = $(filter-out $(LAYOUT_LATER_FILES) $(LAYOUT_VARIANT_FILES),$(wildcard flow/*)) $(LAYOUT_VARIANT_CONFIG) $(LAYOUT_VARIANT_INPUTS)
 LAYOUT_CTS_FILES = flow/config.mk $(LAYOUT_VARIANT_CONFIG) flow/layer_rc.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl
 LAYOUT_ROUTE_FILES = flow/config.mk $(LAYOUT_VARIANT_CONFIG) flow/layer_rc.tcl flow/global_route.tcl
 

@@ -7,3 +7,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Repair at 833 ps adds cells, and the first run overflowed global routing by a track at four edges in the east arm's inner corner.
 # A lower density there spreads the renumbering network further from that corner.
 export EAST_ARM_DENSITY = 35
+
+# Pins
+# The grade keeps release 1.0's footprint, so its signal pins are placed as release 1.0's abstract has them.
+export POST_PDN_TCL = $(LAYOUT_DIR)/pin_footprint.tcl
+export PIN_FOOTPRINT = $(PROJECT_DIR)/views/mcp.lef
