@@ -21,10 +21,38 @@ foreach input [list $design_def $spef_file $sdc_file] {
   }
 }
 
+# Copy a library without the clock gate's enable condition, as scripts/exceptions.tcl does
+# The kit's clock gate passes the rising clock edge only in its default arc, which a held scan_en disables.
+# Without the copy no flop behind a clock gate would capture in shift, and its paths would drop out of the lists.
+proc without_gate_condition {library directory tag} {
+  set input [open $library]
+  if {[string match *.gz $library]} {
+    zlib push gunzip $input
+  }
+  set text [read $input]
+  close $input
+  set removed [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+  if {$removed == 0} {
+    fail "no clock gate condition found in [file tail $library]"
+  }
+  set copy [file join $directory [file rootname [file tail [regsub {\.gz$} $library ""]]]_$tag.lib]
+  set output [open $copy w]
+  puts -nonewline $output $text
+  close $output
+  puts "worst paths: $removed clock gate conditions left out of [file tail $library]"
+  return $copy
+}
+
 # Read one corner and the routed layout
+# Each case writes its own copies beside its report, so that cases can run side by side.
+set work_dir [file dirname [file normalize $report_file]]
+set case [file rootname [file tail $report_file]]
 foreach family {AO INVBUF OA SEQ SIMPLE} {
   foreach vt {LVT SLVT} {
     foreach library [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*] {
+      if {$family eq "SEQ"} {
+        set library [without_gate_condition $library $work_dir $case]
+      }
       read_liberty $library
     }
   }
@@ -40,8 +68,14 @@ read_spef $spef_file
 set ::clock_tree_built 1
 source $sdc_file
 
+# Count the endpoints timed
+set endpoints [dict create]
+foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  dict set endpoints [get_full_name [get_property $path endpoint]] 1
+}
+puts "worst paths: $delay at $corner with [file tail $sdc_file], [dict size $endpoints] endpoints timed"
+
 # Report the worst endpoint of each group
-puts "worst paths: $delay at $corner with [file tail $sdc_file]"
 report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -fields {fanout} -digits 1 > $report_file
 puts "worst paths: written to $report_file"
 
