@@ -113,7 +113,7 @@ The floorplan page gives each SRAM's lead and why it is enough, so no SRAM gets 
 Before and after
 ----------------
 
-Figures of the closing run come from its sign-off report, except where a make target is named.
+Figures of the closing run come from its sign-off report, except where a make target is named, and the hold-buffer rows come from ``make hold-buffers`` on the closing layout of commit bc17148, ``build/mcp/final.v``, which the current build reproduces.
 
 .. list-table::
    :header-rows: 1
@@ -123,22 +123,22 @@ Figures of the closing run come from its sign-off report, except where a make ta
      - Closing run
    * - Hold buffers, all (``make hold-buffers``)
      - 12,250
-     - 2,785
+     - 3,061
    * - On scan inputs only
      - 10,064
-     - 359
+     - 559
    * - On nets that feed scan inputs and logic
      - 748
      - 0
    * - On functional inputs
      - 1,432
-     - 2,420
+     - 2,497
    * - On SRAM inputs
      - 6
      - 0
    * - On output ports
      - 0
-     - 6
+     - 5
    * - Placed cells
      - 86,072
      - 77,162
@@ -284,7 +284,7 @@ The others step within one leaf, or between leaves whose repair kept more, and e
 The worst paths that end at a flop's data input keep +15.6 ps and more: ``u_vertex_out.out_skid[54]`` to ``out_beat[54]`` through one OAI22, ``u_triangle_fetch.s1_tag`` to ``s2_tag`` through one inverter, and the APB reset synchronizers, all held at the functional margin.
 
 Hold, shift mode, FF.
-The kit's clock gate passes no edge in the open timer while its test enable is held at 1, so this list holds the flops outside gated leaves, and the functional list above covers the rest with the same clocks:
+The list first given here left out all 10,313 flops behind a clock gate and the paths that start at them, 21,152 of the 30,148 endpoints that shift mode times at FF, since the kit's clock gate passes no edge in the open timer while its test enable is held at 1; ``make worst-paths`` now reads the gate without that condition, as the sign-off does, and the list is regenerated on the same layout:
 
 .. list-table::
    :header-rows: 1
@@ -292,40 +292,38 @@ The kit's clock gate passes no edge in the open timer while its test enable is h
    * - Slack
      - From
      - To
+   * - +8.0 ps
+     - ``u_compact.renumber.out_skid[58]``
+     - ``u_compact.renumber.out_beat[69]``
+   * - +8.5 ps
+     - ``u_view_state.bank_side.bank[1].stored[952]``
+     - ``u_cluster_cull.hold_descriptor[161]``
    * - +10.7 ps
      - ``u_cluster_cull.tag[8][15]``
      - ``u_cluster_cull.tag[8][17]``
+   * - +11.1 ps
+     - ``u_cluster_cull.u_compress.carry_row[309]``
+     - ``u_compact.packer.half_triangles[97]``
+   * - +11.1 ps
+     - ``u_triangle_fetch.lane_vertex[270]``
+     - ``u_cluster_cull.multiply[0].u_multiplier.carry_q[15]``
    * - +11.4 ps
      - ``u_cluster_cull.tag[8][16]``
      - ``u_cluster_cull.tag[8][14]``
-   * - +12.2 ps
-     - ``lane[0].s1_delta_y2[15]``
-     - ``lane[0].s1_delta_y2[13]``
-   * - +12.5 ps
-     - ``u_slot_control.slot_triangle_beats[7]``
-     - ``u_slot_control.slot_triangle_beats[1]``
-   * - +12.6 ps
-     - ``lane[0].s2_product_y1_x2_high[18]``
-     - ``lane[0].s2_product_y1_x2_high[6]``
-   * - +12.6 ps
-     - ``scan_in[4]``
-     - ``u_cluster_cull.total_q[48]``
-   * - +12.8 ps
-     - ``lane[0].s1_delta_y2[14]``
-     - ``lane[0].s1_delta_y2[15]``
-   * - +12.9 ps
-     - ``u_cluster_cull.vector_significand[12]``
-     - ``u_cluster_cull.vector_significand[14]``
-   * - +12.9 ps
-     - ``u_cluster_cull.vector_significand[31]``
-     - ``u_cluster_cull.vector_significand[51]``
-   * - +12.9 ps
-     - ``u_slot_control.slot_vertex_beats[12]``
-     - ``u_slot_control.slot_vertex_beats[15]``
+   * - +11.4 ps
+     - ``u_cluster_cull.u_subtract.align_small[4]``
+     - ``u_input.vertex_copy[1].data[16]``
+   * - +11.9 ps
+     - ``u_input.vertex_copy[3].data[203]``
+     - ``u_cluster_cull.hold_descriptor[254]``
+   * - +11.9 ps
+     - ``u_triangle_fetch.lane_vertex[149]``
+     - ``u_input.vertex_copy[1].data[4]``
+   * - +12.1 ps
+     - ``u_compact.slot[3].live_q[33]``
+     - ``u_compact.slot[1].live_q[17]``
 
-These are steps on one leaf, such as ``u_cluster_cull.tag[8][15]`` to ``tag[8][17]`` on ``clknet_leaf_124_clk``, with no cell between, and each keeps the flop's own margin less the leaf's local skew.
-``scan_in[4]`` enters with the zero minimum input delay of the constraints.
-On the worst, the next step would be a delay cell in place of a hold buffer only where the margin to 10 ps is missed, which the repair already does, so nothing is left to gain there but the flop's own hold time.
+These are the ten steps of the functional list above, since shift mode times the same steps between scan flops with the same clocks.
 
 What failed or went unchecked
 -----------------------------
