@@ -15,13 +15,18 @@ source $::env(LAYOUT_DIR)/scan_stitch.tcl
 source $::env(LAYOUT_DIR)/scan_enable.tcl
 
 # Move clk to its flops' centroid
-set centroid_x 0.0
-foreach flop $core_flops {
-  set centroid_x [expr {$centroid_x + [lindex $flop 1]}]
+# A grade that keeps release 1.0's footprint leaves clk where that footprint has it.
+if {[info exists ::env(PIN_FOOTPRINT)]} {
+  puts "global place: clk pin kept where [file tail $::env(PIN_FOOTPRINT)] has it"
+} else {
+  set centroid_x 0.0
+  foreach flop $core_flops {
+    set centroid_x [expr {$centroid_x + [lindex $flop 1]}]
+  }
+  set centroid_x [expr {$centroid_x / [llength $core_flops] / $dbu}]
+  place_pin -pin_name clk -layer M5 -location [list $centroid_x 0] -force_to_die_boundary
+  puts [format "global place: clk pin moved to x %.2f um" $centroid_x]
 }
-set centroid_x [expr {$centroid_x / [llength $core_flops] / $dbu}]
-place_pin -pin_name clk -layer M5 -location [list $centroid_x 0] -force_to_die_boundary
-puts [format "global place: clk pin moved to x %.2f um" $centroid_x]
 
 # Report setup slack
 # Setup is worst at the slow corner, whose paths the report shows.
