@@ -207,19 +207,8 @@ repair_timing_helper
 unset_path_exceptions -hold -to $scan_inputs
 
 # Find the shift paths within one leaf
-set same_leaf {}
-foreach pin $scan_inputs {
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    continue
-  }
-  set launch_clock [get_pins -of_objects [get_cells -of_objects $driver] -filter "is_clock"]
-  set capture_clock [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
-  if {[llength $launch_clock] == 1 && [llength $capture_clock] == 1
-      && [get_full_name [get_nets -of_objects $launch_clock]] eq [get_full_name [get_nets -of_objects $capture_clock]]} {
-    lappend same_leaf $pin
-  }
-}
+source $::env(LAYOUT_DIR)/scan_steps.tcl
+set same_leaf [same_leaf_scan_inputs $scan_inputs]
 puts "clock repair: [llength $same_leaf] of [llength $scan_inputs] scan inputs are driven from their own clock leaf"
 
 # Repair the steps between leaves, then those within one

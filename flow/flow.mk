@@ -18,11 +18,11 @@ LAYOUT_CONFIG = DESIGN_CONFIG=$(LAYOUT_DESIGN_CONFIG) WORK_HOME=$(LAYOUT_WORK) F
 
 # Inputs of each stage
 # A grade's variant file, and the files that it reads, count for that grade alone.
-LAYOUT_LATER_FILES = flow/flow.mk flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl flow/global_route.tcl flow/picture.tcl
+LAYOUT_LATER_FILES = flow/flow.mk flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl flow/scan_steps.tcl flow/global_route.tcl flow/picture.tcl
 LAYOUT_VARIANT_FILES = $(wildcard flow/variant_*.mk)
 LAYOUT_PLACE_FILES = $(filter-out $(LAYOUT_LATER_FILES) $(LAYOUT_VARIANT_FILES),$(wildcard flow/*)) $(LAYOUT_VARIANT_CONFIG) $(LAYOUT_VARIANT_INPUTS)
-LAYOUT_CTS_FILES = flow/config.mk $(LAYOUT_VARIANT_CONFIG) flow/layer_rc.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl
-LAYOUT_ROUTE_FILES = flow/config.mk $(LAYOUT_VARIANT_CONFIG) flow/layer_rc.tcl flow/global_route.tcl
+LAYOUT_CTS_FILES = flow/config.mk $(LAYOUT_VARIANT_CONFIG) flow/layer_rc.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl flow/scan_steps.tcl
+LAYOUT_ROUTE_FILES = flow/config.mk $(LAYOUT_VARIANT_CONFIG) flow/layer_rc.tcl flow/scan_steps.tcl flow/global_route.tcl
 
 # Content stamps
 # A stage runs again when the content of its committed inputs changes, not their dates, so that a new checkout keeps what was built.
