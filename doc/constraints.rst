@@ -5,6 +5,11 @@ The block is timed in two modes, functional and scan shift, each from its own co
 Both files are arranged by clock and interface, and both set the same uncertainty, on-chip variation, SRAM derate, port drivers and loads.
 The port budgets that they set are given in the integration notes.
 
+Each speed grade reads its core clock period from a file of its own, ahead of both mode files: ``constraints/mcp_period.sdc`` (889 ps) for release 1.0 and ``constraints/mcp_1200_period.sdc`` (833 ps) for the 1.2 GHz grade.
+The mode files take the functional ``clk`` period and the bound on the crossings and resets from it, and stop with an error if no period file was read first.
+The sign-off reads the two files in turn, and the build joins them into ``build/mcp/constraints`` or ``build/mcp_1200/constraints`` for synthesis, layout and the hand-off.
+The port budgets are absolute delays and are the same in both grades.
+
 .. list-table::
    :header-rows: 1
 
@@ -16,7 +21,7 @@ The port budgets that they set are given in the integration notes.
      - ``rst_n``, ``presetn``
    * - ``func``
      - ``constraints/mcp_func.sdc``
-     - 889 ps
+     - 889 ps, 833 ps in the 1.2 GHz grade
      - 5 ns
      - held at 0
      - asynchronous, bounded to one ``clk`` period
@@ -54,7 +59,7 @@ Every path exception has a partner of the same scope, a ``set_max_delay`` of one
      - 14,952
      - The scan enables of 14,881 scan flops and 71 clock gates, by unit in the next table
    * - ``func``
-     - ``set_max_delay 889`` from ``rst_n`` and ``presetn``
+     - ``set_max_delay`` of one period from ``rst_n`` and ``presetn``
      - Both pins are asynchronous and reach only the first stages of their reset synchronizers. The bound keeps the wires to those stages short, so that the two synchronizers of ``rst_n`` see it in the same ``clk`` period.
      - 3
      - ``u_core_reset.sync.first_stage`` and ``u_apb_core_reset.sync.first_stage`` from ``rst_n``, ``u_apb_reset.sync.first_stage`` from ``presetn``
@@ -64,7 +69,7 @@ Every path exception has a partner of the same scope, a ``set_max_delay`` of one
      - 3
      - The same three
    * - ``func``
-     - ``set_max_delay 889`` from ``pclk`` to ``clk``
+     - ``set_max_delay`` of one period from ``pclk`` to ``clk``
      - The commit request and abort enter two-flop synchronizers on ``clk``, and the shadow bank is copied as qualified data after the synchronized request, while it is held still.
      - 1,922
      - ``u_view_state``: ``bank_side.bank[0].stored`` (960), ``bank_side.bank[1].stored`` (960), ``bank_side.request_sync.first_stage``, ``bank_side.abort_sync.first_stage``
@@ -74,7 +79,7 @@ Every path exception has a partner of the same scope, a ``set_max_delay`` of one
      - 1,922
      - The same 1,922
    * - ``func``
-     - ``set_max_delay 889`` from ``clk`` to ``pclk``
+     - ``set_max_delay`` of one period from ``clk`` to ``pclk``
      - The commit acknowledge enters a two-flop synchronizer on ``pclk``.
      - 2
      - ``u_view_state.shadow_side.ack_sync.first_stage``, and ``u_apb_core_reset.sync.first_stage``, because ``rst_n`` takes its input delay on ``clk``
@@ -104,7 +109,7 @@ Every path exception has a partner of the same scope, a ``set_max_delay`` of one
      - 1
      - ``u_apb_reset.sync.first_stage``
    * - ``shift``
-     - ``set_max_delay 889`` from ``pclk`` to ``clk``
+     - ``set_max_delay`` of one period from ``pclk`` to ``clk``
      - As in ``func``, and the tester's two clocks have no fixed phase.
      - 1,922
      - As in ``func``
@@ -114,7 +119,7 @@ Every path exception has a partner of the same scope, a ``set_max_delay`` of one
      - 1,922
      - The same 1,922
    * - ``shift``
-     - ``set_max_delay 889`` from ``clk`` to ``pclk``
+     - ``set_max_delay`` of one period from ``clk`` to ``pclk``
      - As in ``func``.
      - 1
      - ``u_view_state.shadow_side.ack_sync.first_stage``. The path from ``rst_n`` is gone, since the pin is held.
