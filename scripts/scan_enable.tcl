@@ -73,11 +73,25 @@ if {[llength $loads] == 0} {
   fail "scan_en reaches no load"
 }
 
-# Measure arrival and transition at the loads
+# Check that the tree reaches every scan enable pin
+# Logic that repair put on the net, such as a pair of inverters, hides the pins behind it from the walk.
+set enable_pins [get_pins -hierarchical */SE]
+set reached 0
+set others {}
+foreach pin $loads {
+  if {[get_property $pin lib_pin_name] eq "SE"} {
+    incr reached
+  } else {
+    lappend others [get_full_name $pin]
+  }
+}
+puts [format "scan enable: %d of %d scan enable pins reached through buffers alone" $reached [llength $enable_pins]]
+
+# Measure arrival and transition at every scan enable pin
 set latest 0.0
 set earliest 1e9
 set slowest 0.0
-foreach pin $loads {
+foreach pin $enable_pins {
   set arrival [get_property $pin arrival_max_rise]
   set latest [expr {max($latest, $arrival)}]
   set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
@@ -89,5 +103,8 @@ puts [format "scan enable: insertion delay %.1f to %.1f ps, transition at most %
 puts [format "scan enable: %.1f%% of the %.0f ps shift period" [expr {100.0 * $latest / $shift_period}] $shift_period]
 if {$levels < 2} {
   fail "scan_en drives its loads without a tree"
+}
+if {$reached < [llength $enable_pins]} {
+  fail "[expr {[llength $enable_pins] - $reached}] scan enable pins lie behind other cells than buffers, such as [lindex $others 0]"
 }
 puts "PASS"
