@@ -53,6 +53,55 @@ Apply your own on-chip variation to the timing models, since they carry none.
 Time them with propagated clocks, because with an ideal clock a timer takes the insertion delay out of every clock-to-output delay.
 A timer reads a clock-to-output table at your load plus the output pin's capacitance, which is the block's own wire to the pin.
 
+Speed grades
+------------
+
+The block comes in two grades with the same RTL, outline, pins and port budgets: ``mcp`` at 889 ps (1.125 GHz) and ``mcp_1200`` at 833 ps (1.2 GHz).
+Every signal pin of ``mcp_1200`` lies where ``mcp`` has it, on the same layer, so either grade drops into the same place; ``make footprint`` checks this.
+The figures on this page are those of ``mcp`` unless a row names the grade.
+``make views-1200`` builds the grade's views into ``build/mcp_1200/views``, under the same file names as above, and ``views/mcp_1200`` holds its LEF and Liberty models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mcp``
+     - ``mcp_1200``
+   * - ``clk`` period
+     - 889 ps
+     - 833 ps
+   * - Mean ``clk`` arrival at the registers from the pin, SS and FF
+     - 290.9 ps and 174.3 ps
+     - 290.7 ps and 175.0 ps
+   * - Mean ``pclk`` arrival at the registers from the pin, SS and FF
+     - 214.0 ps and 127.3 ps
+     - 215.2 ps and 129.1 ps
+   * - ``clk`` skew over every register, SS
+     - 45.8 ps
+     - 32.8 ps
+   * - Skew at the port registers, SS
+     - 22.8 ps
+     - 13.2 ps
+   * - Hold at FF inside the block, both modes
+     - +7.2 ps
+     - +11.4 ps
+   * - Power on the workload at TT, SRAMs at 4 mW and 4.3 mW each
+     - 77.0 mW
+     - 82.2 mW
+   * - Static drop, worst rail
+     - 1.78%
+     - 1.88%
+   * - ``ms_ready`` leaves within, after the edge
+     - 444 ps
+     - 388 ps
+   * - ``prim_*`` and ``vtx_*`` outputs leave within, after the edge
+     - 534 ps
+     - 478 ps
+
+Your flat timing takes 4 to 6 ps of hold from a block's paths, so keep at least that much: the grade keeps +11.4 ps at FF, and ``mcp`` +7.2 ps.
+The grade's static drop of 1.88% stays within the 2.0% that the static drop section below gives the block.
+The grade's figures come from its sign-off run on the layout of commit 5471713.
+
 Outline and notch
 -----------------
 
@@ -120,7 +169,7 @@ The table gives the placed pins of the routed layout that the closing sign-off r
    * - ``clk``
      - 1
      - South
-     - x = 110.12 um
+     - x = 102.54 um
      - M5
    * - ``rst_n``, ``scan_en``
      - 2

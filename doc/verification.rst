@@ -158,6 +158,10 @@ Runs that fail on the current RTL are listed under Misses below.
 ``make gate-workload`` builds the testbench around the routed netlist in Verilator and runs ``+test=workload`` on it from a random start, in about six minutes.
 It takes the kit's cell models except for the flops, which ``tests/gate/flop_models.sv`` models with nonblocking assignments, because Verilator can pass a value through a chain of the kit's flops in one clock edge.
 It prints ``cycles_per_meshlet``, 76.81 on the current netlist, and fails when the figure is missing or above 80, or when the run does not pass.
+The clock period comes from the grade's design file, so ``make gate-workload-1200`` runs the 1.2 GHz grade's routed netlist at 833 ps, and gave 76.81 too.
+
+Both grades share the RTL and the testbench, which stays as it is for the 1.2 GHz grade.
+The sign-off of each grade runs every bench run on the RTL at its grade's clock, and the gate-level runs on its own synthesized and routed netlists.
 
 Misses
 ------

@@ -14,3 +14,10 @@ make signoff from a clean checkout of 74da833,sign-off,+42.6,0,+10.0,13,0,25313,
 "closing layout with shift margin 10 ps, first sign-off",sign-off,+50.3,0,+2.5,0,0,24542,54.4,closure.rst
 "steps between leaves at 15 ps, closing sign-off",sign-off,+39.3,0,+7.2,0,0,24562,54.4,closure.rst
 release 1.0 from a clean clone of 35f5e86 with --release,sign-off,+39.3,0,+7.2,0,0,24562,54.4,release_signoff.txt
+"release 1.0's layout timed at 833 ps, flow extraction",final,-22.5,-283.6,+8.0,0,0,,54.4,speed_1200.rst
+"grade run 1, synthesis and repair at 833 ps",sign-off timing,+33.2,0,+9.7,5,0,,,speed_1200.rst
+"grade run 2, east arm at 35%, pins moved",final,,,,5,0,,,speed_1200.rst
+"grade run 3, pins from release 1.0's abstract",sign-off timing,+25.5,0,+6.1,1,0,,,speed_1200.rst
+"grade run 4, steps between leaves at 22 ps, trial",sign-off timing,+22.6,0,+5.6,1,0,,,speed_1200.rst
+"grade run 5, clk kept in place",sign-off timing,+25.6,0,+3.7,2,0,,,speed_1200.rst
+"grade run 6, steps between leaves repaired after global route, recorded",sign-off,+18.3,0,+11.4,4,0,24575,54.4,speed_1200.rst
