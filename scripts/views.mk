@@ -11,6 +11,7 @@ VIEW_CHECK_DIR = $(VIEW_DIR)/check
 
 # Every view from the routed block
 # Each corner's timing model is written in a session of its own, so that it holds that corner's delays alone.
+# The timer writes a pin's timing groups in an order that can change from run to run, so they are sorted after it.
 views: final $(FUNC_SDC) $(SHIFT_SDC)
 	rm -f $(VIEW_FILES:%=$(VIEW_DIR)/%)
 	mkdir -p $(VIEW_DIR)
@@ -18,6 +19,7 @@ views: final $(FUNC_SDC) $(SHIFT_SDC)
 	for corner in $(VIEW_CORNERS); do \
 	    VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_DEF=$(FINAL_DEF) VIEW_SDC=$(FUNC_SDC) \
 	        VIEW_SPEF=$(VIEW_SPEF) $(VIEW_RUN) || exit 1; \
+	    python3 scripts/liberty_order.py $(VIEW_DIR)/mcp_$$corner.lib || exit 1; \
 	done
 	cp $(FINAL_GDS) $(VIEW_DIR)/mcp.gds
 	cp $(FINAL_NETLIST) $(VIEW_DIR)/mcp_final.v
