@@ -1,11 +1,158 @@
-Release 1.0
-===========
+Release notes
+=============
 
-Release 1.0 hands the Moncalieri-MCP block to the shader-engine integrator, who places eight copies of it.
+Each release hands the Moncalieri-MCP block to the shader-engine integrator, who places eight copies of it.
+A release is named by its commit.
+
+Release 1.1
+-----------
+
+Release 1.1 is in preparation: its release run has still to pass, as the section Release run says.
+
+Release 1.1 adds a second speed grade, ``mcp_1200``, which closes the same RTL at 833 ps at SS (1.2 GHz) in release 1.0's outline and pins, so that it drops into the same place.
+The release 1.0 grade, ``mcp`` at 889 ps, is unchanged: its synthesized netlist, routed layout and committed views are byte for byte those of release 1.0.
+``runs/speed_1200.rst`` records how the grade was closed.
+
+What the grade changes
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``mcp``, release 1.0
+     - ``mcp_1200``
+   * - Core clock at SS
+     - 889 ps
+     - 833 ps
+   * - Bound on the crossings and resets
+     - 889 ps
+     - 833 ps
+   * - Period file, read ahead of both modes' constraints
+     - ``constraints/mcp_period.sdc``
+     - ``constraints/mcp_1200_period.sdc``
+   * - Design file for the sign-off
+     - ``design.json``
+     - ``design_1200.json``
+   * - Flow settings
+     - ``flow/config.mk``
+     - ``flow/variant_1200.mk``, which takes ``flow/config.mk`` and changes the east arm's density, the pins and the repair of scan steps
+   * - Build folders
+     - ``build/mcp``, ``build/flow``
+     - ``build/mcp_1200``, ``build/flow_1200``
+   * - Sign-off configuration and limits
+     - ``signoff/mcp.toml``, ``signoff/mcp.limits.toml``
+     - ``signoff/mcp_1200.toml``, ``signoff/mcp_1200.limits.toml``
+   * - Committed LEF and Liberty
+     - ``views/``
+     - ``views/mcp_1200/``
+   * - Static drop limit per SRAM in the analysis
+     - 4 mW
+     - 4.3 mW
+
+The RTL, the testbench, the port budgets (absolute delays), the outline and the pins are the same in both grades.
+The grade places every signal pin as ``views/mcp.lef`` has it, and ``make footprint`` fails if any pin of a grade's abstract differs from release 1.0's.
+
+Figures of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the grade's sign-off with ``--record`` on the layout of commit 5471713 and from the own checks on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - ``mcp_1200``
+   * - Setup, both modes, SS with 5% OCV
+     - ≥ 0
+     - +18.3 ps
+   * - Hold, both modes, FF
+     - ≥ 0, aimed at 6 ps for the parent
+     - +11.4 ps
+   * - SLVT share of cells
+     - ≤ 28%
+     - 9.6%
+   * - Static IR drop per rail
+     - ≤ 3%, 2% by the integration notes
+     - 1.88%
+   * - Last survivor bit to first primitive beat
+     - ≤ 6 cycles
+     - 5 cycles
+   * - Cycles per meshlet, RTL and routed netlist
+     - ≤ 80
+     - 76.81 and 76.81
+   * - Cells
+     - ≤ 100,000
+     - 77,323 placed, 68,949 at synthesis
+   * - Outline, bounding box of the L
+     - 60,511 to 60,512 um²
+     - 60,511 um²
+
+Release run
+~~~~~~~~~~~
+
+The first release run, from a clean clone of commit 975488d with an empty build folder, ran ``make signoff SIGNOFF_FLAGS=--release``.
+Its ``mcp`` level rebuilt release 1.0's synthesized netlist, final DEF and final netlist byte for byte and passed 30 checks, the record among them, the own checks, the view check and the footprint check, but failed ``rebuilt``: the timer had written rst_n's two timing groups of the FF model, against ``clk`` and ``pclk``, in the other order, with the same values (``runs/release_1200_first.txt``).
+The run was stopped while it built the grade.
+Commit 87ef020 sorts each pin's timing groups after the model is written, and rewrites the committed models of both grades in that order; ``rebuilt`` then passed for both.
+On the layout and views of that commit, in the working tree, the grade's whole sign-off with ``--release`` ended in SIGNOFF PASS with nothing open (``runs/signoff_1200_summary.txt``).
+A release run of both grades from a clean clone of one commit has still to pass, and release 1.1 is not released until it does.
+
+Release 1.0 from the release 1.1 tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's limits now hold both grades, so a clean clone of release 1.0's commit, 35f5e86, lacks the grade's limits and fails the sign-off's lock check.
+Release 1.0 is therefore rebuilt and signed off from the release 1.1 tree, whose ``mcp`` grade rebuilds release 1.0's netlist, layout and views byte for byte, and whose ``record`` check compares the run with release 1.0's recorded figures.
+
+Building each grade's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``GRADE=mcp_1200``, or the suffix ``-1200`` on a target, picks the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``mcp``
+     - ``mcp_1200``
+   * - Layout, final netlist and DEF
+     - ``make final``, into ``build/mcp``
+     - ``make final-1200``, into ``build/mcp_1200``
+   * - GDS, LEF, Liberty at SS and FF, netlist, SPEF and both modes' SDC
+     - ``make views``, into ``build/views``
+     - ``make views-1200``, into ``build/mcp_1200/views``
+   * - Check of the views against the layout
+     - ``make check-views``
+     - ``make check-views-1200``
+   * - Pins against release 1.0
+     - ``make footprint``
+     - ``make footprint-1200``
+   * - Committed LEF and Liberty
+     - copy ``mcp.lef``, ``mcp_SS.lib`` and ``mcp_FF.lib`` into ``views/``
+     - copy the same three into ``views/mcp_1200/``
+
+The SDC of the hand-off is each mode's constraints joined to the grade's period file, as the build writes them.
+``make signoff`` builds both grades and their views and runs each grade's whole sign-off, the own checks, the view check and the footprint check, one grade after the other.
+The sign-off's ``rebuilt`` check compares each grade's committed LEF and Liberty with the ones just built.
+
+What is open in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty.
+Outside it, the items of release 1.0 below stand for both grades, and the grade adds these:
+
+* The grade's ``scan_en`` tree is mostly the one that repair built during placement, with rebuffering and inverters, rather than the designed tree; ``make scan-enable`` fails on it, as ``runs/speed_1200.rst`` describes.
+* The grade's global routing ends with 4 tracks over the router's adjusted capacity, all with free tracks, and detailed routing is clean.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 35f5e86, with the ``mcp`` grade alone.
 It is the layout of the closing run, which the README and ``runs/closure.rst`` describe.
 
-Contents
---------
+Contents of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +179,7 @@ Contents
 The GDS, netlist, SPEF and SDC of the hand-off are built, not committed.
 
 Figures against the targets
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures come from the closing sign-off run on commit bc17148, whose design files the release commit keeps, and from the own checks on the same layout.
 
@@ -70,9 +217,9 @@ The figures come from the closing sign-off run on commit bc17148, whose design f
 The sign-off ended in SIGNOFF PASS with 30 checks passed and frozen, antenna, levels and record not applicable, and the own checks and the view check passed.
 
 Release run
------------
+~~~~~~~~~~~
 
-From a clean clone of the release commit, 35f5e86, with an empty build folder, ``make signoff SIGNOFF_FLAGS=--release`` synthesized the RTL, rebuilt the layout, whose final DEF and netlist equal the closing run's byte for byte, wrote the views and ran the whole sign-off with the release bars, then the own checks and the view check, and ``make views`` followed::
+From a clean clone of the release commit, 35f5e86, with an empty build folder, before the limits held the second grade, ``make signoff SIGNOFF_FLAGS=--release`` synthesized the RTL, rebuilt the layout, whose final DEF and netlist equal the closing run's byte for byte, wrote the views and ran the whole sign-off with the release bars, then the own checks and the view check, and ``make views`` followed::
 
    PASS  rebuilt      3 of 3 items passed
    PASS  faults       8 of 8 items passed
@@ -83,8 +230,8 @@ From a clean clone of the release commit, 35f5e86, with an empty build folder, `
 
 ``runs/release_signoff.txt`` keeps every check's line.
 
-What is open
-------------
+What is open in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing is open at the sign-off: ``signoff/pending`` is empty.
 The README lists what the design leaves open outside it, each with its reason:
@@ -95,7 +242,7 @@ The README lists what the design leaves open outside it, each with its reason:
 * The view check leaves out the combinational APB arcs and the reset pins' arcs of the Liberty models.
 
 Rebuilding the views
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Each view comes from the routed layout that ``make final`` builds from the RTL.
 

@@ -178,7 +178,8 @@ The grade's sign-off with ``--record`` on the layout of commit 5471713 ran the c
    PASS  goals        3 of 3 items passed
    N/A   record       15 figures were written to runs/signoff.csv, not compared
 
-The whole sign-off of both grades, from a clean clone, is recorded in the release notes.
+The grade's whole sign-off with ``--release``, in the working tree of commit 87ef020 on this layout, ended in SIGNOFF PASS with 31 checks passed, 9 of 9 faults caught and 17 of 17 recorded figures within their bounds (``runs/signoff_1200_summary.txt``).
+A release run of both grades from one clean clone has still to pass, as the release notes say.
 The own checks, ``make check-views-1200``, ``make footprint-1200`` and ``make gate-workload-1200`` passed on the same layout.
 
 .. list-table::
@@ -299,4 +300,4 @@ What failed or was not checked
 * The class tables use the flow's extraction, not the sign-off's, so their slacks differ from the sign-off's by a few ps.
 * Lane placement and useful skew at the multiplier stages were not tried, since Vt and sizing closed the grade.
 * The grade's ``scan_en`` tree is not the designed one: repair during global placement put rebuffering and 93 inverters on ``scan_en`` before the tree script ran, and the script follows buffers only, so it built its tree over 135 loads and left 14,824 of the 14,952 enable pins under the repair's cells, 4 to 13 levels deep. ``make scan-enable`` now fails on this (insertion 124 to 698 ps, transition up to 277 ps at SS, 7% of the shift period). Shift works in the scan-shift check and the sign-off's electrical check passes, but the tree should be rebuilt through inverter pairs, or ``scan_en`` kept from repair before the hook.
-* The grade's sign-off with ``--record`` left out the checks that give no recorded figure (among them DRC, LVS, mutants, gate-level simulation and the faults). The release run signs off the grade with every check.
+* The grade's sign-off with ``--record`` left out the checks that give no recorded figure (among them DRC, LVS, mutants, gate-level simulation and the faults). The whole sign-off with ``--release`` then ran every check.
