@@ -14,20 +14,25 @@ foreach {level cell} $::env(SCAN_ENABLE_BUFFERS) {
 }
 
 # Collect the loads of scan_en
-# Port buffering may already stand between the pin and the loads, and is taken out, since the root buffer stands beside the pin.
-proc collect_loads {net} {
+# Port buffering, and the buffers and inverter pairs that repair may have put on the net during placement, stand between the pin and the loads.
+# They are taken out, since the root buffer stands beside the pin. A load behind an odd number of inverters would take the inverse of scan_en, and stops the run.
+proc collect_loads {net {inverted 0}} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
       set output [[$inst findITerm Y] getNet]
-      lappend loads {*}[collect_loads $output]
+      lappend loads {*}[collect_loads $output [expr {$inverted ^ [string match INV* $master]}]]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
       incr ::scan_enable_removed
+    } elseif {$inverted} {
+      puts "scan enable: [$inst getName] takes scan_en through an odd number of inverters"
+      exit 1
     } else {
       $iterm disconnect
       lappend loads $iterm
@@ -38,7 +43,7 @@ proc collect_loads {net} {
 set ::scan_enable_removed 0
 set scan_enable [[$block findBTerm scan_en] getNet]
 set loads [collect_loads $scan_enable]
-puts "scan enable: [llength $loads] loads on scan_en, $::scan_enable_removed port buffers taken out"
+puts "scan enable: [llength $loads] loads on scan_en, $::scan_enable_removed buffers and inverters taken out"
 
 # Give each load the place of its flop in the chains
 # A clock gate joins the chain of the nearest flop, after that flop.
