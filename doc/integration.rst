@@ -72,22 +72,22 @@ The figures on this page are those of ``mcp`` unless a row names the grade.
      - 833 ps
    * - Mean ``clk`` arrival at the registers from the pin, SS and FF
      - 290.9 ps and 174.3 ps
-     - 290.7 ps and 175.0 ps
+     - 279.2 ps and 169.4 ps
    * - Mean ``pclk`` arrival at the registers from the pin, SS and FF
      - 214.0 ps and 127.3 ps
-     - 215.2 ps and 129.1 ps
+     - 209.0 ps and 127.7 ps
    * - ``clk`` skew over every register, SS
      - 45.8 ps
-     - 32.8 ps
+     - 30.8 ps
    * - Skew at the port registers, SS
-     - 22.8 ps
-     - 13.2 ps
+     - 22.8 ps over all of them
+     - 14.0 ps in the largest port group (``make port-skew-1200``)
    * - Hold at FF inside the block, both modes
      - +7.2 ps
-     - +11.4 ps
+     - +11.1 ps
    * - Power on the workload at TT, SRAMs at 4 mW and 4.3 mW each
      - 77.0 mW
-     - 82.2 mW
+     - 82.1 mW
    * - Static drop, worst rail
      - 1.78%
      - 1.88%
@@ -98,9 +98,9 @@ The figures on this page are those of ``mcp`` unless a row names the grade.
      - 534 ps
      - 478 ps
 
-Your flat timing takes 4 to 6 ps of hold from a block's paths, so keep at least that much: the grade keeps +11.4 ps at FF, and ``mcp`` +7.2 ps.
+Your flat timing takes 4 to 6 ps of hold from a block's paths, so keep at least that much: the grade keeps +11.1 ps at FF, and ``mcp`` +7.2 ps.
 The grade's static drop of 1.88% stays within the 2.0% that the static drop section below gives the block.
-The grade's figures come from its sign-off run on the layout of commit 5471713.
+The grade's figures come from its whole sign-off with ``--record`` on the layout of commit 1eaec53, and the skew at its port registers from the own check on the same layout.
 
 Outline and notch
 -----------------

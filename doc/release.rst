@@ -56,7 +56,7 @@ The grade places every signal pin as ``views/mcp.lef`` has it, and ``make footpr
 Figures of the grade
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the grade's sign-off with ``--record`` on the layout of commit 5471713 and from the own checks on the same layout.
+The figures come from the grade's whole sign-off with ``--record`` on the layout of commit 1eaec53 and from the own checks on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -66,13 +66,13 @@ The figures come from the grade's sign-off with ``--record`` on the layout of co
      - ``mcp_1200``
    * - Setup, both modes, SS with 5% OCV
      - ≥ 0
-     - +18.3 ps
+     - +29.9 ps
    * - Hold, both modes, FF
      - ≥ 0, aimed at 6 ps for the parent
-     - +11.4 ps
+     - +11.1 ps
    * - SLVT share of cells
      - ≤ 28%
-     - 9.6%
+     - 8.3%
    * - Static IR drop per rail
      - ≤ 3%, 2% by the integration notes
      - 1.88%
@@ -84,7 +84,7 @@ The figures come from the grade's sign-off with ``--record`` on the layout of co
      - 76.81 and 76.81
    * - Cells
      - ≤ 100,000
-     - 77,323 placed, 68,949 at synthesis
+     - 77,160 placed, 68,949 at synthesis
    * - Outline, bounding box of the L
      - 60,511 to 60,512 um²
      - 60,511 um²
@@ -96,7 +96,9 @@ The first release run, from a clean clone of commit 975488d with an empty build 
 Its ``mcp`` level rebuilt release 1.0's synthesized netlist, final DEF and final netlist byte for byte and passed 30 checks, the record among them, the own checks, the view check and the footprint check, but failed ``rebuilt``: the timer had written rst_n's two timing groups of the FF model, against ``clk`` and ``pclk``, in the other order, with the same values (``runs/release_1200_first.txt``).
 The run was stopped while it built the grade.
 Commit 87ef020 sorts each pin's timing groups after the model is written, and rewrites the committed models of both grades in that order; ``rebuilt`` then passed for both.
-On the layout and views of that commit, in the working tree, the grade's whole sign-off with ``--release`` ended in SIGNOFF PASS with nothing open (``runs/signoff_1200_summary.txt``).
+On the layout and views of that commit, in the working tree, the grade's whole sign-off with ``--release`` ended in SIGNOFF PASS with nothing open.
+Commit 1eaec53 then built the grade's ``scan_en`` tree through the inverter pairs that placement's repair leaves on the net, which rebuilt the grade's layout and its committed LEF and Liberty; release 1.0's layout stayed the same byte for byte.
+On that layout and its views, in the working tree, the grade's whole sign-off with ``--record`` ran every check and ended in SIGNOFF PASS (``runs/signoff_1200_summary.txt``), and the own checks, the view check and the footprint check passed.
 A release run of both grades from a clean clone of one commit has still to pass, and release 1.1 is not released until it does.
 
 Release 1.0 from the release 1.1 tree
@@ -140,9 +142,8 @@ What is open in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff/pending`` is empty.
-Outside it, the items of release 1.0 below stand for both grades, and the grade adds these:
+Outside it, the items of release 1.0 below stand for both grades, and the grade adds this one:
 
-* The grade's ``scan_en`` tree is mostly the one that repair built during placement, with rebuffering and inverters, rather than the designed tree; ``make scan-enable`` fails on it, as ``runs/speed_1200.rst`` describes.
 * The grade's global routing ends with 4 tracks over the router's adjusted capacity, all with free tracks, and detailed routing is clean.
 
 Release 1.0

@@ -21,3 +21,4 @@ release 1.0 from a clean clone of 35f5e86 with --release,sign-off,+39.3,0,+7.2,0
 "grade run 4, steps between leaves at 22 ps, trial",sign-off timing,+22.6,0,+5.6,1,0,,,speed_1200.rst
 "grade run 5, clk kept in place",sign-off timing,+25.6,0,+3.7,2,0,,,speed_1200.rst
 "grade run 6, steps between leaves repaired after global route, recorded",sign-off,+18.3,0,+11.4,4,0,24575,54.4,speed_1200.rst
+"grade run 7, scan_en tree through inverter pairs, recorded",sign-off,+29.9,0,+11.1,4,0,24529,54.4,speed_1200.rst

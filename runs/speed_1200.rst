@@ -131,18 +131,34 @@ Setup is at SS and hold at FF, both modes, from the sign-off's extraction; overf
      - 10.0%
      - 2,770
      - Every pin as release 1.0, hold below the 6 ps aim on the step from the vertex output skid to VO's write register
-   * - 6, final
+   * - 6
      - Steps between clock leaves repaired again after global routing
      - +18.3 ps
      - +11.4 ps
      - 4
      - 9.6%
      - 2,888
-     - Hold above the 6 ps aim, now on a step within one clock leaf
+     - Hold above the 6 ps aim, now on a step within one clock leaf. ``make scan-enable`` failed: the ``scan_en`` tree was mostly placement's repair.
+   * - 7, final
+     - ``scan_en`` tree built through the buffers and inverter pairs that placement's repair leaves on the net
+     - +29.9 ps
+     - +11.1 ps
+     - 4
+     - 8.3%
+     - 2,594
+     - Every enable pin under the designed tree of 496 buffers in 4 levels; setup above run 1's
 
 Synthesis at 833 ps gave 68,949 cells, against 69,289 at 889 ps, and repair took the SLVT share from 4.3% to 9.6%, well within 28%.
 Run 1 met both setup and hold at once.
 The later runs spent setup slack on the footprint: with release 1.0's pins the input ports' paths to the input stage's clock gate limit at the first repair, and setup fell from +33.2 to +25.6 ps.
+
+Run 7 fixed the ``scan_en`` tree.
+At 833 ps the timing-driven global placement had repaired ``scan_en`` with 609 buffers and inverters before the tree script ran, and the script followed buffers only, so it collected 135 loads and left 14,824 of the 14,952 enable pins under the repair's cells, 4 to 13 levels deep (insertion 124 to 698 ps at SS).
+The script now follows inverters as well, counts them on the way to each load, and stops the run on a load behind an odd number; on the grade every load sits behind an even number.
+It takes out all 609 cells and builds its tree over all 14,952 loads: 496 buffers in 4 levels, at most 32 pins a net, 243.3 to 409.1 ps of insertion and at most 215.4 ps of transition at SS, 4.1% of the shift period (``make scan-enable-1200``, PASS).
+Release 1.0's net carries buffers only, so its layout stays the same byte for byte.
+Setup at SS rose from +18.3 to +29.9 ps, and the port path from ``ms_valid`` to the input stage's clock gate, run 6's worst, now keeps +37.7 ps by the flow's extraction.
+With the 609 repair cells gone, global placement, the clock tree and repair start from another netlist, and the gain was not traced to a single cause; the clock tree's mean arrival at SS fell from 290.7 to 279.2 ps on the same run.
 
 Hold at FF
 ----------
@@ -163,24 +179,26 @@ Run 6 repairs the 1,086 steps between leaves again after global routing, with th
 That added 118 buffers on shift paths and took hold at FF to +11.4 ps, in both modes, on a step within one leaf (``lane[1].u_lane.s1_delta_y2[3]`` to ``[2]``), which the repair after the tree keeps at 10 ps.
 Setup at SS fell from +25.6 to +18.3 ps, on the port path from ``ms_valid`` to the input stage's clock gate.
 Run 6 was judged on the sign-off's timing in a copy of the tree and then rebuilt in the project, byte for byte the same.
+Run 7 keeps hold at FF at +11.1 ps in both modes, on the shift step from ``u_vertex_out.vo_ce`` to ``u_vertex_out.out_skid[60]``.
 A lock-up latch at each step between gated branches was not tried, since the scan-shift check and the chain tracer follow flops and buffers only.
 
 Final layout
 ------------
 
-The grade's sign-off with ``--record`` on the layout of commit 5471713 ran the checks that give the recorded figures (``lock,design,bench,size,placement,routing,parasitics,slack,corners,clocks,electrical,sdc,constrained,exceptions,power,ir,goals,record``)::
+The grade's whole sign-off with ``--record`` on the layout of commit 1eaec53, run 7, ran every check and ended in SIGNOFF PASS with 30 checks passed, 9 of 9 faults caught and 15 figures written to ``runs/signoff.csv`` (``runs/signoff_1200_summary.txt``)::
 
    PASS  slack        36 of 36 items passed
    PASS  power        4 of 4 items passed
    PASS  ir           2 of 2 items passed
    PASS  clocks       16 of 16 items passed
-   PASS  sdc          23 of 23 items passed
+   PASS  drc          3 of 3 items passed
    PASS  goals        3 of 3 items passed
-   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   PASS  faults       9 of 9 items passed
+   SIGNOFF PASS mcp_1200: 30 passed; not applicable: frozen, antenna, levels, record
 
-The grade's whole sign-off with ``--release``, in the working tree of commit 87ef020 on this layout, ended in SIGNOFF PASS with 31 checks passed, 9 of 9 faults caught and 17 of 17 recorded figures within their bounds (``runs/signoff_1200_summary.txt``).
-A release run of both grades from one clean clone has still to pass, as the release notes say.
-The own checks, ``make check-views-1200``, ``make footprint-1200`` and ``make gate-workload-1200`` passed on the same layout.
+The own checks, ``make check-views-1200``, ``make footprint-1200``, ``make scan-enable-1200`` and ``make gate-workload-1200`` passed on the same layout.
+Release 1.1's release run of both grades from one clean clone is in the release notes.
+Clock arrival and skew are the sign-off's clock arrivals at the registers, and the skew at the port registers is the largest port group's spread from ``make port-skew-1200``.
 
 .. list-table::
    :header-rows: 1
@@ -190,31 +208,34 @@ The own checks, ``make check-views-1200``, ``make footprint-1200`` and ``make ga
      - Grade, 833 ps
    * - Setup at SS, worst path
      - +39.3 ps
-     - +18.3 ps, ``ms_valid`` to ``u_input.head_gate``
+     - +29.9 ps, ``u_cluster_cull.tag[8][14]`` to the multiplier's ``sum_q[16]``
    * - Hold at FF, both modes
      - +7.2 ps
-     - +11.4 ps
+     - +11.1 ps, ``u_vertex_out.vo_ce`` to ``u_vertex_out.out_skid[60]``
    * - SLVT share
      - 4.3%
-     - 9.6%
+     - 8.3%
    * - Cells at synthesis and placed
      - 69,289 and 77,162
-     - 68,949 and 77,323
+     - 68,949 and 77,160
    * - Hold buffers, of which on shift paths
      - 3,061, of which 559
-     - 2,888, of which 706
+     - 2,594, of which 752, and 4 on paths of both modes
    * - Clock latency at SS and FF, mean at the registers
      - 291 ps and 174 ps
-     - 291 ps and 175 ps
+     - 279 ps and 169 ps
    * - Clock skew over every register, SS
      - 45.8 ps
-     - 32.8 ps
+     - 30.8 ps
    * - Skew at the port registers, SS
      - 22.8 ps
-     - 13.2 ps
+     - 14.0 ps in the largest port group, the ``ms_*`` inputs' registers
+   * - ``scan_en`` tree at SS
+     - 496 buffers in 4 levels, 246 to 451 ps
+     - 496 buffers in 4 levels, 243 to 409 ps
    * - Power on the workload at TT, SRAMs included
      - 77.0 mW
-     - 82.2 mW, 61.4 mW of it in the SRAMs at 4.3 mW each
+     - 82.1 mW, 61.4 mW of it in the SRAMs at 4.3 mW each
    * - Static drop, worst rail
      - 1.78%
      - 1.88% (13.1 mV), within the 2% that the integration notes give the block
@@ -237,67 +258,68 @@ The classes at 833 ps on the grade's final layout, from ``make path-classes-1200
      - Worst hold slack at FF
    * - Lane edge products
      - 560
-     - +16.80 ps
-     - 16, 13 / 3
-     - +14.02 ps
+     - +25.08 ps
+     - 16, 12 / 4
+     - +13.57 ps
    * - Lane compare and later stages
      - 1,058
-     - +25.74 ps
-     - 23, 16 / 7
-     - +11.71 ps
+     - +35.68 ps
+     - 19, 15 / 4
+     - +12.05 ps
    * - Cluster cull multiplier and sum
      - 5,174
-     - +15.38 ps
+     - +24.50 ps
      - 16, 7 / 9
-     - +12.97 ps
+     - +12.16 ps
    * - Other cluster cull
      - 2,622
-     - +29.77 ps
+     - +42.38 ps
      - 18, 12 / 6
-     - +13.18 ps
+     - +12.96 ps
    * - To SRAM inputs
      - 2,112
-     - +401.65 ps
+     - +424.82 ps
      - 2, 2 / 0
-     - +16.20 ps
+     - +17.04 ps
    * - From SRAM outputs
      - 1,472
-     - +598.63 ps
+     - +602.37 ps
      - the SRAM alone
-     - +104.58 ps
+     - +117.38 ps
    * - From input ports
      - 1,565
-     - +20.97 ps
-     - 5, 0 / 5
-     - +15.64 ps
+     - +37.71 ps
+     - 3, 0 / 3
+     - +16.88 ps
    * - To output ports
      - 208
-     - +79.35 ps
-     - 17, 1 / 16
-     - +51.39 ps
+     - +121.25 ps
+     - 5, 1 / 4
+     - +52.80 ps
    * - Clock-gate enables
      - 31
-     - +81.06 ps
-     - 10, 6 / 4
-     - +97.13 ps
+     - +113.03 ps
+     - 9, 7 / 2
+     - +106.18 ps
    * - Everything else, the shift steps among them
      - 17,273
-     - +49.57 ps
-     - 14, 10 / 4
-     - +12.55 ps
+     - +69.88 ps
+     - 17, 14 / 3
+     - +11.22 ps
 
-The worst setup paths after closure::
+The worst setup paths after closure, by the sign-off at SS::
 
-   +15.38  u_cluster_cull.tag[8][14]/QN -> u_cluster_cull.u_compare.u_multiplier.carry_q[21]/D
-   +16.80  lane[1].u_lane.s1_delta_y2[14]/QN -> lane[1].u_lane.s2_product_x1_y2_high[30]/D
-   +20.97  ms_valid -> u_input.head_gate.gate/ENA
+   +29.9  u_cluster_cull.tag[8][14] -> u_cluster_cull.u_compare.u_multiplier.sum_q[16]
+   +32.9  lane[0].u_lane.s1_delta_y2[15] -> lane[0].u_lane.s2_product_x1_y2_high[25]
+   +33.0  lane[1].u_lane.s1_delta_y2[14] -> lane[1].u_lane.s2_product_x1_y2_high[22]
 
 What failed or was not checked
 ------------------------------
 
-* Global routing of the final layout ends with 4 tracks over the adjusted capacity, at the notch's inner corner and in the west arm, all with free tracks; detailed routing leaves no violation. Release 1.0 ends with none.
+* Global routing of the final layout ends with 4 tracks over the adjusted capacity, 5 at the first global route and 4 after repair, all with free tracks, the tightest area at (55.9, 98.0) um; detailed routing leaves no violation. Release 1.0 ends with none.
 * Run 2's lower east-arm density cut the first global route's overflow from 8 to 2 tracks, but the repair's reroute brought it back to 5, so it did not help as much as its comment first claimed.
 * The class tables use the flow's extraction, not the sign-off's, so their slacks differ from the sign-off's by a few ps.
 * Lane placement and useful skew at the multiplier stages were not tried, since Vt and sizing closed the grade.
-* The grade's ``scan_en`` tree is not the designed one: repair during global placement put rebuffering and 93 inverters on ``scan_en`` before the tree script ran, and the script follows buffers only, so it built its tree over 135 loads and left 14,824 of the 14,952 enable pins under the repair's cells, 4 to 13 levels deep. ``make scan-enable`` now fails on this (insertion 124 to 698 ps, transition up to 277 ps at SS, 7% of the shift period). Shift works in the scan-shift check and the sign-off's electrical check passes, but the tree should be rebuilt through inverter pairs, or ``scan_en`` kept from repair before the hook.
-* The grade's sign-off with ``--record`` left out the checks that give no recorded figure (among them DRC, LVS, mutants, gate-level simulation and the faults). The whole sign-off with ``--release`` then ran every check.
+* Runs 1 to 6 kept placement's repair tree on ``scan_en``, and ``make scan-enable`` failed on run 6; shift worked in the scan-shift check and the sign-off passed, but the tree was not the designed one. Run 7 fixed it.
+* The grade's skew at the port registers is the largest port group's spread from the own check, while release 1.0's figure is the spread over all its port registers from the sign-off's clock arrivals, so the two are not the same measure.
+* Setup rose by 11.6 ps in run 7 without a traced cause, as the section Runs says.
