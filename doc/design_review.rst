@@ -124,12 +124,12 @@ These cases come from a reading of the grade's plan and limits against the speci
      - Once the limits hold the grade, a clean clone of the release 1.0 commit lacks the grade's limits file and fails the lock check and CI's bench step.
      - medium
      - Release 1.0 is rebuilt and signed off from the later tree, whose ``mcp`` level and committed views equal release 1.0's. The release notes say so.
-     - ``make signoff`` on ``signoff/mcp.toml`` from a clean clone of the release 1.1 commit, with the ``record`` check comparing against ``runs/signoff.csv``
+     - ``make signoff`` on ``signoff/mcp.toml`` from a clean clone of the release 1.1 commit, with the ``record`` check comparing against ``runs/signoff.csv``: release 1.1's release run passed it (``runs/release_1100.txt``)
    * - SG-2
      - The grade could pass on a working tree whose database was kept by hand while a clean checkout cannot rebuild it.
      - high
      - ``make signoff`` rebuilds and signs off both levels from a clean checkout. The grade needed no ECO stage.
-     - One ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone that passes ``mcp`` and ``mcp_1200``
+     - One ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone that passes ``mcp`` and ``mcp_1200``: release 1.1's release run (``runs/release_1100.txt``)
    * - SG-3
      - The shift constraints bounded the crossings at 889 ps, and the power check runs the workload at the design file's clock, so the grade's ``sdc`` check would fail against its 833 ps bound and its power would be taken at the old clock.
      - high

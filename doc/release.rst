@@ -7,7 +7,7 @@ A release is named by its commit.
 Release 1.1
 -----------
 
-Release 1.1 is in preparation: its release run has still to pass, as the section Release run says.
+Release 1.1 is commit 0fd884b.
 
 Release 1.1 adds a second speed grade, ``mcp_1200``, which closes the same RTL at 833 ps at SS (1.2 GHz) in release 1.0's outline and pins, so that it drops into the same place.
 The release 1.0 grade, ``mcp`` at 889 ps, is unchanged: its synthesized netlist, routed layout and committed views are byte for byte those of release 1.0.
@@ -99,13 +99,32 @@ Commit 87ef020 sorts each pin's timing groups after the model is written, and re
 On the layout and views of that commit, in the working tree, the grade's whole sign-off with ``--release`` ended in SIGNOFF PASS with nothing open.
 Commit 1eaec53 then built the grade's ``scan_en`` tree through the inverter pairs that placement's repair leaves on the net, which rebuilt the grade's layout and its committed LEF and Liberty; release 1.0's layout stayed the same byte for byte.
 On that layout and its views, in the working tree, the grade's whole sign-off with ``--record`` ran every check and ended in SIGNOFF PASS (``runs/signoff_1200_summary.txt``), and the own checks, the view check and the footprint check passed.
-A release run of both grades from a clean clone of one commit has still to pass, and release 1.1 is not released until it does.
+From a clean clone of the release commit, 0fd884b, with an empty build folder, ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS="-j 8"`` then rebuilt both grades from the RTL to GDS, wrote their views and ran each grade's whole sign-off with the release bars, its own checks, its view check and its footprint check, in 113 minutes.
+The ``mcp`` level's synthesized netlist, final DEF and final netlist equal release 1.0's byte for byte, and the grade's final DEF and netlist equal those of its recorded run::
+
+   signoff: grade mcp
+   PASS  faults       8 of 8 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS mcp: 31 passed; not applicable: frozen, antenna, levels
+   checks passed: xstate slvt-share port-skew scan-shift remap-bound
+   check-views: PASS
+   footprint: PASS
+   signoff: grade mcp_1200
+   PASS  faults       9 of 9 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS mcp_1200: 31 passed; not applicable: frozen, antenna, levels
+   checks passed: xstate slvt-share port-skew scan-shift remap-bound
+   check-views: PASS
+   footprint: PASS
+
+``runs/release_1100.txt`` keeps every check's line of both grades.
 
 Release 1.0 from the release 1.1 tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification's limits now hold both grades, so a clean clone of release 1.0's commit, 35f5e86, lacks the grade's limits and fails the sign-off's lock check.
 Release 1.0 is therefore rebuilt and signed off from the release 1.1 tree, whose ``mcp`` grade rebuilds release 1.0's netlist, layout and views byte for byte, and whose ``record`` check compares the run with release 1.0's recorded figures.
+Release 1.1's release run did so, as the section Release run of release 1.1 says.
 
 Building each grade's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

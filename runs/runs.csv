@@ -22,3 +22,5 @@ release 1.0 from a clean clone of 35f5e86 with --release,sign-off,+39.3,0,+7.2,0
 "grade run 5, clk kept in place",sign-off timing,+25.6,0,+3.7,2,0,,,speed_1200.rst
 "grade run 6, steps between leaves repaired after global route, recorded",sign-off,+18.3,0,+11.4,4,0,24575,54.4,speed_1200.rst
 "grade run 7, scan_en tree through inverter pairs, recorded",sign-off,+29.9,0,+11.1,4,0,24529,54.4,speed_1200.rst
+release 1.1 from a clean clone of 0fd884b with --release: mcp,sign-off,+39.3,0,+7.2,0,0,24562,54.4,release_1100.txt
+release 1.1 from a clean clone of 0fd884b with --release: mcp_1200,sign-off,+29.9,0,+11.1,4,0,24529,54.4,release_1100.txt

@@ -197,7 +197,7 @@ The grade's whole sign-off with ``--record`` on the layout of commit 1eaec53, ru
    SIGNOFF PASS mcp_1200: 30 passed; not applicable: frozen, antenna, levels, record
 
 The own checks, ``make check-views-1200``, ``make footprint-1200``, ``make scan-enable-1200`` and ``make gate-workload-1200`` passed on the same layout.
-Release 1.1's release run of both grades from one clean clone is in the release notes.
+Release 1.1's release run, from a clean clone of commit 0fd884b, rebuilt this layout and passed both grades' sign-offs with the release bars, as the release notes say (``runs/release_1100.txt``).
 Clock arrival and skew are the sign-off's clock arrivals at the registers, and the skew at the port registers is the largest port group's spread from ``make port-skew-1200``.
 
 .. list-table::
