@@ -79,9 +79,9 @@ The figures on this page are those of ``mcp`` unless a row names the grade.
    * - ``clk`` skew over every register, SS
      - 45.8 ps
      - 30.8 ps
-   * - Skew at the port registers, SS
-     - 22.8 ps over all of them
-     - 14.0 ps in the largest port group (``make port-skew-1200``)
+   * - Largest skew within one port group's registers, SS (``make port-skew``)
+     - 23.1 ps
+     - 14.0 ps
    * - Hold at FF inside the block, both modes
      - +7.2 ps
      - +11.1 ps
@@ -100,7 +100,7 @@ The figures on this page are those of ``mcp`` unless a row names the grade.
 
 Your flat timing takes 4 to 6 ps of hold from a block's paths, so keep at least that much: the grade keeps +11.1 ps at FF, and ``mcp`` +7.2 ps.
 The grade's static drop of 1.88% stays within the 2.0% that the static drop section below gives the block.
-The grade's figures come from its whole sign-off with ``--record`` on the layout of commit 1eaec53, and the skew at its port registers from the own check on the same layout.
+The grade's figures come from its whole sign-off with ``--record`` on the layout of commit 1eaec53, and the skew within a port group from the own check on the same layout; that of ``mcp`` from the own check on release 1.1's release-run layout, which equals release 1.0's.
 
 Outline and notch
 -----------------

@@ -198,7 +198,7 @@ The grade's whole sign-off with ``--record`` on the layout of commit 1eaec53, ru
 
 The own checks, ``make check-views-1200``, ``make footprint-1200``, ``make scan-enable-1200`` and ``make gate-workload-1200`` passed on the same layout.
 Release 1.1's release run, from a clean clone of commit 0fd884b, rebuilt this layout and passed both grades' sign-offs with the release bars, as the release notes say (``runs/release_1100.txt``).
-Clock arrival and skew are the sign-off's clock arrivals at the registers, and the skew at the port registers is the largest port group's spread from ``make port-skew-1200``.
+Clock arrival and skew are the sign-off's clock arrivals at the registers, and the skew at the port registers is the largest spread within one port group from ``make port-skew``, release 1.0's on the layout that release 1.1's release run rebuilt byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -227,9 +227,9 @@ Clock arrival and skew are the sign-off's clock arrivals at the registers, and t
    * - Clock skew over every register, SS
      - 45.8 ps
      - 30.8 ps
-   * - Skew at the port registers, SS
-     - 22.8 ps
-     - 14.0 ps in the largest port group, the ``ms_*`` inputs' registers
+   * - Skew within one port group, SS, largest
+     - 23.1 ps, the ``ms_*`` inputs' registers
+     - 14.0 ps, the ``ms_*`` inputs' registers
    * - ``scan_en`` tree at SS
      - 496 buffers in 4 levels, 246 to 451 ps
      - 496 buffers in 4 levels, 243 to 409 ps
@@ -321,5 +321,4 @@ What failed or was not checked
 * The class tables use the flow's extraction, not the sign-off's, so their slacks differ from the sign-off's by a few ps.
 * Lane placement and useful skew at the multiplier stages were not tried, since Vt and sizing closed the grade.
 * Runs 1 to 6 kept placement's repair tree on ``scan_en``, and ``make scan-enable`` failed on run 6; shift worked in the scan-shift check and the sign-off passed, but the tree was not the designed one. Run 7 fixed it.
-* The grade's skew at the port registers is the largest port group's spread from the own check, while release 1.0's figure is the spread over all its port registers from the sign-off's clock arrivals, so the two are not the same measure.
 * Setup rose by 11.6 ps in run 7 without a traced cause, as the section Runs says.
