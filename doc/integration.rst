@@ -8,6 +8,7 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the routed block into ``build/views``, and ``make check-views`` compares the LEF, both timing models and the netlist with that block.
+In each model it compares, within 12 ps, every setup, hold and clock-to-output arc of the port groups, the APB's combinational arcs from ``apb_paddr``, ``apb_psel``, ``apb_penable`` and ``apb_pwrite`` to ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``, and the setup arcs of ``rst_n`` and ``presetn``: 2,752 table entries a corner.
 The LEF and the Liberty models name their generator in their first line.
 
 .. list-table::
@@ -409,6 +410,9 @@ The port budgets of the specification count from the mean clock arrival at the b
      - none
      - asynchronous
      - asynchronous
+
+The timing models give ``rst_n`` a setup arc against ``clk`` and against ``pclk``, and ``presetn`` one against ``pclk``, at the first flops of their reset synchronizers.
+The block's own constraints bound both pins by one core period from the pin to those flops, clock latency left out, and a model cannot hold that bound, so time the reset pins against the setup arcs or keep the bound in your flat constraints.
 
 The constraints assume a BUFx2 (LVT) driving every input and 4 fF on every pin.
 In the closing sign-off run, on the tree of commit bc17148, the outputs kept 138.4 ps of setup margin at the slow corner (``ms_ready``) and 36.3 ps of hold margin at the fast corner (``apb_pready``).

@@ -12,13 +12,16 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 CORNERS = ("SS", "FF")
-GROUPS = ("ms", "prim", "vtx", "apb", "scan")
+RESETS = ("rst_n", "presetn")
+# Arcs are reported by port group, with the APB's combinational arcs and the reset pins' arcs apart
+ARC_CLASSES = {"ms": "ms_*", "prim": "prim_*", "vtx": "vtx_*", "apb": "apb_*", "scan": "scan_*",
+               "comb": "apb_* combinational", "reset": "rst_n and presetn"}
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAPx\d+)_ASAP7")
 SESSION_SECONDS = 1800
 
 # Tolerance between the model and the flat timing, in ps
 # Both are timed on the same parasitics, with no derate and no port driver, so setup and hold agree to
-# the model's rounding. A timer reads a clock-to-output table at its load plus the output pin's own
+# the model's rounding. A timer reads a clock-to-output or combinational table at its load plus the output pin's own
 # capacitance, which holds the wire to the pin, but it leaves out that wire's resistance. The most
 # resistive output wire (prim_data[83], 3.0 kOhm from its buffer) delays the 4 fF load by at most 12 ps.
 TOLERANCE_PS = 12.0
@@ -83,7 +86,7 @@ def liberty_arcs(path, load):
     library, _ = liberty_group(tokens, 0)
     cell = next(group for group in library["groups"][0]["groups"] if group["type"] == "cell")
     kinds = {"setup_rising": ("setup", "constraint"), "hold_rising": ("hold", "constraint"),
-             "rising_edge": ("output", "cell")}
+             "rising_edge": ("output", "cell"), "combinational": ("comb", "cell")}
     arcs = {}
     pins = [group for group in cell["groups"] if group["type"] == "pin"]
     pins += [pin for bus in cell["groups"] if bus["type"] == "bus" for pin in bus["groups"] if pin["type"] == "pin"]
@@ -93,7 +96,7 @@ def liberty_arcs(path, load):
             if kind is None:
                 continue
             # Read an output where a timer does, at the load plus the pin's own wire
-            index = load + float(pin["attributes"].get("capacitance", 0)) if kind[0] == "output" else load
+            index = load + float(pin["attributes"].get("capacitance", 0)) if kind[0] in ("output", "comb") else load
             for table in timing["groups"]:
                 if table["type"] in (f"rise_{kind[1]}", f"fall_{kind[1]}", "cell_rise", "cell_fall"):
                     edge = "rise" if "rise" in table["type"] else "fall"
@@ -240,7 +243,8 @@ def session(mode, arguments, work):
                                     timeout=SESSION_SECONDS).returncode
     except (OSError, subprocess.TimeoutExpired) as error:
         return None, f"{mode} session did not finish ({error})"
-    finished = result.exists() and f"check-views: {mode} " in log.read_text()
+    last = "layout facts written" if mode == "layout" else f"{mode} combinational arcs timed"
+    finished = result.exists() and f"check-views: {last}" in log.read_text()
     if status != 0 or not finished:
         return None, f"{mode} session failed with status {status}, see {log}"
     return [line.split() for line in result.read_text().splitlines()], None
@@ -360,16 +364,24 @@ def check_lef(arguments, facts, outline):
     return results
 
 
+def arc_class(port, kind):
+    if port in RESETS:
+        return "reset"
+    if kind == "comb":
+        return "comb"
+    return port.split("_")[0]
+
+
 def check_liberty(corner, flat, load, views):
     arcs = liberty_arcs(views / f"mcp_{corner}.lib", load)
-    arcs = {key: value for key, value in arcs.items() if key[0].split("_")[0] in GROUPS}
+    arcs = {key: value for key, value in arcs.items() if arc_class(key[0], key[2]) in ARC_CLASSES}
     measured = {(line[1], line[3], line[0], line[2]): float(line[4]) for line in flat}
     problems = []
     worst = defaultdict(lambda: (0.0, None))
     counts = defaultdict(int)
     for key in sorted(set(arcs) | set(measured)):
         port, clock, kind, edge = key
-        group = port.split("_")[0]
+        group = arc_class(port, kind)
         if key not in arcs:
             problems.append(f"{port} has no {kind} {edge} arc to {clock} in the model")
             continue
@@ -383,12 +395,12 @@ def check_liberty(corner, flat, load, views):
         if abs(difference) > TOLERANCE_PS:
             problems.append(f"{port} {kind} {edge} to {clock}: model {arcs[key]:.1f} ps, "
                             f"block {measured[key]:.1f} ps")
-    for group in GROUPS:
+    for group, label in ARC_CLASSES.items():
         difference, key = worst[group]
-        where = f" ({key[0]} {key[2]} {key[3]})" if key else ""
-        say(f"liberty {corner} {group}_*: {counts[group]} arcs, largest difference {difference:+.2f} ps{where}")
+        where = f" ({key[0]} {key[2]} {key[3]}{' from ' + key[1] if group == 'comb' else ''})" if key else ""
+        say(f"liberty {corner} {label}: {counts[group]} arcs, largest difference {difference:+.2f} ps{where}")
         if not counts[group]:
-            problems.append(f"no {group}_* arc was compared")
+            problems.append(f"no {label} arc was compared")
     return problems, f"{sum(counts.values())} arcs compared with a tolerance of {TOLERANCE_PS} ps"
 
 

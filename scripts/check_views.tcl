@@ -193,5 +193,46 @@ foreach {clock ports} $port_clocks {
         }
     }
 }
-close $result
 puts "check-views: $mode outputs timed"
+
+# Find the reset pins' setup against each clock whose synchronizer they reach
+# The constraints bound rst_n and presetn by a maximum delay that leaves out the clock latency, which a timing model
+# cannot hold; the model gives a setup arc at the synchronizers' first flops instead, and so the bound is lifted here.
+unset_path_exceptions -from [get_ports {rst_n presetn}]
+foreach {clock port} {clk rst_n pclk rst_n pclk presetn} {
+    set_input_delay 0 -clock $clock -add_delay [get_ports $port]
+}
+foreach port {rst_n presetn} {
+    foreach edge {rise fall} {
+        set worst [dict create]
+        foreach path_end [find_timing_paths -${edge}_from [get_ports $port] -path_delay max -group_path_count 1000 \
+            -endpoint_path_count 1] {
+            if {![$path_end is_check]} continue
+            set clock [get_name [$path_end target_clk]]
+            set figure [expr {[$path_end data_arrival_time] - [$path_end target_clk_delay] + [$path_end margin]}]
+            if {![dict exists $worst $clock] || $figure > [dict get $worst $clock]} {
+                dict set worst $clock $figure
+            }
+        }
+        dict for {clock figure} $worst {
+            puts $result "setup $port $edge $clock [ps $figure]"
+        }
+    }
+}
+puts "check-views: $mode reset pins timed"
+
+# Find each combinational delay from an input port to an output port, unclocked
+set outputs [get_ports -filter "direction == output" *]
+foreach input [get_ports -filter "direction == input" *] {
+    set input_name [get_full_name $input]
+    if {$input_name in {clk pclk}} continue
+    foreach edge {rise fall} {
+        foreach path_end [find_timing_paths -unconstrained -from $input -${edge}_to $outputs -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1] {
+            set output_name [get_full_name [[$path_end vertex] pin]]
+            puts $result "comb $output_name $edge $input_name [ps [$path_end data_arrival_time]]"
+        }
+    }
+}
+close $result
+puts "check-views: $mode combinational arcs timed"

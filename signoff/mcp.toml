@@ -128,6 +128,20 @@ command = "make check-views"
 says = "check-views: FAIL (liberty SS)"
 needs = ["build/views/mcp.lef", "build/views/mcp_SS.lib", "build/views/mcp_FF.lib", "build/views/mcp_final.v", "build/mcp/final.def", "build/mcp/final.v", "build/mcp/synth.v", "build/flow/results/asap7/mcp/base/6_final.spef"]
 
+[[fault]]
+name = "shifted_comb_arc"
+build = '''python3 -c "import pathlib; p = pathlib.Path('build/views/mcp_SS.lib'); t = p.read_text(); i = t.index('values(', t.index('cell_rise', t.index('combinational', t.index('pin(' + chr(34) + 'apb_pready' + chr(34) + ')')))) + 8; k = t.index(chr(34), i); p.write_text(t[:i] + ','.join(f'{float(v) + 20:.5f}' for v in t[i:k].split(',')) + t[k:])"'''
+command = "make check-views"
+says = "apb_pready comb rise to apb_penable: model"
+needs = ["build/views/mcp.lef", "build/views/mcp_SS.lib", "build/views/mcp_FF.lib", "build/views/mcp_final.v", "build/mcp/final.def", "build/mcp/final.v", "build/mcp/synth.v", "build/flow/results/asap7/mcp/base/6_final.spef"]
+
+[[fault]]
+name = "shifted_reset_arc"
+build = '''python3 -c "import pathlib; p = pathlib.Path('build/views/mcp_SS.lib'); t = p.read_text(); i = t.index('values(', t.index('rise_constraint', t.index('pin(' + chr(34) + 'rst_n' + chr(34) + ')'))) + 8; k = t.index(chr(34), i); p.write_text(t[:i] + ','.join(f'{float(v) + 20:.5f}' for v in t[i:k].split(',')) + t[k:])"'''
+command = "make check-views"
+says = "rst_n setup rise to clk: model"
+needs = ["build/views/mcp.lef", "build/views/mcp_SS.lib", "build/views/mcp_FF.lib", "build/views/mcp_final.v", "build/mcp/final.def", "build/mcp/final.v", "build/mcp/synth.v", "build/flow/results/asap7/mcp/base/6_final.spef"]
+
 # Hand-off views, committed as generated files
 [[rebuilt]]
 committed = "views/mcp.lef"

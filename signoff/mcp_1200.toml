@@ -129,6 +129,20 @@ command = "make GRADE=mcp_1200 check-views"
 says = "check-views: FAIL (liberty SS)"
 needs = ["build/mcp_1200/views/mcp.lef", "build/mcp_1200/views/mcp_SS.lib", "build/mcp_1200/views/mcp_FF.lib", "build/mcp_1200/views/mcp_final.v", "build/mcp_1200/final.def", "build/mcp_1200/final.v", "build/mcp_1200/synth.v", "build/flow_1200/results/asap7/mcp/1200/6_final.spef"]
 
+[[fault]]
+name = "shifted_comb_arc"
+build = '''python3 -c "import pathlib; p = pathlib.Path('build/mcp_1200/views/mcp_SS.lib'); t = p.read_text(); i = t.index('values(', t.index('cell_rise', t.index('combinational', t.index('pin(' + chr(34) + 'apb_pready' + chr(34) + ')')))) + 8; k = t.index(chr(34), i); p.write_text(t[:i] + ','.join(f'{float(v) + 20:.5f}' for v in t[i:k].split(',')) + t[k:])"'''
+command = "make GRADE=mcp_1200 check-views"
+says = "apb_pready comb rise to apb_penable: model"
+needs = ["build/mcp_1200/views/mcp.lef", "build/mcp_1200/views/mcp_SS.lib", "build/mcp_1200/views/mcp_FF.lib", "build/mcp_1200/views/mcp_final.v", "build/mcp_1200/final.def", "build/mcp_1200/final.v", "build/mcp_1200/synth.v", "build/flow_1200/results/asap7/mcp/1200/6_final.spef"]
+
+[[fault]]
+name = "shifted_reset_arc"
+build = '''python3 -c "import pathlib; p = pathlib.Path('build/mcp_1200/views/mcp_SS.lib'); t = p.read_text(); i = t.index('values(', t.index('rise_constraint', t.index('pin(' + chr(34) + 'rst_n' + chr(34) + ')'))) + 8; k = t.index(chr(34), i); p.write_text(t[:i] + ','.join(f'{float(v) + 20:.5f}' for v in t[i:k].split(',')) + t[k:])"'''
+command = "make GRADE=mcp_1200 check-views"
+says = "rst_n setup rise to clk: model"
+needs = ["build/mcp_1200/views/mcp.lef", "build/mcp_1200/views/mcp_SS.lib", "build/mcp_1200/views/mcp_FF.lib", "build/mcp_1200/views/mcp_final.v", "build/mcp_1200/final.def", "build/mcp_1200/final.v", "build/mcp_1200/synth.v", "build/flow_1200/results/asap7/mcp/1200/6_final.spef"]
+
 # Fault of the footprint check
 [[fault]]
 name = "moved_footprint_pin"
