@@ -10,7 +10,7 @@ Changes since release 1.1
 These changes stand on main after release 1.1 and are not yet in a release.
 They change no layout and no committed view: both grades' netlists, layouts, LEF and Liberty models are release 1.1's.
 
-* ``make check-views`` now also compares each model's 497 combinational APB arcs, from the address and control inputs to ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``, and the 3 setup arcs of ``rst_n`` and ``presetn``, which release 1.1's check left out: 2,752 table entries a corner instead of 1,752. It passes on both grades' layouts, rebuilt byte for byte from release 1.1, with the largest difference at most 4.2 ps on the combinational arcs and below 0.01 ps on the reset arcs. The reset arcs are timed without the constraints' bound on the reset pins, as the models are, and the integration notes now say so. Each grade's sign-off configuration gains two faults, a combinational arc and a reset arc shifted by 20 ps, which the view check must catch; ``signoff run --only faults`` caught every fault of each grade, 10 of 10 for ``mcp`` and 11 of 11 for the grade (``runs/view_check.txt``). No whole sign-off or release run has run on these changes.
+* ``make check-views`` now also compares each model's 497 combinational APB arcs, from the address and control inputs to ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``, and the 3 setup arcs of ``rst_n`` and ``presetn``, which release 1.1's check left out: 2,752 table entries a corner instead of 1,752. It passes on both grades' layouts, rebuilt byte for byte from release 1.1, with the largest difference at most 4.2 ps on the combinational arcs and below 0.01 ps on the reset arcs. The reset arcs are timed without the constraints' bound on the reset pins, as the models are, and the integration notes now say so. Each grade's sign-off configuration gains two faults, a combinational arc and a reset arc shifted by 20 ps, which the view check must catch; ``signoff run --only faults`` caught every fault of each grade, 10 of 10 for ``mcp`` and 11 of 11 for the grade (``runs/view_check.txt``). On commit 425ec76, in the working tree, each grade's whole sign-off then ended in SIGNOFF PASS with 31 checks passed and the record compared (``runs/signoff_after_1100.txt``); no release run from a clean clone has run on these changes.
 * The integration notes and the grade's run record give both grades' skew at the port registers by one measure, the largest port group's spread from ``make port-skew``.
 
 Release 1.1

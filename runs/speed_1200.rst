@@ -148,7 +148,7 @@ Setup is at SS and hold at FF, both modes, from the sign-off's extraction; overf
      - 2,594
      - Every enable pin under the designed tree of 496 buffers in 4 levels; setup above run 1's
 
-Synthesis at 833 ps gave 68,949 cells, against 69,289 at 889 ps, and repair took the SLVT share from 4.3% to 9.6%, well within 28%.
+Synthesis at 833 ps gave 68,949 cells, against 69,289 at 889 ps, and repair took the SLVT share from 4.3% to between 7.7% and 10.9% over the runs, 8.3% in the final one, well within 28%.
 Run 1 met both setup and hold at once.
 The later runs spent setup slack on the footprint: with release 1.0's pins the input ports' paths to the input stage's clock gate limit at the first repair, and setup fell from +33.2 to +25.6 ps.
 
