@@ -8,6 +8,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Read the chains
+# Stitching after placement wrote them; this step writes its own order to another file, so that a clock tree run again
+# on the same placement reads the chains that the database holds.
 set chain_lists [dict create]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt]
 while {[gets $report line] >= 0} {
@@ -24,6 +26,19 @@ proc chain_tail {block chain_index last} {
   set net [$port getNet]
   set tail $port
   while {$net ne $last_net} {
+    # A net that also feeds logic ends the walk, so that the tail leaves the logic on it alone.
+    # Placement's repair can put a buffer between the last flop and scan_out whose output feeds logic too:
+    # moving that buffer's input to the new last flop would hand the logic another flop's value.
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      puts "scan restitch: scan_out\[$chain_index\] shares [$net getName] with logic, so the chain's end moves there"
+      break
+    }
     set driver {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -85,7 +100,7 @@ proc leaf_order {flops dbu} {
 # Stitch each chain again
 set steps 0
 set freed_nets {}
-set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set report [open $::env(REPORTS_DIR)/scan_chains_cts.txt w]
 foreach chain_index [lsort -integer [dict keys $chain_lists]] {
   set flops [dict get $chain_lists $chain_index]
   set head [[[lindex $flops 0] findITerm SI] getNet]
