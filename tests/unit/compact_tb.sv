@@ -4,9 +4,14 @@
 module compact_tb;
   import mcp_pkg::*;
 
+  // Lanes as in the block: the one-lane derivative's build defines MCP_LANES
+`ifdef MCP_LANES
+  localparam int LANES = `MCP_LANES;
+`else
   localparam int LANES = 2;
+`endif
   localparam int BOUND = 6;
-  localparam int MAX_MESHLETS = 96;
+  localparam int MAX_MESHLETS = 128;
 
   // Cycles from an issue at the fetch to its lane result, as in the block
   localparam int RESULT_DELAY = 6;
@@ -225,7 +230,8 @@ module compact_tb;
       slot_tested[result_tag[0].slot] <= 1'b1;
   end
 
-  // Fetch stand-in, one pair a cycle with the hold on a meshlet's last pair
+  // Fetch stand-in, one triangle a lane a cycle with the hold on a meshlet's last issue
+  // An issue holds LANES triangles; issue_pair counts issues.
 
   int issue_meshlet = 0;
   int issue_pair = -2;
@@ -241,7 +247,7 @@ module compact_tb;
     issue = 1'b0;
     if (!rst && issue_meshlet < meshlet_total) begin
       slot = issue_meshlet % 4;
-      last_pair = (places[issue_meshlet] - 1) / 2;
+      last_pair = (places[issue_meshlet] - 1) / LANES;
       if (issue_pair == -2) begin
         // Take the next slot, fill its index words and clear its masks
         if (!busy[slot]) begin
@@ -271,7 +277,7 @@ module compact_tb;
     if (issue) begin
       for (int l = 0; l < LANES; l++) begin
         int t;
-        t = 2 * issue_pair + l;
+        t = LANES * issue_pair + l;
         delay_tag[0][l].last <= issue_pair == last_pair;
         delay_tag[0][l].slot <= 2'(slot);
         delay_tag[0][l].triangle <= 7'(t);
