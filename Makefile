@@ -1,11 +1,17 @@
 # Moncalieri-MCP build
 
-# Speed grades
-# Each grade is a sign-off level of its own: mcp, release 1.0 at 889 ps, and mcp_1200 at 833 ps.
-# GRADE picks one, mcp by default; a target named TARGET-1200 makes TARGET for mcp_1200.
-# A grade has its own period file, design file, flow variant and build folders, and shares the RTL and every other constraint.
-GRADES = mcp mcp_1200
+# Sign-off levels
+# Each level is a hard block of its own: mcp, release 1.0 at 889 ps; mcp_1200, the 1.2 GHz grade at 833 ps;
+# and mcp_1lane, the derivative with one cull lane and five SRAMs at 889 ps in its own smaller L.
+# GRADE picks one, mcp by default; a target named TARGET-1200 or TARGET-1lane makes TARGET for the other two.
+# A level has its own design file, flow variant and build folders, a period file and a lane count, and shares the RTL and every other constraint.
+GRADES = mcp mcp_1200 mcp_1lane
 GRADE ?= mcp
+GRADE_LANES = 2
+GRADE_PERIOD = $(GRADE)
+GRADE_DEFINES =
+GRADE_RATE_LIMIT = 80
+GRADE_FOOTPRINT = 1
 ifeq ($(GRADE),mcp)
 GRADE_DESIGN = design.json
 GRADE_WORK = build
@@ -24,13 +30,27 @@ LAYOUT_VARIANT = 1200
 LAYOUT_VARIANT_CONFIG = flow/variant_1200.mk
 LAYOUT_VARIANT_INPUTS = views/mcp.lef
 GRADE_SUFFIX = _1200
+else ifeq ($(GRADE),mcp_1lane)
+GRADE_DESIGN = design_1lane.json
+GRADE_WORK = build/mcp_1lane
+SYNTH_DIR = build/mcp_1lane
+LAYOUT_WORK = $(CURDIR)/build/flow_1lane
+LAYOUT_VARIANT = 1lane
+LAYOUT_VARIANT_CONFIG = flow/variant_1lane.mk
+LAYOUT_VARIANT_INPUTS =
+GRADE_SUFFIX = _1lane
+GRADE_LANES = 1
+GRADE_PERIOD = mcp
+GRADE_DEFINES = +define+MCP_LANES=1
+GRADE_RATE_LIMIT = 140
+GRADE_FOOTPRINT = 0
 else
 $(error GRADE is one of $(GRADES), not $(GRADE))
 endif
 SIGNOFF_CONFIG = signoff/$(GRADE).toml
 
 # Constraints of the grade: its period file ahead of each mode's constraints, joined into one file for the tools that read one
-PERIOD_SDC = constraints/$(GRADE)_period.sdc
+PERIOD_SDC = constraints/$(GRADE_PERIOD)_period.sdc
 GRADE_SDC_DIR = $(SYNTH_DIR)/constraints
 FUNC_SDC = $(GRADE_SDC_DIR)/mcp_func.sdc
 SHIFT_SDC = $(GRADE_SDC_DIR)/mcp_shift.sdc
@@ -54,9 +74,12 @@ RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("$(GRADE_DES
 
 all: synth counts equiv final
 
-# Targets of the 1.2 GHz grade
+# Targets of the 1.2 GHz grade and of the one-lane derivative
 %-1200:
 	$(MAKE) --no-print-directory GRADE=mcp_1200 $*
+
+%-1lane:
+	$(MAKE) --no-print-directory GRADE=mcp_1lane $*
 
 # Joined constraints
 # Their content counts in the stamps of synthesis and placement, which list the sources.
@@ -76,13 +99,21 @@ synth: $(SYNTH_DIR)/synth.v
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_STAMP) | $(FUNC_SDC)
 	if [ -f $@ ]; then cp -p $@ $@.last; fi
-	$(SYNTHESIZE) $(SYNTH_DIR) 2 $(FUNC_SDC) $(RTL_FILES)
+	$(SYNTHESIZE) $(SYNTH_DIR) $(GRADE_LANES) $(FUNC_SDC) $(RTL_FILES)
 	if cmp -s $@ $@.last; then touch -r $@.last $@; touch -r $@ $<; fi
 	rm -f $@.last
 
-# Cells by unit, for both lane counts
+# Cells by unit
+# A two-lane level synthesizes one lane as well and gives both counts side by side; the one-lane derivative gives its own.
 counts: $(SYNTH_DIR)/cells_by_unit.txt
 
+ifeq ($(GRADE_LANES),1)
+$(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_DIR)/synth.v
+	printf "%-24s %8s\n" unit LANES=1 > $@
+	sort -k2,2nr $(SYNTH_DIR)/unit_cells.txt | awk '{ printf "%-24s %8d\n", $$1, $$2 }' >> $@
+	awk '{ total += $$2 } END { printf "%-24s %8d\n", "total", total }' $(SYNTH_DIR)/unit_cells.txt >> $@
+	cat $@
+else
 $(SYNTH_DIR)/lanes1/unit_cells.txt: $(SYNTH_STAMP) | $(FUNC_SDC)
 	$(SYNTHESIZE) $(SYNTH_DIR)/lanes1 1 $(FUNC_SDC) $(RTL_FILES)
 
@@ -93,6 +124,7 @@ $(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_DIR)/synth.v $(SYNTH_DIR)/lanes1/unit_ce
 	awk 'FNR == NR { one += $$2; next } { two += $$2 } END { printf "%-24s %8d %8d\n", "total", one, two }' \
 	    $(SYNTH_DIR)/lanes1/unit_cells.txt $(SYNTH_DIR)/unit_cells.txt >> $@
 	cat $@
+endif
 
 # Testbench on the RTL
 bench:
@@ -127,7 +159,7 @@ EQUIV_NETLIST = $(PLACED_NETLIST)
 equiv: $(SYNTH_DIR)/equiv/passed
 
 $(SYNTH_DIR)/equiv/passed: $(EQUIV_NETLIST) $(EQUIV_SCRIPT)
-	$(PROVE_EQUAL) $(SYNTH_DIR)/equiv $(EQUIV_NETLIST) $(SYNTH_DIR) $(RTL_FILES)
+	EQUIV_LANES=$(GRADE_LANES) $(PROVE_EQUAL) $(SYNTH_DIR)/equiv $(EQUIV_NETLIST) $(SYNTH_DIR) $(RTL_FILES)
 
 # Constraints before routing
 early: $(LAYOUT_PLACED_DEF)
@@ -135,7 +167,8 @@ early: $(LAYOUT_PLACED_DEF)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_PLACED_DEF)
-	PLACED_DEF=$(LAYOUT_PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+	PLACED_DEF=$(LAYOUT_PLACED_DEF) FLOW_CONFIG=$(LAYOUT_DESIGN_CONFIG) LEVEL_LANES=$(GRADE_LANES) \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Unit benches of the lane, the view state and the cluster cull, in Verilator
 UNIT_DIR = $(BUILD)/unit
@@ -160,7 +193,8 @@ unit:
 
 # Continuous integration
 # A step that fails is open, not failed, while signoff/pending lists it under its own name.
-CI_STEPS = synth counts place equiv early check-floorplan synth-1200 place-1200 equiv-1200 early-1200 check-floorplan-1200 unit equivalent ones-rtl mutants
+CI_STEPS = synth counts place equiv early check-floorplan synth-1200 place-1200 equiv-1200 early-1200 check-floorplan-1200 \
+    synth-1lane counts-1lane place-1lane equiv-1lane early-1lane check-floorplan-1lane unit equivalent ones-rtl mutants
 
 ci:
 	@passed=0; failed=0; open=0; \
@@ -181,7 +215,7 @@ ci:
 # SIGNOFF_FLAGS takes --record after a change that moves the figures, or --release.
 SIGNOFF_FLAGS ?=
 
-# Both grades, one after the other, each into its own folder
+# Every level, one after the other, each into its own folder
 signoff:
 	@status=0; \
 	for grade in $(GRADES); do \

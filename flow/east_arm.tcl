@@ -23,9 +23,45 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {([$index_box xMax] + [$vertex_out_box xMin]) / 2}] [expr {round(2.0 * $dbu)}] \
   [$vertex_out_box xMax] [expr {[$vertex_out_box yMin] - round(2.0 * $dbu)}]
 set group [odb::dbGroup_create $region vertex_out_write]
+
+# Find VO's write register by the flops that drive VO's pins
+# The input stage numbers its write registers by SRAM copy, so VO's number follows the lane count.
+# The flops give QN, so an inverter or buffer may stand between a flop and the pin.
+proc write_register_of {net depth} {
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[regexp {^u_input\.vertex_copy\\?\[([0-9]+)\\?\]\.} [$inst getName] -> copy]} {
+      return $copy
+    }
+    if {$depth > 0 && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [write_register_of [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return ""
+}
+set copies {}
+foreach iterm [[$block findInst u_vertex_out_copy.memory] getITerms] {
+  set net [$iterm getNet]
+  if {![$iterm isInputSignal] || $net eq "NULL" || ![string match wd_in* [[$iterm getMTerm] getName]]} {
+    continue
+  }
+  lappend copies [write_register_of $net 2]
+}
+set copies [lsort -unique $copies]
+if {[llength $copies] != 1 || $copies eq ""} {
+  puts "east arm: VO's pins are driven by write registers [expr {[llength $copies] ? $copies : {none}}], not by one"
+  exit 1
+}
 set members 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_input\.vertex_copy\\?\[6\\?\]\.} [$inst getName]]} {
+  if {[regexp {^u_input\.vertex_copy\\?\[([0-9]+)\\?\]\.} [$inst getName] -> copy] && $copy == $copies} {
     $group addInst $inst
     incr members
   }
@@ -34,4 +70,4 @@ if {$members == 0} {
   puts "east arm: no write register of VO found"
   exit 1
 }
-puts "east arm: $members cells of VO's write register held below VO"
+puts "east arm: $members cells of VO's write register, input stage copy $copies, held below VO"

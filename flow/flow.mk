@@ -48,7 +48,7 @@ FINAL_DEF = $(CURDIR)/$(SYNTH_DIR)/final.def
 FINAL_GDS = $(CURDIR)/$(SYNTH_DIR)/final.gds
 FINAL_NETLIST = $(CURDIR)/$(SYNTH_DIR)/final.v
 
-.PHONY: cts route final layout-picture route-picture
+.PHONY: cts route final layout-picture unit-map route-picture
 
 # Clock tree, timing and hold repair
 cts: $(LAYOUT_CTS)
@@ -83,6 +83,11 @@ layout-picture: $(LAYOUT_PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_PLACED_DEF) PICTURE=$(LAYOUT_RESULTS)/3_place.png \
 	    openroad -no_init -exit flow/picture.tcl
 	convert $(LAYOUT_RESULTS)/3_place.png -resize 50% -colors 64 runs/place$(GRADE_SUFFIX).png
+
+# Draw the placed design with each cell coloured by its unit
+unit-map: $(LAYOUT_PLACED_DEF) scripts/unit_map.py
+	python3 scripts/unit_map.py $(LAYOUT_PLACED_DEF) $(LAYOUT_RESULTS)/3_place_units.ppm
+	convert $(LAYOUT_RESULTS)/3_place_units.ppm -colors 64 runs/units$(GRADE_SUFFIX).png
 
 # Draw the routed design
 route-picture: $(FINAL_DEF)

@@ -26,6 +26,13 @@ set height [expr {sqrt(($cell_area + $macro_area) / $utilization / 1.05)}]
 # 2.7 um is ten rows and fifty sites, so 0.5 H, 0.7 H and 1.4 H fall on the row and site grid.
 set grid 2.7
 set height [expr {ceil($height / $grid - 1e-6) * $grid}]
+
+# Keep a fixed H
+# A level whose outline was fixed from its first synthesis gives H as a value, so that later netlists keep the outline, pins and views.
+if {[info exists ::env(OUTLINE_HEIGHT)] && $::env(OUTLINE_HEIGHT) ne ""} {
+  puts [format "outline: this netlist gives H %.2f um, the level fixes H at %.2f um" $height $::env(OUTLINE_HEIGHT)]
+  set height $::env(OUTLINE_HEIGHT)
+}
 set width [expr {1.4 * $height}]
 set notch_x [expr {0.7 * $height}]
 set notch_y [expr {0.5 * $height}]

@@ -2,7 +2,13 @@
 module mcp
   import mcp_pkg::*;
 #(
+  // Cull lanes, 1 or 2
+  // A build sets the lane count through the define MCP_LANES, which the one-lane derivative's design file gives; without it the block has two.
+`ifdef MCP_LANES
+  parameter int LANES = `MCP_LANES
+`else
   parameter int LANES = 2
+`endif
 ) (
   // Clocks and resets
   input  logic clk,

@@ -14,14 +14,22 @@ proc check {name passed detail} {
 }
 
 # Read the flow's settings
+# A level's variant file comes after the shared settings and overrides them.
 set settings [dict create]
-set config [open $project_dir/flow/config.mk]
-foreach line [split [read $config] \n] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
-  }
+set config_files [list $project_dir/flow/config.mk]
+if {[info exists ::env(FLOW_CONFIG)] && [file tail $::env(FLOW_CONFIG)] ne "config.mk"} {
+  lappend config_files $::env(FLOW_CONFIG)
 }
-close $config
+foreach config_file $config_files {
+  set config [open $config_file]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+  }
+  close $config
+}
+set lanes [expr {[info exists ::env(LEVEL_LANES)] ? $::env(LEVEL_LANES) : 2}]
 
 # Check the flow settings
 check utilization_setting [expr {[dict get $settings OUTLINE_UTILIZATION] == 50}] \
@@ -71,6 +79,14 @@ foreach corner $outline {
 check outline [expr {$same_outline && $width == round(1.4 * $height)}] \
   [format "L of %.2f x %.2f um, notch above x %.2f and y %.2f um" [um $width] [um $height] [um $notch_x] [um $notch_y]]
 set l_area [expr {[um $width] * [um $height] - [um [expr {$width - $notch_x}]] * [um [expr {$height - $notch_y}]]}]
+
+# Check a fixed H
+# A level whose outline was fixed from its first synthesis keeps that bounding box, whatever later netlists would give.
+if {[dict exists $settings OUTLINE_HEIGHT]} {
+  set fixed_height [expr {round([dict get $settings OUTLINE_HEIGHT] * $dbu)}]
+  check outline_height [expr {$height == $fixed_height && $width == round(1.4 * $fixed_height)}] \
+    [format "bounding box %.2f x %.2f um, fixed at %.2f x %.2f um" [um $width] [um $height] [um [expr {round(1.4 * $fixed_height)}]] [um $fixed_height]]
+}
 
 # Measure the utilization
 set cell_area 0.0
@@ -137,8 +153,8 @@ foreach inst $srams {
     dict set copies IX $inst
   }
 }
-check sram_names [expr {[dict size $copies] == [llength $srams] && [dict exists $copies IX] && [dict exists $copies VO]}] \
-  "[llength $srams] SRAMs, named [lsort [dict keys $copies]]"
+check sram_names [expr {[dict size $copies] == [llength $srams] && [llength $srams] == 3 * $lanes + 2 && [dict exists $copies IX] && [dict exists $copies VO]}] \
+  "[llength $srams] SRAMs for $lanes lanes, named [lsort [dict keys $copies]]"
 
 # Check each SRAM's place
 # Lane copies face east from columns hanging from the top edge, each under 2 um below the one above, and IX and VO face west from the notch edge.

@@ -39,7 +39,7 @@ $(CHECK_CELLS): scripts/cell_models.py sim/ICGx1_ASAP7_75t_L.sv
 xstate: xstate-rtl xstate-netlist
 
 xstate-rtl:
-	$(SIMULATE) $(CHECKS_DIR)/xstate_rtl xstate_tb "XSTATE PASS" $(CHECK_RTL_FILES) $(CHECK_MODELS) tests/xstate/xstate_tb.sv
+	$(SIMULATE) $(CHECKS_DIR)/xstate_rtl xstate_tb "XSTATE PASS" $(GRADE_DEFINES) $(CHECK_RTL_FILES) $(CHECK_MODELS) tests/xstate/xstate_tb.sv
 
 xstate-netlist: $(XSTATE_NETLIST) $(CHECK_CELLS)
 	$(SIMULATE) $(CHECKS_DIR)/xstate_netlist xstate_tb "XSTATE PASS" $(CHECK_CELLS) $(CHECK_MODELS) $(XSTATE_NETLIST) tests/xstate/xstate_tb.sv
@@ -61,5 +61,5 @@ scan-shift: $(SCAN_NETLIST) $(CHECK_CELLS)
 
 # Remap bound of the compaction unit
 remap-bound:
-	$(SIMULATE) $(CHECKS_DIR)/remap_bound compact_tb "BENCH PASS" $(CHECK_RTL_FILES) sim/ICGx1_ASAP7_75t_L.sv tests/unit/compact_tb.sv
+	$(SIMULATE) $(CHECKS_DIR)/remap_bound compact_tb "BENCH PASS" $(GRADE_DEFINES) $(CHECK_RTL_FILES) sim/ICGx1_ASAP7_75t_L.sv tests/unit/compact_tb.sv
 	python3 scripts/remap_bound.py $(CHECKS_DIR)/remap_bound/sim.log --limit 6

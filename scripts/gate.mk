@@ -9,7 +9,8 @@ GATE_BENCH := $(shell python3 -c 'import json; print(*json.load(open("$(GRADE_DE
 GATE_INPUTS = $(GATE_CELLS) $(GATE_MODELS) $(GATE_NETLIST) $(GATE_BENCH)
 GATE_BINARY = $(GATE_DIR)/obj/mcp_tb
 GATE_THREADS = 4
-GATE_LIMIT = 80
+# The level's rate limit: 80 cycles a meshlet with two lanes, 140 with one
+GATE_LIMIT = $(GRADE_RATE_LIMIT)
 GATE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])')
 GATE_SECONDS = 600
 

@@ -37,8 +37,13 @@ check-views: $(FUNC_SDC)
 	    --spef $(VIEW_SPEF) --sdc $(FUNC_SDC) --signoff $(SIGNOFF_CONFIG) --work $(VIEW_CHECK_DIR)
 
 # Footprint against release 1.0
-# The grade's abstract must keep release 1.0's outline and every pin where release 1.0 has it.
+# The speed grade's abstract must keep release 1.0's outline and every pin where release 1.0 has it.
+# The one-lane derivative has an outline and pins of its own, and no footprint to keep.
 FOOTPRINT_REFERENCE = views/mcp.lef
 
 footprint:
+ifeq ($(GRADE_FOOTPRINT),1)
 	python3 scripts/footprint.py $(FOOTPRINT_REFERENCE) $(VIEW_DIR)/mcp.lef
+else
+	@echo "footprint: not made for $(GRADE), whose outline and pins are its own and keep no other level's footprint"
+endif

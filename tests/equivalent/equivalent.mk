@@ -3,12 +3,12 @@
 EQUIVALENT_DIR ?= build/equivalent
 EQUIVALENT_JOB = tests/equivalent/hold_plane_enable.sby
 EQUIVALENT_FILES = $(EQUIVALENT_JOB) $(wildcard tests/equivalent/*.sv tests/equivalent/*.ys)
-ONES_DIR ?= build/ones
+ONES_DIR ?= $(GRADE_WORK)/ones
 ONES_RTL := $(shell python3 -c 'import json; print(*json.load(open("$(GRADE_DESIGN)"))["files"])')
 ONES_BENCH := $(shell python3 -c 'import json; print(*json.load(open("$(GRADE_DESIGN)"))["bench"]["files"])')
 ONES_TOP := $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["bench"]["top"])')
 ONES_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])')
-ONES_FLAGS = --binary --timing --assert --timescale 1ns/1ps --x-initial unique -Wno-fatal -Irtl -j 2
+ONES_FLAGS = --binary --timing --assert --timescale 1ns/1ps --x-initial unique -Wno-fatal -Irtl -j 2 $(GRADE_DEFINES)
 
 .PHONY: equivalent ones-rtl
 

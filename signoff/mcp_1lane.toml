@@ -1,0 +1,165 @@
+# Moncalieri-MCP sign-off, one-lane derivative
+# The same RTL with one cull lane and five SRAMs, at 889 ps in its own smaller L; its build, views and faults are its own.
+
+include = "signoff/mcp_1lane.limits.toml"
+design = "design_1lane.json"
+
+[files]
+synth = "build/mcp_1lane/synth.v"
+def = "build/mcp_1lane/final.def"
+gds = "build/mcp_1lane/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mcp_period.sdc", "constraints/mcp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcp_period.sdc", "constraints/mcp_shift.sdc"]
+
+# Scan pins in functional mode
+# They carry no data there and take the budgets of the other ports on their chain's clock, pclk for chain 7.
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+# SRAM
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asynchronous at the pin, synchronized on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset, asynchronous at the pin, synchronized on pclk"
+
+# Commit handshake and shadow bank
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_view_state.shadow_side.commit_request*", "u_view_state.shadow_side.commit_abort*", "u_view_state.bank_side.commit_ack*"]
+reason = "four-phase commit handshake, each signal through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_view_state.shadow_side.word*"]
+reason = "the shadow bank holds still from the commit request until the acknowledge returns, and the synchronized request enables the copy"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after the first global placement, and scan_out is tied low until then"
+
+# Faults of the own checks
+[[fault]]
+name = "unreset_vertex_word"
+patch = "tests/faults/unreset_vertex_word.patch"
+command = "make GRADE=mcp_1lane xstate -o build/mcp_1lane/synth.v"
+says = "ERROR vtx_valid is unknown: x"
+needs = ["build/mcp_1lane/synth.v"]
+
+[[fault]]
+name = "slvt_logic"
+build = '''sed -i -E '/^ +- [^ ]+ (SDF|DFF|ICG)/!s/^( +- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)L /\1SL /' build/mcp_1lane/final.def'''
+command = "make GRADE=mcp_1lane slvt-share SLVT_DESIGN=build/mcp_1lane/final.def"
+says = "is above 28%"
+needs = ["build/mcp_1lane/final.def"]
+
+[[fault]]
+name = "late_port_clock"
+build = "python3 tests/faults/late_port_clock.py build/mcp_1lane/final.def u_input.skid_valid"
+command = "make GRADE=mcp_1lane port-skew PORT_SKEW_DEF=build/mcp_1lane/final.def PORT_SKEW_SPEF=build/flow_1lane/results/asap7/mcp/1lane/6_final.spef"
+says = "above their budget at the slow corner"
+needs = ["build/mcp_1lane/final.def", "build/flow_1lane/results/asap7/mcp/1lane/6_final.spef"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = '''sed -i "0,/[.]SI([^)]*)/s//.SI(1'b0)/" build/mcp_1lane/final.v'''
+command = "make GRADE=mcp_1lane scan-shift SCAN_NETLIST=build/mcp_1lane/final.v"
+says = "FAIL: 1 of 8 chains broken or not stitched"
+needs = ["build/mcp_1lane/final.v"]
+
+[[fault]]
+name = "packer_lag"
+patch = "tests/faults/packer_lag.patch"
+command = "make GRADE=mcp_1lane remap-bound"
+says = "ERROR meshlet 9: first beat 7 cycles after its last lane result, bound 6"
+
+[[fault]]
+name = "index_sram_moved"
+build = "sed -i 's/^\\( *- u_index_copy[.]memory fakeram7_64x256 + FIXED ( \\)126630 /\\1116630 /' build/flow_1lane/results/asap7/mcp/1lane/3_place.def"
+command = "make GRADE=mcp_1lane check-floorplan -o build/flow_1lane/results/asap7/mcp/1lane/3_place.def LAYOUT_PLACED_DEF=build/flow_1lane/results/asap7/mcp/1lane/3_place.def"
+says = "FAIL sram_IX: at (116.630, 43.632) R0, fixed"
+needs = ["build/flow_1lane/results/asap7/mcp/1lane/3_place.def"]
+
+# A layout on another H, as a netlist 301 um2 larger would give without the fixed H: 1.4 H x H with H = 183.6 um
+[[fault]]
+name = "outline_moved"
+build = "sed -i 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 0 183600 ) ( 128520 183600 ) ( 128520 91800 ) ( 257040 91800 ) ( 257040 0 ) ;/' build/flow_1lane/results/asap7/mcp/1lane/3_place.def"
+command = "make GRADE=mcp_1lane check-floorplan -o build/flow_1lane/results/asap7/mcp/1lane/3_place.def LAYOUT_PLACED_DEF=build/flow_1lane/results/asap7/mcp/1lane/3_place.def"
+says = "FAIL outline_height: bounding box 257.04 x 183.60 um, fixed at 253.26 x 180.90 um"
+needs = ["build/flow_1lane/results/asap7/mcp/1lane/3_place.def"]
+
+# Faults of the view check
+[[fault]]
+name = "moved_view_pin"
+build = '''python3 -c "import pathlib; p = pathlib.Path('build/mcp_1lane/views/mcp.lef'); t = p.read_text(); j = t.index(' RECT ', t.index('PIN ms_data[0]')) + 1; k = t.index(';', j); x = t[j:k].split(); x[2:5:2] = [f'{float(v) + 1:g}' for v in x[2:5:2]]; p.write_text(t[:j] + ' '.join(x) + ' ' + t[k:])"'''
+command = "make GRADE=mcp_1lane check-views"
+says = "check-views: FAIL (lef pins)"
+needs = ["build/mcp_1lane/views/mcp.lef", "build/mcp_1lane/views/mcp_SS.lib", "build/mcp_1lane/views/mcp_FF.lib", "build/mcp_1lane/views/mcp_final.v", "build/mcp_1lane/final.def", "build/mcp_1lane/final.v", "build/mcp_1lane/synth.v", "build/flow_1lane/results/asap7/mcp/1lane/6_final.spef"]
+
+[[fault]]
+name = "shifted_view_arc"
+build = '''python3 -c "import pathlib; p = pathlib.Path('build/mcp_1lane/views/mcp_SS.lib'); t = p.read_text(); i = t.index('values(', t.index('setup_rising', t.index('ms_data[0]'))) + 8; k = t.index(')', i) - 1; p.write_text(t[:i] + f'{float(t[i:k]) + 20:.5f}' + t[k:])"'''
+command = "make GRADE=mcp_1lane check-views"
+says = "check-views: FAIL (liberty SS)"
+needs = ["build/mcp_1lane/views/mcp.lef", "build/mcp_1lane/views/mcp_SS.lib", "build/mcp_1lane/views/mcp_FF.lib", "build/mcp_1lane/views/mcp_final.v", "build/mcp_1lane/final.def", "build/mcp_1lane/final.v", "build/mcp_1lane/synth.v", "build/flow_1lane/results/asap7/mcp/1lane/6_final.spef"]
+
+[[fault]]
+name = "shifted_comb_arc"
+build = '''python3 -c "import pathlib; p = pathlib.Path('build/mcp_1lane/views/mcp_SS.lib'); t = p.read_text(); i = t.index('values(', t.index('cell_rise', t.index('combinational', t.index('pin(' + chr(34) + 'apb_pready' + chr(34) + ')')))) + 8; k = t.index(chr(34), i); p.write_text(t[:i] + ','.join(f'{float(v) + 20:.5f}' for v in t[i:k].split(',')) + t[k:])"'''
+command = "make GRADE=mcp_1lane check-views"
+says = "apb_pready comb rise to apb_penable: model"
+needs = ["build/mcp_1lane/views/mcp.lef", "build/mcp_1lane/views/mcp_SS.lib", "build/mcp_1lane/views/mcp_FF.lib", "build/mcp_1lane/views/mcp_final.v", "build/mcp_1lane/final.def", "build/mcp_1lane/final.v", "build/mcp_1lane/synth.v", "build/flow_1lane/results/asap7/mcp/1lane/6_final.spef"]
+
+[[fault]]
+name = "shifted_reset_arc"
+build = '''python3 -c "import pathlib; p = pathlib.Path('build/mcp_1lane/views/mcp_SS.lib'); t = p.read_text(); i = t.index('values(', t.index('rise_constraint', t.index('pin(' + chr(34) + 'rst_n' + chr(34) + ')'))) + 8; k = t.index(chr(34), i); p.write_text(t[:i] + ','.join(f'{float(v) + 20:.5f}' for v in t[i:k].split(',')) + t[k:])"'''
+command = "make GRADE=mcp_1lane check-views"
+says = "rst_n setup rise to clk: model"
+needs = ["build/mcp_1lane/views/mcp.lef", "build/mcp_1lane/views/mcp_SS.lib", "build/mcp_1lane/views/mcp_FF.lib", "build/mcp_1lane/views/mcp_final.v", "build/mcp_1lane/final.def", "build/mcp_1lane/final.v", "build/mcp_1lane/synth.v", "build/flow_1lane/results/asap7/mcp/1lane/6_final.spef"]
+
+# Hand-off views, committed as generated files
+[[rebuilt]]
+committed = "views/mcp_1lane/mcp.lef"
+built = "build/mcp_1lane/views/mcp.lef"
+
+[[rebuilt]]
+committed = "views/mcp_1lane/mcp_SS.lib"
+built = "build/mcp_1lane/views/mcp_SS.lib"
+
+[[rebuilt]]
+committed = "views/mcp_1lane/mcp_FF.lib"
+built = "build/mcp_1lane/views/mcp_FF.lib"
