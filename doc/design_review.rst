@@ -145,3 +145,33 @@ These cases come from a reading of the grade's plan and limits against the speci
      - medium
      - ``make footprint`` compares the outline and every pin of the grade's abstract with release 1.0's ``views/mcp.lef`` and fails on any difference. It runs in ``make signoff`` for both levels.
      - ``make footprint``, and its ``moved_footprint_pin`` fault in the grade's sign-off configuration
+
+Review of the one-lane derivative plan
+--------------------------------------
+
+One reading review checked the derivative's plan and limits against the specification and the released implementation before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DL-1
+     - The limits gain ``signoff/mcp_1lane.limits.toml``, which neither release 1.1's commit nor the tree before the derivative holds, so their lock check fails for ``mcp`` and ``mcp_1200`` in CI and in a release run; and the define that sets the lane count edits ``mcp``'s RTL, so the released levels' netlists must be shown equal again rather than assumed.
+     - medium
+     - The derivative's first commit brings in the locked limits. All three levels are rebuilt and signed off from the derivative's tree by one ``make signoff`` with the release bars from a clean clone, which shows ``mcp`` and ``mcp_1200`` byte for byte as release 1.1 built them.
+     - The release run of release 1.2, with each level's ``record`` check comparing and its synthesized netlist, final DEF, final netlist and views equal to release 1.1's (``runs/one_lane.rst``)
+   * - DL-2
+     - The outline goal admits three values of H (178.2, 180.9 and 183.6 um), and the flow sized H from every synthesized netlist, so a later RTL fix adding 301 um² of cells would move H to 183.6 um and the outline, pins and LEF with it, while every check still passed.
+     - medium
+     - After the derivative's first synthesis ``flow/variant_1lane.mk`` sets H to 180.90 um as a value (``OUTLINE_HEIGHT``), and the floorplan check's item ``outline_height`` fails on any other bounding box.
+     - ``make check-floorplan-1lane``, seen failing on a placed DEF whose outline was moved to H = 183.6 um: the ``outline_moved`` fault in ``signoff/mcp_1lane.toml``
+   * - DL-3
+     - The locked limit is 3% per rail, while the integration notes give the block 2.0% and the engine's grid 1.0%, so a derivative closing at 2.5% would pass its limit and leave cells 3.5% below the engine's supply.
+     - medium
+     - The derivative's work target is the 2.0% share, stated with its figure in the run record and the integration notes and listed where it is missed; the locked limit stays at the specification's 3%.
+     - The derivative's ``ir`` figure against 2.0% in ``runs/one_lane.rst``

@@ -222,12 +222,14 @@ Each chain runs up and down an even number of strips about 5 um wide, so that it
 ``scan_in[i]`` drives the first SI, each QN drives the next SI, and the last QN drives ``scan_out[i]`` in place of the tie cell that held it low.
 The scan flop has only an inverted output, so the data inverts at every flop.
 The chains hold 1,988 or 1,989 flops on ``clk`` and 962 on ``pclk``, with 2.1 to 5.5 mm of wire each from flop to flop.
-The order of every chain is written to ``scan_chains.txt`` in the flow's reports, for the scan shift simulation.
+The order of every chain is written to ``scan_chains.txt`` in the flow's reports.
 
 Once the clock tree stands, ``flow/scan_restitch.tcl`` orders each chain again, keeping its flops and its ends.
 It groups the chain's flops by the clock net at their clock pins, takes the groups in strips of about 40 um, up one and down the next, by their mean place, and follows one group's flops before the next group's.
 Consecutive flops then share a clock leaf, so that a shift path sees no skew and keeps the flop's own hold margin of about 12 ps at FF, and only a step between leaves may need a delay cell.
 Shift paths are repaired apart from the functional ones, at a hold margin of 10 ps within one leaf and of 15 ps, the functional margin, for a step between leaves, and the repair after global routing leaves them alone.
+It writes the new order to ``scan_chains_cts.txt``, so that a clock tree run again on an unchanged placement still reads the chains that the placed database holds.
+A chain's end moves to the new last flop at the first net on the way to ``scan_out`` that also feeds logic, so that no logic on that net changes its driver; the flow then gives ``scan_out`` a buffer of its own.
 
 Scan enable
 ~~~~~~~~~~~
@@ -285,6 +287,151 @@ The flow stops with an error when one of its own checks fails:
 It checks the settings (50% utilization, signals on M2 to M7, both corners), the outline, a placed utilization of at most 60%, the empty notch, the row pieces, each SRAM's place and orientation, the channels, the pins' edges, stretches and layers, the M9 supply pins, the scan flops, the clock pin against its flops' centroid, the scan enables, and each chain from ``scan_in`` to ``scan_out`` with its clock and length.
 It prints a PASS or FAIL line for each and exits with 1 if any failed.
 On a copy of the placed DEF with V3 moved to x = 45 um in R0, it failed ``sram_V3`` and ``channels``, with 11.75 um between V0 and V3.
+
+One-lane derivative
+-------------------
+
+The derivative ``mcp_1lane`` builds the same RTL with one cull lane and five SRAMs, through the same hooks, with ``flow/variant_1lane.mk`` on top of ``flow/config.mk``.
+The hooks find the SRAMs, pins, registers and chains by query, so five SRAMs need no script of their own: the macro placement leaves out the second column when V3 to V5 are absent, and the east arm's region finds VO's write register by the flops that drive VO's pins, copy 3 of the input stage with one lane and copy 6 with two.
+The figures below come from the derivative's first synthesis and from its placement run on commit 5b4118b, whose layout the whole sign-off recorded (``runs/one_lane.rst``).
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cells in the synthesized netlist, as the flow reads it
+     - 9,111.8 um² (synthesis itself reports 8,918.4 um²)
+   * - SRAMs, five fakeram7_64x256
+     - 7,780.5 um²
+   * - H from 50% utilization, then rounded up to 2.7 um
+     - 179.38 um, then 180.90 um
+   * - Bounding box
+     - 253.26 x 180.90 um, 45,814 um²
+   * - Notch
+     - x above 126.63 um and y above 90.45 um, 126.63 x 90.45 um
+   * - Area of the L
+     - 34,361 um²
+   * - Utilization of the L at synthesis
+     - 49.2%
+   * - Utilization of the L when placed, with scan flops, taps and buffers
+     - 53.3%
+
+H is then fixed: ``OUTLINE_HEIGHT = 180.9`` in the variant makes the outline script keep it whatever a later netlist gives, and ``make check-floorplan-1lane`` fails its item ``outline_height`` on any other bounding box.
+A standard-cell area from 8,390 to 9,917 um² gives one of the three values of H that the outline goal admits; the first synthesis lies inside that span.
+
+SRAM places
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Lower left corner
+     - Orientation
+     - Pins face
+   * - V0, V1, V2
+     - (0, 134.064), (0, 86.304), (0, 38.544)
+     - MY (FN)
+     - east
+   * - IX
+     - (126.630, 43.632)
+     - R0
+     - west
+   * - VO
+     - (220.010, 43.632)
+     - R0
+     - west
+
+The three lane copies hang from the top edge in one column against the west edge, 0.96 um apart, so the column ends at y = 38.54 um.
+IX hangs from the notch's lower edge at its west side, at the inner corner, and VO from the same edge flush with the east edge, as in ``mcp``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width
+   * - Beside the column, to the notch's west edge (the upper arm)
+     - 93.4 um
+   * - Below the column
+     - 38.5 um
+   * - Between IX and VO
+     - 60.1 um
+   * - Below IX and VO
+     - 43.6 um
+
+Pins
+~~~~
+
+The pins keep ``mcp``'s edges, layers and stretches by the same rules, which follow the shorter edges: ``ms_*`` on the west edge from 5 um to 5 um below the column, ``prim_*`` and ``vtx_*`` on the east edge from 5 um to 5 um below VO, the APB from 5 um to 0.35 H, and the clock and test pins from 0.4 H to 1.4 H − 0.4 H on the south edge.
+The groups stand in ``mcp``'s order along each edge.
+Within the stretch of the clock and test pins the pin placer orders the pins by what they reach: ``scan_in[7:4]`` sit beside ``scan_in[3:0]`` at the stretch's west end, where ``mcp`` has them at its east end, and ``rst_n`` comes before ``scan_en``.
+The integration notes give every pin's span.
+
+Placement
+~~~~~~~~~
+
+The east arm keeps ``mcp``'s screen of 40% during global placement.
+Its compaction and vertex output cells take 1,241 um², 15% of the arm's 8,342 um² beside IX and VO, against 1,701 um² and 14% of 12,016 um² in ``mcp``, so the screen spreads the renumbering network as it does there.
+The cluster cull, half of the cells, fills the upper arm beside the column to 51% of its free area; the view state and fetch sit in the strip below, the input stage along the column, and compaction at the inner corner between IX and the column.
+The lane settled in the south-west corner below the column rather than in the upper arm that the first plan gave it, since the cluster cull fills that arm; timing and routing were met with it there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Mean position (um)
+     - x range (um)
+     - y range (um)
+   * - Cluster cull
+     - 30,560
+     - (79, 123)
+     - 52 to 109
+     - 71 to 170
+   * - Compaction
+     - 11,698
+     - (133, 42)
+     - 103 to 176
+     - 6 to 109
+   * - View state
+     - 6,458
+     - (69, 29)
+     - 50 to 88
+     - 5 to 56
+   * - Lane
+     - 4,251
+     - (31, 19)
+     - 8 to 44
+     - 3 to 38
+   * - Input stage
+     - 4,176
+     - (64, 67)
+     - 8 to 197
+     - 25 to 133
+   * - Triangle fetch
+     - 2,620
+     - (84, 65)
+     - 38 to 112
+     - 33 to 92
+   * - Vertex output
+     - 1,327
+     - (196, 67)
+     - 185 to 210
+     - 47 to 83
+
+``make unit-map-1lane`` gives the table and draws ``runs/units_1lane.png``, each unit in its own colour.
+Global placement ended at +32.0 ps of setup slack at SS with ideal clocks.
+A trial that held the upper arm to 50% during global placement lost 60 ps there (−27.9 ps), and one at a target density of 50% in place of 55% moved the one track of global-route overflow from the upper arm to the inner corner and lost 4.5 ps after the tree; the derivative keeps ``mcp``'s settings.
+
+Scan
+~~~~
+
+The eight chains hold 1,786 or 1,787 flops on ``clk`` and 962 on ``pclk``, and the ``scan_en`` tree has 450 buffers in four levels.
+Restitching after the tree leaves 794 steps between clock leaves.
 
 Running the flow
 ----------------

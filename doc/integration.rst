@@ -86,7 +86,7 @@ The figures on this page are those of ``mcp`` unless a row names the grade.
    * - Hold at FF inside the block, both modes
      - +7.2 ps
      - +11.1 ps
-   * - Power on the workload at TT, SRAMs at 4 mW and 4.3 mW each
+   * - Power on the workload at TT, SRAMs included as the section Workload power explains
      - 77.0 mW
      - 82.1 mW
    * - Static drop, worst rail
@@ -316,6 +316,11 @@ Workload power
 The figures come from the closing sign-off run, on the tree of commit bc17148, at the typical corner with the activity of the testbench's sustained workload run.
 The kit's SRAM has only an abstract model, so the SRAM share and the total are estimates.
 
+The SRAM share has two parts.
+The SRAM's typical Liberty model gives 25.37 mW on the workload, about 3.2 mW each, and the sign-off's power check adds to each SRAM the power that the level's limits name under ``macro_mw``, 4 mW, 32 mW for eight: 57.37 mW, about 7.2 mW each.
+For ``mcp_1200`` the model gives 27.01 mW, about 3.4 mW each, and the limits add 4.3 mW each, 34.4 mW: 61.41 mW, about 7.7 mW each (the grade's whole sign-off with ``--record`` on commit 1eaec53).
+The 4 mW and 4.3 mW are the figures that the static drop analysis draws at each SRAM, not a measured power.
+
 Clocks
 ------
 
@@ -539,4 +544,4 @@ The lengths come from the final netlist of the layout that the closing sign-off 
 The scan flop has only an inverted output, so the data inverts at every flop, and a chain of odd length delivers its pattern inverted.
 Chains 0 to 6 each hold one stripe of the core clock's flops, taken from west to east, and chain 7 holds every flop on ``pclk``.
 Within a chain the flops follow each other by clock leaf, so that 94.6% of the steps between flops stay on one leaf.
-The flow writes the order of every chain, from ``scan_in`` to ``scan_out``, to ``scan_chains.txt`` among its reports.
+The flow writes the order of every chain, from ``scan_in`` to ``scan_out``, to ``scan_chains_cts.txt`` among its reports, once the clock tree stands; ``scan_chains.txt`` holds the first order, after placement.

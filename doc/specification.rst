@@ -257,3 +257,33 @@ A later change to the RTL needs a reason from a report, a review finding or a fa
      - x above 145.53 um and y above 103.95 um
    * - Area of the L
      - 45,384 um²
+
+One-lane derivative
+-------------------
+
+The size parameter of the specification is the number of cull lanes.
+Besides the two-lane block, which release 1.0 (``mcp``, 889 ps) and the 1.2 GHz grade (``mcp_1200``, 833 ps) build, the same frozen RTL is built with one lane as a hard block of its own, the sign-off level ``mcp_1lane``.
+Everything above stands for it, except what the lane count changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``mcp``
+     - ``mcp_1lane``
+   * - Cull lanes and SRAMs
+     - 2 lanes; six lane copies V0 to V5, VO and IX: eight SRAMs
+     - 1 lane; three lane copies V0 to V2, VO and IX: five SRAMs, under the instance names that ``mcp`` gives them
+   * - Sustained rate, 64 vertices and 124 triangles a meshlet
+     - at most 80 cycles a meshlet
+     - at most 140 cycles a meshlet, on the RTL and on the routed netlist
+   * - Outline
+     - L with H = 207.90 um
+     - the same L shape, with H from 50% utilization of the L by the derivative's first synthesis, rounded up to 2.7 um and then fixed: H = 180.90 um, bounding box 253.26 x 180.90 um, notch above x = 126.63 um and y = 90.45 um
+   * - Size
+     - about 70,000 cells at synthesis
+     - about 62,000 cells at synthesis (61,978 at the first), within the derivative's limit of 90,000
+
+Clocks, on-chip variation, uncertainty, modes, ports, edges, budgets, the remap bound, the SLVT share, the drop limit, the layers and the hold reserve are those of ``mcp``.
+The top module stays ``mcp``: the derivative's design file defines ``MCP_LANES`` as 1, and ``LANES`` takes its default from that define, 2 without it.
+With one lane each lane copy takes 16 vertex writes and 124 triangle issues for a 64-vertex, 124-triangle meshlet, 140 cycles, so the fetch must issue in every cycle without a vertex write; the workload run of the testbench with one lane measures 138.22 cycles a meshlet (``runs/one_lane.rst``).

@@ -235,7 +235,7 @@ Clock arrival and skew are the sign-off's clock arrivals at the registers, and t
      - 496 buffers in 4 levels, 243 to 409 ps
    * - Power on the workload at TT, SRAMs included
      - 77.0 mW
-     - 82.1 mW, 61.4 mW of it in the SRAMs at 4.3 mW each
+     - 82.1 mW, 61.4 mW of it in the SRAMs: 27.0 mW from the SRAM's typical model on the workload and 4.3 mW each (34.4 mW) that the power check adds from the limits' ``macro_mw``, which the drop analysis also draws
    * - Static drop, worst rail
      - 1.78%
      - 1.88% (13.1 mV), within the 2% that the integration notes give the block

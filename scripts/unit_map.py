@@ -66,6 +66,7 @@ def main():
     fill(notch_x, notch_y, width, height, OUTSIDE)
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     counts = {}
+    places = {}
     pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.M | re.S)
     for match in re.finditer(r"^\s*- .*?;", components, re.M | re.S):
         found = pattern.match(match.group(0))
@@ -80,14 +81,24 @@ def main():
             continue
         unit, colour = unit_of(name)
         counts[unit or "added"] = counts.get(unit or "added", 0) + 1
+        places.setdefault(unit or "added", []).append((x / dbu, y / dbu))
         fill(x, y, x + row, y + row, colour)
 
     with open(args.ppm, "wb") as out:
         out.write(b"P6 %d %d 255\n" % (pw, ph))
         out.write(pixels)
+    # Each unit's mean place and the range that holds the middle 80% of its cells
+    def middle(values):
+        values = sorted(values)
+        return values[len(values) // 10], values[(9 * len(values)) // 10]
     for unit, colour in UNITS + [("added", OTHER)]:
         if unit in counts:
-            print(f"unit map: {unit:18s} {counts[unit]:6d} cells, colour {colour}")
+            xs = [p[0] for p in places[unit]]
+            ys = [p[1] for p in places[unit]]
+            x0, x1 = middle(xs)
+            y0, y1 = middle(ys)
+            print(f"unit map: {unit:18s} {counts[unit]:6d} cells, mean ({sum(xs) / len(xs):.0f}, {sum(ys) / len(ys):.0f}) um,"
+                  f" x {x0:.0f} to {x1:.0f} um, y {y0:.0f} to {y1:.0f} um, colour {colour}")
     return 0
 
 
