@@ -57,7 +57,7 @@ A timer reads a clock-to-output table at your load plus the output pin's capacit
 Speed grades
 ------------
 
-The block comes in two grades with the same RTL, outline, pins and port budgets: ``mcp`` at 889 ps (1.125 GHz) and ``mcp_1200`` at 833 ps (1.2 GHz).
+The block comes in two grades with the same RTL, outline, pins and port budgets: ``mcp`` at 889 ps (1.125 GHz) and ``mcp_1200`` at 833 ps (1.2 GHz); the section One-lane derivative below gives the third variant, which has an outline and pins of its own.
 Every signal pin of ``mcp_1200`` lies where ``mcp`` has it, on the same layer, so either grade drops into the same place; ``make footprint`` checks this.
 The figures on this page are those of ``mcp`` unless a row names the grade.
 ``make views-1200`` builds the grade's views into ``build/mcp_1200/views``, under the same file names as above, and ``views/mcp_1200`` holds its LEF and Liberty models.
@@ -102,6 +102,113 @@ The figures on this page are those of ``mcp`` unless a row names the grade.
 Your flat timing takes 4 to 6 ps of hold from a block's paths, so keep at least that much: the grade keeps +11.1 ps at FF, and ``mcp`` +7.2 ps.
 The grade's static drop of 1.88% stays within the 2.0% that the static drop section below gives the block.
 The grade's figures come from its whole sign-off with ``--record`` on the layout of commit 1eaec53, and the skew within a port group from the own check on the same layout; that of ``mcp`` from the own check on release 1.1's release-run layout, which equals release 1.0's.
+
+One-lane derivative
+-------------------
+
+The derivative ``mcp_1lane`` is the same RTL with one cull lane and five SRAMs, at 889 ps in its own, smaller L, for an engine that accepts one 64-vertex, 124-triangle meshlet every 140 cycles.
+``make views-1lane`` builds its views into ``build/mcp_1lane/views`` under the same file names as above, and ``views/mcp_1lane`` holds its LEF and Liberty models.
+Its ports, port budgets, clocks, resets, register map and scan ports are those of ``mcp``; its outline, pins, grid extent, timing and power are its own, and the rest of this page gives ``mcp``'s.
+
+The three variants share the macro name ``mcp``.
+``mcp`` and ``mcp_1200`` share the footprint and differ in timing; the derivative differs in footprint and timing.
+Never put views of two variants into one library: each of your libraries holds one variant's LEF, its Liberty models and its netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mcp_1lane``
+   * - Bounding box
+     - 253.26 x 180.90 um, 45,815 um²
+   * - Corners of the L
+     - (0, 0), (0, 180.90), (126.63, 180.90), (126.63, 90.45), (253.26, 90.45), (253.26, 0)
+   * - Notch, for the tessellator's buffers
+     - x from 126.63 to 253.26 um, y from 90.45 to 180.90 um: 126.63 x 90.45 um, against 145.53 x 103.95 um in ``mcp``
+   * - Area of the L
+     - 34,361 um²
+   * - ``clk`` period
+     - 889 ps
+   * - Mean ``clk`` arrival at the registers from the pin, SS and FF
+     - 259.4 ps and 155.0 ps
+   * - Mean ``pclk`` arrival at the registers from the pin, SS and FF
+     - 176.7 ps and 101.8 ps
+   * - ``clk`` skew over every register, SS
+     - 40.1 ps
+   * - Largest skew within one port group's registers, SS (``make port-skew-1lane``)
+     - 12.1 ps, the ``ms_*`` inputs' registers
+   * - Hold at FF inside the block, both modes
+     - +11.8 ps
+   * - Power on the workload at TT
+     - 50.8 mW, of which 35.9 mW in the SRAMs: 15.9 mW from the SRAM's typical model and 4 mW each that the power check adds from the limits
+   * - Static drop, worst rail, with 4 mW for each SRAM
+     - VSS 1.47% (10.3 mV) at VO, VDD 1.32% (9.3 mV) at the clock buffer of V0
+   * - ``ms_ready`` leaves within, after the edge
+     - 444 ps
+   * - ``prim_*`` and ``vtx_*`` outputs leave within, after the edge
+     - 534 ps
+
+Check that the tessellator's buffers fit into the smaller notch before you choose the derivative.
+Its drop of 1.47% stays within the block's share of 2.0% that the section Static drop gives, and its hold of +11.8 ps keeps more than the 4 to 6 ps that your flat timing takes.
+The figures come from the derivative's whole sign-off with ``--record`` on the layout of commit 5b4118b, and the skew within a port group from the own check on the same layout (``runs/one_lane.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+     - Span along the edge
+     - Layers
+   * - ``ms_*``
+     - 261
+     - West, x = 0
+     - y from 18.19 to 33.52 um
+     - M4 (160), M6 (101)
+   * - ``prim_*``
+     - 134
+     - East, x = 253.26 um
+     - y from 16.72 to 36.97 um
+     - M4 (93), M6 (41)
+   * - ``vtx_*``
+     - 67
+     - East, x = 253.26 um
+     - y from 34.19 to 38.60 um
+     - M4 (40), M6 (27)
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - 83, ``pclk`` at x = 62.03 um and ``presetn`` at x = 63.18 um
+     - South, y = 0
+     - x from 44.18 to 63.28 um
+     - M5 (49), M7 (34)
+   * - ``scan_in[7:0]``
+     - 8
+     - South
+     - x from 72.40 to 72.78 um
+     - M5, M7
+   * - ``clk``
+     - 1
+     - South
+     - x = 93.08 um
+     - M5
+   * - ``rst_n``, ``scan_en``
+     - 2
+     - South
+     - x = 101.87 and 106.48 um
+     - M5
+   * - ``scan_out[7:0]``
+     - 8
+     - South
+     - x from 114.83 to 116.46 um
+     - M5, M7
+   * - ``test_mode``
+     - 1
+     - South
+     - x = 180.88 um
+     - M7
+
+The spans come from the final DEF of the recorded layout.
+The derivative's M9 supply straps follow ``mcp``'s pitch and offsets: 12 VSS straps at x = 2.7 + 21.6 k um and 12 VDD straps at x = 13.5 + 21.6 k um, k = 0 to 11, each 1.6 um wide, from y = 0 to 180.90 um west of the notch and to 89.45 um in the east arm.
+Its chains hold 1,786 flops each on ``clk`` (chains 0 to 5, ``scan_out`` as ``scan_in``), 1,787 (chain 6, inverted) and 962 on ``pclk`` (chain 7, as ``scan_in``).
 
 Outline and notch
 -----------------

@@ -4,14 +4,139 @@ Release notes
 Each release hands the Moncalieri-MCP block to the shader-engine integrator, who places eight copies of it.
 A release is named by its commit.
 
-Changes since release 1.1
--------------------------
+Release 1.2
+-----------
 
-These changes stand on main after release 1.1 and are not yet in a release.
-They change no layout and no committed view: both grades' netlists, layouts, LEF and Liberty models are release 1.1's.
+Release 1.2 is in preparation on commit b44aea0, whose release run from a clean clone is the last step; this section says where it stands.
+
+Release 1.2 adds a third sign-off level, ``mcp_1lane``: the same frozen RTL with one cull lane and five SRAMs, closed at 889 ps at SS in its own, smaller L, for an engine that accepts one 64-vertex, 124-triangle meshlet every 140 cycles.
+``mcp`` and ``mcp_1200`` stay as release 1.1 built them: the define that sets the lane count leaves their synthesized netlists byte for byte as they were, and their final DEF and netlists rebuilt byte for byte in the working tree (``runs/one_lane.rst``).
+The limits now hold the derivative's limits file, so a clean clone of release 1.1's commit fails its lock check, and all three levels are rebuilt and signed off from the release 1.2 tree, each with its ``record`` check comparing against ``runs/signoff.csv``.
+``runs/one_lane.rst`` records how the derivative was built.
+
+What the derivative changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``mcp``, release 1.0
+     - ``mcp_1lane``
+   * - Cull lanes and SRAMs
+     - 2 lanes, eight SRAMs
+     - 1 lane, five SRAMs: V0 to V2, VO and IX, under ``mcp``'s instance names
+   * - Lane count
+     - ``LANES`` default, 2
+     - ``MCP_LANES`` defined as 1 in ``design_1lane.json``, which the synthesis call, the equivalence reference and the RTL simulations take
+   * - Sustained rate bound
+     - 80 cycles a meshlet
+     - 140 cycles a meshlet
+   * - Outline
+     - 291.06 x 207.90 um, notch 145.53 x 103.95 um
+     - 253.26 x 180.90 um, notch 126.63 x 90.45 um, H fixed in ``flow/variant_1lane.mk``
+   * - Pins
+     - 567
+     - the same 567 ports on the same edges and layers, in stretches that follow the shorter edges
+   * - Flow variant, build folders
+     - ``flow/config.mk``, ``build/mcp``, ``build/flow``
+     - ``flow/variant_1lane.mk``, ``build/mcp_1lane``, ``build/flow_1lane``
+   * - Sign-off configuration and limits
+     - ``signoff/mcp.toml``, ``signoff/mcp.limits.toml``
+     - ``signoff/mcp_1lane.toml``, ``signoff/mcp_1lane.limits.toml``
+   * - Committed LEF and Liberty
+     - ``views/``
+     - ``views/mcp_1lane/``
+
+The clocks, port budgets, register map, scan ports and every other part of the specification are ``mcp``'s.
+The three variants share the macro name ``mcp``, so a library holds the views of one variant only; the integration notes give the derivative's outline, notch, pins, clocks, drop and power.
+
+Figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From its whole sign-off with ``--record`` on the layout of commit 5b4118b, SIGNOFF PASS with 30 checks passed and 11 of 11 faults caught (``runs/signoff_1lane_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mcp_1lane``
+   * - Setup at SS, hold at FF
+     - +40.8 ps, +11.8 ps
+   * - Cycles a meshlet, RTL and routed netlist
+     - 138.22 and 138.22
+   * - Bounding box
+     - 45,815 um²
+   * - Cells at synthesis and placed
+     - 61,973 and 68,326
+   * - Static drop, worst rail
+     - 1.47%
+   * - Power on the workload at TT
+     - 50.8 mW
+   * - SLVT share
+     - 2.0%
+
+Other changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These change no layout of ``mcp`` or ``mcp_1200`` and none of their committed views.
 
 * ``make check-views`` now also compares each model's 497 combinational APB arcs, from the address and control inputs to ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``, and the 3 setup arcs of ``rst_n`` and ``presetn``, which release 1.1's check left out: 2,752 table entries a corner instead of 1,752. It passes on both grades' layouts, rebuilt byte for byte from release 1.1, with the largest difference at most 4.2 ps on the combinational arcs and below 0.01 ps on the reset arcs. The reset arcs are timed without the constraints' bound on the reset pins, as the models are, and the integration notes now say so. Each grade's sign-off configuration gains two faults, a combinational arc and a reset arc shifted by 20 ps, which the view check must catch; ``signoff run --only faults`` caught every fault of each grade, 10 of 10 for ``mcp`` and 11 of 11 for the grade (``runs/view_check.txt``). On commit 425ec76, in the working tree, each grade's whole sign-off then ended in SIGNOFF PASS with 31 checks passed and the record compared (``runs/signoff_after_1100.txt``); no release run from a clean clone has run on these changes.
 * The integration notes and the grade's run record give both grades' skew at the port registers by one measure, the largest port group's spread from ``make port-skew``.
+* Restitching the scan chains after the clock tree now stops its walk from ``scan_out`` at the first net that also feeds logic, and writes its chain order to ``scan_chains_cts.txt`` instead of over the placement's. On the derivative the old walk moved a repair buffer that fed the lane's logic to another flop; ``mcp`` and ``mcp_1200`` have no such net on their walks and rebuild byte for byte.
+* The compaction bench of ``make remap-bound`` holds its 106 meshlets (it held 96) and takes the lane count.
+* The integration notes say where the SRAMs' share of the workload power comes from: the SRAM's typical model on the workload plus the limits' ``macro_mw``, which the power check adds to each SRAM and the drop analysis draws.
+
+Building each level's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``GRADE=mcp_1200`` or ``GRADE=mcp_1lane``, or the suffix ``-1200`` or ``-1lane`` on a target, picks the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``mcp``
+     - ``mcp_1200``
+     - ``mcp_1lane``
+   * - Layout, final netlist and DEF
+     - ``make final``, into ``build/mcp``
+     - ``make final-1200``, into ``build/mcp_1200``
+     - ``make final-1lane``, into ``build/mcp_1lane``
+   * - GDS, LEF, Liberty at SS and FF, netlist, SPEF and both modes' SDC
+     - ``make views``, into ``build/views``
+     - ``make views-1200``, into ``build/mcp_1200/views``
+     - ``make views-1lane``, into ``build/mcp_1lane/views``
+   * - Check of the views against the layout
+     - ``make check-views``
+     - ``make check-views-1200``
+     - ``make check-views-1lane``
+   * - Pins against release 1.0
+     - ``make footprint``
+     - ``make footprint-1200``
+     - not made: its pins are its own
+   * - Committed LEF and Liberty
+     - copy ``mcp.lef``, ``mcp_SS.lib`` and ``mcp_FF.lib`` into ``views/``
+     - copy the same three into ``views/mcp_1200/``
+     - copy the same three into ``views/mcp_1lane/``
+
+``make signoff`` builds all three levels and their views and runs each level's whole sign-off, the own checks, the view check and, for ``mcp`` and the grade, the footprint check, one level after the other.
+
+Release run
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS="-j 8"`` from a clean clone of commit b44aea0, with an empty build folder and an empty home folder, was started for all three levels and had not ended when this page was written.
+
+What is open in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty.
+Outside it, the items of releases 1.0 and 1.1 stand, and the derivative adds these:
+
+* Its global routing ends with 1 track over the router's adjusted capacity on M6, in one cell, and detailed routing is clean.
+* Three mutants survive the locked bench with one lane, 27 of 30 caught against the bar of 26; the verification plan lists them.
+* Within the stretch of its clock and test pins, the pin placer orders ``scan_in[7:4]``, ``rst_n`` and ``scan_en`` otherwise than ``mcp`` does.
+* The equivalence check proves the placed netlist only; the gate-level runs check the stages after it.
 
 Release 1.1
 -----------

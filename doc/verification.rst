@@ -163,6 +163,10 @@ The clock period comes from the grade's design file, so ``make gate-workload-120
 Both grades share the RTL and the testbench, which stays as it is for the 1.2 GHz grade.
 The sign-off of each grade runs every bench run on the RTL at its grade's clock, and the gate-level runs on its own synthesized and routed netlists.
 
+The one-lane derivative runs the same testbench, unchanged, on the RTL with ``MCP_LANES`` defined as 1, which its design file gives the sign-off.
+Every run passes with one lane, the workload at 138.22 cycles a meshlet against the derivative's bound of 140, and ``make gate-workload-1lane`` judges its routed netlist against 140 and gave 138.22 too.
+``make remap-bound``, ``make xstate`` and ``make ones-rtl`` take the level's define, so that they run the one-lane RTL for the derivative.
+
 Misses
 ------
 
@@ -172,6 +176,14 @@ COMMIT bit 0 follows the request and the synchronized acknowledge, so it falls o
 For the same reason a core reset within that time does not always lose the commit, since ``mcp_view_banks`` makes the copy again while it still acknowledges.
 The RTL does this by design, and the three cycles counted only the last crossing, so the specification was corrected.
 Its Commit and Resets sections now give eight ``pclk`` cycles and both outcomes of a core reset after the copy, and the run checks the eight cycles and passes.
+
+The compaction bench of ``make remap-bound`` queued 106 meshlets into arrays sized for 96, so its back-pressure case ran its last ten meshlets with sizes and triangles of zero.
+With two lanes such a meshlet still ended and the case passed; with one lane the bench's stand-in for the fetch never reached the meshlet's last issue and the case hung.
+The arrays now hold 128 meshlets, the case runs all 20 of its meshlets, and the bench passes with two lanes and with one.
+
+The derivative's first routed netlist culled two triangles of the first meshlet in the workload at gate level, in ``make gate-workload-1lane`` and in the sign-off's power run, while its placed netlist, which the equivalence check proves, passed.
+Restitching the scan chains after the clock tree had moved the input of a repair buffer that fed both ``scan_out[0]`` and the lane's logic to another flop.
+The flow was fixed (``runs/one_lane.rst``), and the equivalence check still proves the placed netlist only, so the gate-level runs are what checks the stages after placement.
 
 Not covered
 -----------
@@ -214,3 +226,18 @@ The compare stage loads it in the cycle of d and reads it only two cycles later,
 Together the first two show that the mutant equals the RTL at the ports of ``mcp_cluster_cull``, and so of the block, sequentially from reset.
 At the compare stage's own ports the two differ only when ``d_valid`` is high in two consecutive cycles.
 The sign-off still counts the survivor, since its own search does not decide it.
+
+With one lane the RTL holds other mutation points, and the draw of the derivative's sign-off differs: it catches 27 of 30 drawn over all modules, against the bar of 26, and all 20 in control logic.
+Besides ``hold_plane_enable``, two mutants in the cluster cull's datapath survive, which the two-lane draw does not hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What else was tried
+   * - ``u_compare.d_square[32]`` stuck at 0 (``rtl/mcp_cluster_compare.sv``, line 132)
+     - The cluster cull unit bench of ``make unit``, which the sign-off does not count, catches it: with the register bit held at 0 by hand, meshlet 695 is kept where the model rejects it.
+   * - ``u_lza.tree[2].index[279]`` stuck at 0, in the logic of ``tree[3].index`` (``rtl/mcp_cluster_lza.sv``, line 41)
+     - A hand-written model of it, level 3's node 139 taking 0 for the lower index bits of its upper half, passed the unit bench; whether that model is the sign-off's mutant was not established.
+
+The testbench is locked, so no run was added to it for these two, and they stay survivors of the derivative's draw.

@@ -24,3 +24,8 @@ release 1.0 from a clean clone of 35f5e86 with --release,sign-off,+39.3,0,+7.2,0
 "grade run 7, scan_en tree through inverter pairs, recorded",sign-off,+29.9,0,+11.1,4,0,24529,54.4,speed_1200.rst
 release 1.1 from a clean clone of 0fd884b with --release: mcp,sign-off,+39.3,0,+7.2,0,0,24562,54.4,release_1100.txt
 release 1.1 from a clean clone of 0fd884b with --release: mcp_1200,sign-off,+29.9,0,+11.1,4,0,24529,54.4,release_1100.txt
+"one-lane derivative, first synthesis with LANES = 1",synthesis,-152.6,-9857.8,,,,16699,49.2,one_lane.rst
+"one-lane derivative run 1, first layout on the designed floorplan (routed netlist failed the gate-level workload)",detailed route,+38.9,0,+12.8,1,0,,53.3,one_lane.rst
+"one-lane derivative run 3, restitching fixed, recorded (layout of 5b4118b)",sign-off,+40.8,0,+11.8,1,0,18601,54.1,one_lane.rst
+"one-lane derivative trial, upper arm held to 50% in global placement",global placement,-27.9,-27.9,,,,,,one_lane.rst
+"one-lane derivative trial, target density 50%",global route,+23.6,0,+12.2,1,,,,one_lane.rst
