@@ -283,8 +283,8 @@ The flow stops with an error when one of its own checks fails:
    * - Every timing endpoint is constrained
      - after global placement
 
-``scripts/check_floorplan.tcl`` holds the placed DEF and ``flow/config.mk`` to the targets on this page.
-It checks the settings (50% utilization, signals on M2 to M7, both corners), the outline, a placed utilization of at most 60%, the empty notch, the row pieces, each SRAM's place and orientation, the channels, the pins' edges, stretches and layers, the M9 supply pins, the scan flops, the clock pin against its flops' centroid, the scan enables, and each chain from ``scan_in`` to ``scan_out`` with its clock and length.
+``scripts/check_floorplan.tcl`` holds the placed DEF and ``flow/config.mk``, with the level's variant on top, to the targets on this page.
+It checks the settings (50% utilization, signals on M2 to M7, both corners), the outline, a fixed H where the level sets one, a placed utilization of at most 60%, three SRAMs a lane and IX and VO, the empty notch, the row pieces, each SRAM's place and orientation, the channels, the pins' edges, stretches and layers, the M9 supply pins, the scan flops, the clock pin against its flops' centroid, the scan enables, and each chain from ``scan_in`` to ``scan_out`` with its clock and length.
 It prints a PASS or FAIL line for each and exits with 1 if any failed.
 On a copy of the placed DEF with V3 moved to x = 45 um in R0, it failed ``sram_V3`` and ``channels``, with 11.75 um between V0 and V3.
 
