@@ -378,6 +378,7 @@ The east arm keeps ``mcp``'s screen of 40% during global placement.
 Its compaction and vertex output cells take 1,241 um², 15% of the arm's 8,342 um² beside IX and VO, against 1,701 um² and 14% of 12,016 um² in ``mcp``, so the screen spreads the renumbering network as it does there.
 The cluster cull, half of the cells, fills the upper arm beside the column to 51% of its free area; the view state and fetch sit in the strip below, the input stage along the column, and compaction at the inner corner between IX and the column.
 The lane settled in the south-west corner below the column rather than in the upper arm that the first plan gave it, since the cluster cull fills that arm; timing and routing were met with it there.
+The renumbering network's 1,252 registers (``u_compact.renumber``) land in the east arm under IX, next to the inner corner: mean place (150, 24) um, x from 108 to 183 um and y from 3 to 41 um for the middle 80%, where ``mcp`` has them under IX and VO at (190, 42) um.
 
 .. list-table::
    :header-rows: 1

@@ -183,7 +183,7 @@ Own checks on the same layout
    * - Remap bound
      - worst 5 cycles over 79 meshlets, within 6
    * - ``make check-floorplan-1lane``
-     - 0 failed, ``outline_height`` and ``sram_names`` (5 SRAMs for 1 lane) among the items
+     - 0 failed, ``outline_height`` and ``sram_names`` (5 SRAMs for 1 lane) among the items; told two lanes, the check fails ``sram_names`` on the same DEF
    * - ``make check-views-1lane``
      - PASS: LEF size, 567 pins, notch and 5 SRAM obstructions; 2,752 arcs a corner within 12 ps, largest difference 3.70 ps at SS and 4.44 ps at FF
    * - ``make footprint-1lane``
@@ -202,6 +202,11 @@ Next come the cluster cull's multiplier and sum at +41.5 ps and the rest of the 
 
 Hold at FF, functional mode, data inputs: the worst is +14.9 ps, the renumbering's tail-to-head step in compaction, then ``apb_pwdata`` into the shadow bank at +15.2 ps.
 The worst hold over every endpoint, +11.9 ps, is a shift step between two cluster cull tag registers, which the repair within one clock leaf holds at its 10 ps margin.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit b44aea0 with an empty home folder, while the release run ran beside it: 21 steps passed, 0 failed, in 851 s, the derivative's synthesis, cell counts, placement, equivalence, early sign-off and floorplan check among them.
 
 What failed or was not checked
 ------------------------------
