@@ -164,7 +164,7 @@ One reading review checked the derivative's plan and limits against the specific
      - The limits gain ``signoff/mcp_1lane.limits.toml``, which neither release 1.1's commit nor the tree before the derivative holds, so their lock check fails for ``mcp`` and ``mcp_1200`` in CI and in a release run; and the define that sets the lane count edits ``mcp``'s RTL, so the released levels' netlists must be shown equal again rather than assumed.
      - medium
      - The derivative's first commit brings in the locked limits. All three levels are rebuilt and signed off from the derivative's tree by one ``make signoff`` with the release bars from a clean clone, which shows ``mcp`` and ``mcp_1200`` byte for byte as release 1.1 built them.
-     - The release run of release 1.2, with each level's ``record`` check comparing and its synthesized netlist, final DEF, final netlist and views equal to release 1.1's (``runs/one_lane.rst``)
+     - Release 1.2's release run from a clean clone of ce3b427: SIGNOFF PASS for all three levels with each ``record`` check comparing, and the synthesized netlist, final DEF, final netlist and views of ``mcp`` and ``mcp_1200`` equal to release 1.1's (``runs/release_1_2.txt``)
    * - DL-2
      - The outline goal admits three values of H (178.2, 180.9 and 183.6 um), and the flow sized H from every synthesized netlist, so a later RTL fix adding 301 um² of cells would move H to 183.6 um and the outline, pins and LEF with it, while every check still passed.
      - medium

@@ -7,10 +7,10 @@ A release is named by its commit.
 Release 1.2
 -----------
 
-Release 1.2 is in preparation on commit b44aea0, whose release run from a clean clone is the last step; this section says where it stands.
+Release 1.2 is commit ce3b427.
 
 Release 1.2 adds a third sign-off level, ``mcp_1lane``: the same frozen RTL with one cull lane and five SRAMs, closed at 889 ps at SS in its own, smaller L, for an engine that accepts one 64-vertex, 124-triangle meshlet every 140 cycles.
-``mcp`` and ``mcp_1200`` stay as release 1.1 built them: the define that sets the lane count leaves their synthesized netlists byte for byte as they were, and their final DEF and netlists rebuilt byte for byte in the working tree (``runs/one_lane.rst``).
+``mcp`` and ``mcp_1200`` stay as release 1.1 built them: with the define that sets the lane count in the RTL, the release run rebuilt their synthesized netlists, final DEF and final netlists byte for byte as release 1.1's, and their views as committed.
 The limits now hold the derivative's limits file, so a clean clone of release 1.1's commit fails its lock check, and all three levels are rebuilt and signed off from the release 1.2 tree, each with its ``record`` check comparing against ``runs/signoff.csv``.
 ``runs/one_lane.rst`` records how the derivative was built.
 
@@ -125,7 +125,30 @@ Building each level's views
 Release run
 ~~~~~~~~~~~
 
-``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS="-j 8"`` from a clean clone of commit b44aea0, with an empty build folder and an empty home folder, was started for all three levels and had not ended when this page was written.
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS="-j 8"`` ran from a clean clone of commit ce3b427, with an empty build folder and an empty home folder, and rebuilt all three levels in 113 minutes on 8 threads (``runs/release_1_2.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Own checks, view check, footprint
+     - Netlists and layout
+   * - ``mcp``
+     - SIGNOFF PASS, 31 passed, record 17 of 17, faults 10 of 10
+     - pass, pass, pass
+     - synthesized netlist, final DEF and final netlist as release 1.1's, byte for byte
+   * - ``mcp_1200``
+     - SIGNOFF PASS, 31 passed, record 17 of 17, faults 11 of 11
+     - pass, pass, pass
+     - synthesized netlist, final DEF and final netlist as release 1.1's, byte for byte
+   * - ``mcp_1lane``
+     - SIGNOFF PASS, 31 passed, record 17 of 17, faults 11 of 11, goals 3 of 3
+     - pass, pass, not made
+     - the figures of its recorded run, 138.22 cycles a meshlet and a bounding box of 45,815 um² among them
+
+For every level, the LEF and the Liberty models at SS and FF that the run wrote equal the committed views byte for byte.
+On the derivative's routed netlist from the same run, ``make gate-workload-1lane`` passed with 138.22 cycles a meshlet against the bound of 140.
 
 What is open in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -203,6 +203,13 @@ Next come the cluster cull's multiplier and sum at +41.5 ps and the rest of the 
 Hold at FF, functional mode, data inputs: the worst is +14.9 ps, the renumbering's tail-to-head step in compaction, then ``apb_pwdata`` into the shadow bank at +15.2 ps.
 The worst hold over every endpoint, +11.9 ps, is a shift step between two cluster cull tag registers, which the repair within one clock leaf holds at its 10 ps margin.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit ce3b427, with an empty build folder and an empty home folder, rebuilt the derivative after ``mcp`` and ``mcp_1200`` and ended in SIGNOFF PASS with 31 checks passed, its record check comparing 17 of 17 figures with run 3's, its goals 3 of 3 and its faults 11 of 11 (``runs/release_1_2.txt``).
+The own checks and the view check passed on the rebuilt layout, and its LEF and Liberty models equal ``views/mcp_1lane/`` byte for byte.
+``make gate-workload-1lane`` on the rebuilt routed netlist read 138.22 cycles a meshlet against the bound of 140.
+
 CI
 --
 

@@ -29,3 +29,6 @@ release 1.1 from a clean clone of 0fd884b with --release: mcp_1200,sign-off,+29.
 "one-lane derivative run 3, restitching fixed, recorded (layout of 5b4118b)",sign-off,+40.8,0,+11.8,1,0,18601,54.1,one_lane.rst
 "one-lane derivative trial, upper arm held to 50% in global placement",global placement,-27.9,-27.9,,,,,,one_lane.rst
 "one-lane derivative trial, target density 50%",global route,+23.6,0,+12.2,1,,,,one_lane.rst
+release 1.2 from a clean clone of ce3b427 with --release: mcp,sign-off,+39.3,0,+7.2,0,0,24562,54.4,release_1_2.txt
+release 1.2 from a clean clone of ce3b427 with --release: mcp_1200,sign-off,+29.9,0,+11.1,4,0,24529,54.4,release_1_2.txt
+release 1.2 from a clean clone of ce3b427 with --release: mcp_1lane,sign-off,+40.8,0,+11.8,1,0,18601,54.1,release_1_2.txt
