@@ -157,7 +157,7 @@ What is open in release 1.2
 Outside it, the items of releases 1.0 and 1.1 stand, and the derivative adds these:
 
 * Its global routing ends with 1 track over the router's adjusted capacity on M6, in one cell, and detailed routing is clean.
-* Three mutants survive the locked bench with one lane, 27 of 30 caught against the bar of 26; the verification plan lists them.
+* Three mutants survive the locked bench with one lane, 27 of 30 caught against the bar of 26. After the release run, ``make equivalent`` proves one of them, ``u_lza.tree[2].index[279]`` stuck at 0, equal at the cluster cull's ports, as it does ``hold_plane_enable``; the verification plan lists all three.
 * Within the stretch of its clock and test pins, the pin placer orders ``scan_in[7:4]``, ``rst_n`` and ``scan_en`` otherwise than ``mcp`` does.
 * The equivalence check proves the placed netlist only; the gate-level runs check the stages after it.
 

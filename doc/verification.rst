@@ -237,7 +237,43 @@ Besides ``hold_plane_enable``, two mutants in the cluster cull's datapath surviv
      - What else was tried
    * - ``u_compare.d_square[32]`` stuck at 0 (``rtl/mcp_cluster_compare.sv``, line 132)
      - The cluster cull unit bench of ``make unit``, which the sign-off does not count, catches it: with the register bit held at 0 by hand, meshlet 695 is kept where the model rejects it.
-   * - ``u_lza.tree[2].index[279]`` stuck at 0, in the logic of ``tree[3].index`` (``rtl/mcp_cluster_lza.sv``, line 41)
-     - A hand-written model of it, level 3's node 139 taking 0 for the lower index bits of its upper half, passed the unit bench; whether that model is the sign-off's mutant was not established.
+   * - ``u_lza.tree[2].index[279]`` stuck at 0, pin A bit 1 of the multiplexer of ``tree[3].index`` (``rtl/mcp_cluster_lza.sv``, line 41)
+     - Proved equal at the cluster cull unit's ports by ``make equivalent``, as the table below shows.
 
-The testbench is locked, so no run was added to it for these two, and they stay survivors of the derivative's draw.
+The level-2 index is one 512-bit vector with entry 0 at the top, so bit 279 is bit 1 of entry 116, and the multiplexer is level 3's node 58, which covers field bits 464 to 471.
+The stuck bit is the mark of field bits 466 and 467, so a highest mark there reads two places low.
+A d product starts at field bit 396 at most and is 48 bits wide, so a d pass never marks bit 466 or 467.
+An s pass can, with s near 2^168, and the original then rounds s to infinity, while the mutant rounds it to infinity or to zero.
+The compare stage takes no cone decision from an s that is infinite or zero, so the result is the same.
+The tasks of ``tests/equivalent/lza_tree_index.sby`` prove these steps on the RTL, with the mutant made by Yosys's ``mutate`` at the sign-off's pin and bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - What it proves
+     - Result
+   * - ``bound``
+     - From reset, ``mcp_cluster_cull`` raises no d pass in its first four cycles, follows each d pass with its s pass unless reset intervenes, and never anticipates field bit 466 or 467 in a d pass. The unit's own structure check also shows that the anticipated position reaches no output but ``result_reject``, through the normalize, round and compare stages alone.
+     - Pass, by k-induction
+   * - ``reach``
+     - The same position check on the s pass
+     - Fails, as it must, on an s of about 2^168.6, whose leading one lies at field bit 466
+   * - ``chain``
+     - The anticipation, normalize and round stages and their mutant copy round alike, or both give infinity or zero when the position was 466 or 467
+     - Pass
+   * - ``chain_control``
+     - The same with the pin stuck on the node of field bits 296 to 303, which the cluster cull unit bench catches
+     - Fails, as it must
+   * - ``masking``
+     - Two compare stages, the second given the mutant's values only outside a d pass and only when both are infinite or zero, give the same results
+     - Pass, by k-induction
+   * - ``masking_control``
+     - The same with a d pass allowed to differ
+     - Fails, as it must
+
+In ``masking`` each product of the multipliers is a free value, equal in both copies for equal operands, because the proof did not finish with the multipliers in place.
+Whole-unit miters of the mutant did not finish within 15 minutes, so the proof is made in these three steps, which join because the rest of the unit does not read the anticipated position.
+Like ``hold_plane_enable``, the proof assumes that both copies start in one state with reset asserted at the first edge, and the sign-off still counts the mutant as a survivor, since its own search does not decide it.
+
+The testbench is locked, so no run was added to it for ``d_square[32]``, and it stays a survivor of the derivative's draw.

@@ -219,7 +219,7 @@ What failed or was not checked
 ------------------------------
 
 * The first routed netlist was functionally wrong (run 1), and no check before the gate-level runs saw it: the equivalence check proves only the placed netlist, and on the routed netlist it ended without a proof, also with the clock tree taken out. The gate-level workload run and the sign-off's gate-level runs on the final netlist stand in for it; they passed on run 3.
-* Three mutants survive the locked bench with one lane, where the bar is 26 of 30: ``hold_plane_enable`` inverted (proved equal at the cluster cull's ports, as with two lanes), and two that the two-lane draw did not hold, ``u_lza.tree[2].index[279]`` stuck at 0 and ``u_compare.d_square[32]`` stuck at 0. The bench is locked, so no better test was added to it; both are listed in the verification plan.
+* Three mutants survive the locked bench with one lane, where the bar is 26 of 30: ``hold_plane_enable`` inverted (proved equal at the cluster cull's ports, as with two lanes), and two that the two-lane draw did not hold, ``u_lza.tree[2].index[279]`` stuck at 0 and ``u_compare.d_square[32]`` stuck at 0. The bench is locked, so no better test was added to it. The cluster cull unit bench catches ``d_square[32]``, and ``make equivalent`` proves ``tree[2].index[279]`` equal at the cluster cull's ports, since it reads a highest mark at field bit 466 or 467 two places low, which only an s pass near 2^168 reaches, and such an s rounds to infinity or zero in either copy and decides nothing; the verification plan gives the proof's steps.
 * Global routing ends with 1 track over the router's adjusted capacity on M6, in one cell, with free tracks around it, and detailed routing is clean. Two trials moved it or cost setup, and it was left.
 * Within the stretch of the clock and test pins, the pin placer put ``scan_in[7:4]`` beside ``scan_in[3:0]`` and ``rst_n`` before ``scan_en``, where ``mcp`` has ``scan_in[7:4]`` at the stretch's east end; the interface groups keep ``mcp``'s edges and order.
 * The SRAM's views are typical and abstract only, so its timing, power and drop are estimates, as for the other levels.
