@@ -214,6 +214,7 @@ CI
 --
 
 ``.ci/run`` on a clean clone of commit b44aea0 with an empty home folder, while the release run ran beside it: 21 steps passed, 0 failed, in 851 s, the derivative's synthesis, cell counts, placement, equivalence, early sign-off and floorplan check among them.
+On a clean clone of commit f89d15d, after the release run and with the anticipation mutant's proof added to ``make equivalent``, 21 steps passed, 0 failed, in 1,228 s.
 
 What failed or was not checked
 ------------------------------
