@@ -11,7 +11,6 @@ GRADE_LANES = 2
 GRADE_PERIOD = $(GRADE)
 GRADE_DEFINES =
 GRADE_RATE_LIMIT = 80
-GRADE_FOOTPRINT = 1
 ifeq ($(GRADE),mcp)
 GRADE_DESIGN = design.json
 GRADE_WORK = build
@@ -19,7 +18,6 @@ SYNTH_DIR = build/mcp
 LAYOUT_WORK = $(CURDIR)/build/flow
 LAYOUT_VARIANT = base
 LAYOUT_VARIANT_CONFIG =
-LAYOUT_VARIANT_INPUTS =
 GRADE_SUFFIX =
 else ifeq ($(GRADE),mcp_1200)
 GRADE_DESIGN = design_1200.json
@@ -28,7 +26,6 @@ SYNTH_DIR = build/mcp_1200
 LAYOUT_WORK = $(CURDIR)/build/flow_1200
 LAYOUT_VARIANT = 1200
 LAYOUT_VARIANT_CONFIG = flow/variant_1200.mk
-LAYOUT_VARIANT_INPUTS = views/mcp.lef
 GRADE_SUFFIX = _1200
 else ifeq ($(GRADE),mcp_1lane)
 GRADE_DESIGN = design_1lane.json
@@ -37,13 +34,11 @@ SYNTH_DIR = build/mcp_1lane
 LAYOUT_WORK = $(CURDIR)/build/flow_1lane
 LAYOUT_VARIANT = 1lane
 LAYOUT_VARIANT_CONFIG = flow/variant_1lane.mk
-LAYOUT_VARIANT_INPUTS =
 GRADE_SUFFIX = _1lane
 GRADE_LANES = 1
 GRADE_PERIOD = mcp
 GRADE_DEFINES = +define+MCP_LANES=1
 GRADE_RATE_LIMIT = 140
-GRADE_FOOTPRINT = 0
 else
 $(error GRADE is one of $(GRADES), not $(GRADE))
 endif

@@ -33,7 +33,11 @@ export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(LAYOUT_DIR)/tapcell.tcl
 export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
-export POST_PDN_TCL = $(LAYOUT_DIR)/pins.tcl
+
+# Pins
+# Every level keeps its release 1.2 footprint, so its signal pins are placed as that abstract has them.
+export POST_PDN_TCL = $(LAYOUT_DIR)/pin_footprint.tcl
+export PIN_FOOTPRINT = $(PROJECT_DIR)/views/release_1_2/mcp.lef
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -47,6 +51,10 @@ export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/east_arm.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place.tcl
+
+# Spare cells
+# The plan gives each cluster's place and contents. Clusters are added after global placement and fixed after detailed placement.
+export SPARE_PLAN = $(LAYOUT_DIR)/spares_mcp.txt
 
 # Scan enable tree
 # Root, one buffer a chain, middle and leaf buffers, each driving at most SCAN_ENABLE_FANOUT.
@@ -81,3 +89,8 @@ export SCAN_HOLD_SLACK_MARGIN = 10
 # Global route
 # Placement keeps the platform's adjustments, and routing takes its own from this hook.
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route.tcl
+
+# Steps between clock leaves
+# A step between two clock gates' branches can lose over 18 ps of hold from the estimate after the tree to sign-off, since only the routed clock wires show their skew.
+# Every level repairs those steps again after global routing.
+export ROUTE_LEAF_STEPS = 1

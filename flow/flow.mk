@@ -19,8 +19,9 @@ LAYOUT_CONFIG = DESIGN_CONFIG=$(LAYOUT_DESIGN_CONFIG) WORK_HOME=$(LAYOUT_WORK) F
 # Inputs of each stage
 # A grade's variant file, and the files that it reads, count for that grade alone.
 LAYOUT_LATER_FILES = flow/flow.mk flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl flow/scan_steps.tcl flow/global_route.tcl flow/picture.tcl
-LAYOUT_VARIANT_FILES = $(wildcard flow/variant_*.mk)
-LAYOUT_PLACE_FILES = $(filter-out $(LAYOUT_LATER_FILES) $(LAYOUT_VARIANT_FILES),$(wildcard flow/*)) $(LAYOUT_VARIANT_CONFIG) $(LAYOUT_VARIANT_INPUTS)
+LAYOUT_VARIANT_FILES = $(wildcard flow/variant_*.mk) $(wildcard flow/spares_*.txt)
+LAYOUT_LEVEL_FILES = flow/spares_$(GRADE).txt views/release_1_2/$(GRADE).lef
+LAYOUT_PLACE_FILES = $(filter-out $(LAYOUT_LATER_FILES) $(LAYOUT_VARIANT_FILES),$(wildcard flow/*)) $(LAYOUT_VARIANT_CONFIG) $(LAYOUT_LEVEL_FILES)
 LAYOUT_CTS_FILES = flow/config.mk $(LAYOUT_VARIANT_CONFIG) flow/layer_rc.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl flow/scan_steps.tcl
 LAYOUT_ROUTE_FILES = flow/config.mk $(LAYOUT_VARIANT_CONFIG) flow/layer_rc.tcl flow/scan_steps.tcl flow/global_route.tcl
 
@@ -94,3 +95,21 @@ route-picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(LAYOUT_RESULTS)/6_final.png WIRES=1 \
 	    openroad -no_init -exit flow/picture.tcl
 	convert $(LAYOUT_RESULTS)/6_final.png -resize 50% -colors 64 runs/route$(GRADE_SUFFIX).png
+
+# Spare cluster plan
+# The plan is written once from the level's placed DEF of release 1.2, which has no spares, and is an input of placement from then on.
+# The three APB clusters hold 48 gates, half as many again as the 28 that a metal-only ID register on the read path takes by the trial synthesis.
+SPARE_APB_CONTENTS = OR2x2_ASAP7_75t_L:7 AND2x2_ASAP7_75t_L:4 NAND2xp5_ASAP7_75t_L:1 NOR2xp33_ASAP7_75t_L:1 INVx2_ASAP7_75t_L:3 TIEHIx1_ASAP7_75t_L:1 TIELOx1_ASAP7_75t_L:1
+SPARE_APB_CLUSTERS = 3
+SPARE_PLAN_DEF ?= $(LAYOUT_PLACED_DEF)
+
+.PHONY: spare-plan spare-picture
+
+spare-plan:
+	python3 scripts/spare_plan.py $(SPARE_PLAN_DEF) $(GRADE) --apb "$(SPARE_APB_CONTENTS)" --apb-clusters $(SPARE_APB_CLUSTERS) > flow/spares_$(GRADE).txt.part
+	mv flow/spares_$(GRADE).txt.part flow/spares_$(GRADE).txt
+
+# Draw the spare clusters over the routed design
+spare-picture: $(FINAL_DEF) scripts/spare_map.py
+	python3 scripts/spare_map.py $(FINAL_DEF) $(LAYOUT_RESULTS)/6_final_spares.ppm
+	convert $(LAYOUT_RESULTS)/6_final_spares.ppm -colors 64 runs/spares$(GRADE_SUFFIX).png

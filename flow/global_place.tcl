@@ -8,6 +8,10 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Add the spare clusters
+# Their flops join the chains and the scan enable tree below.
+source $::env(LAYOUT_DIR)/spares.tcl
+
 # Stitch the scan chains
 source $::env(LAYOUT_DIR)/scan_stitch.tcl
 
@@ -15,15 +19,19 @@ source $::env(LAYOUT_DIR)/scan_stitch.tcl
 source $::env(LAYOUT_DIR)/scan_enable.tcl
 
 # Move clk to its flops' centroid
-# A grade that keeps release 1.0's footprint leaves clk where that footprint has it.
+# A level that keeps a reference footprint leaves clk where the reference has it. Spare flops never move it.
 if {[info exists ::env(PIN_FOOTPRINT)]} {
   puts "global place: clk pin kept where [file tail $::env(PIN_FOOTPRINT)] has it"
 } else {
   set centroid_x 0.0
+  set logic_flops 0
   foreach flop $core_flops {
-    set centroid_x [expr {$centroid_x + [lindex $flop 1]}]
+    if {![string match spare_* [[lindex $flop 0] getName]]} {
+      set centroid_x [expr {$centroid_x + [lindex $flop 1]}]
+      incr logic_flops
+    }
   }
-  set centroid_x [expr {$centroid_x / [llength $core_flops] / $dbu}]
+  set centroid_x [expr {$centroid_x / $logic_flops / $dbu}]
   place_pin -pin_name clk -layer M5 -location [list $centroid_x 0] -force_to_die_boundary
   puts [format "global place: clk pin moved to x %.2f um" $centroid_x]
 }

@@ -71,10 +71,10 @@ def main():
     failed = []
     outline_problems = []
     if built_name != reference_name:
-        outline_problems.append(f"macro {built_name}, release 1.0 has {reference_name}")
+        outline_problems.append(f"macro {built_name}, the reference has {reference_name}")
     for key, value in reference_outline.items():
         if built_outline[key] != value:
-            outline_problems.append(f"{key} {built_outline[key]}, release 1.0 has {value}")
+            outline_problems.append(f"{key} {built_outline[key]}, the reference has {value}")
     for problem in outline_problems:
         say(problem)
     say(f"outline {reference_outline['SIZE']}: {'differs' if outline_problems else 'same'}")
@@ -87,9 +87,9 @@ def main():
         if name not in built_pins:
             pin_problems.append(f"pin {name} is missing")
         elif name not in reference_pins:
-            pin_problems.append(f"pin {name} is not in release 1.0")
+            pin_problems.append(f"pin {name} is not in the reference")
         elif built_pins[name][0] != reference_pins[name][0]:
-            pin_problems.append(f"pin {name}: {built_pins[name][0]}, release 1.0 has {reference_pins[name][0]}")
+            pin_problems.append(f"pin {name}: {built_pins[name][0]}, the reference has {reference_pins[name][0]}")
         elif built_pins[name][1] != reference_pins[name][1]:
             moved = sorted(set(built_pins[name][1]) ^ set(reference_pins[name][1]))
             pin_problems.append(f"pin {name}: shapes differ, for example {moved[0]}")

@@ -36,14 +36,9 @@ check-views: $(FUNC_SDC)
 	python3 scripts/check_views.py --views $(VIEW_DIR) --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
 	    --spef $(VIEW_SPEF) --sdc $(FUNC_SDC) --signoff $(SIGNOFF_CONFIG) --work $(VIEW_CHECK_DIR)
 
-# Footprint against release 1.0
-# The speed grade's abstract must keep release 1.0's outline and every pin where release 1.0 has it.
-# The one-lane derivative has an outline and pins of its own, and no footprint to keep.
-FOOTPRINT_REFERENCE = views/mcp.lef
+# Footprint against release 1.2
+# Every level's abstract must keep the outline and every pin of the level's release 1.2 abstract, a committed copy that no build writes.
+FOOTPRINT_REFERENCE = views/release_1_2/$(GRADE).lef
 
 footprint:
-ifeq ($(GRADE_FOOTPRINT),1)
 	python3 scripts/footprint.py $(FOOTPRINT_REFERENCE) $(VIEW_DIR)/mcp.lef
-else
-	@echo "footprint: not made for $(GRADE), whose outline and pins are its own and keep no other level's footprint"
-endif
