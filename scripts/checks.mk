@@ -1,7 +1,7 @@
 # Own checks
 
 CHECKS_DIR = $(GRADE_WORK)/checks
-CHECKS = xstate slvt-share port-skew scan-shift remap-bound
+CHECKS = xstate slvt-share port-skew scan-shift remap-bound spares
 CHECK_RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("$(GRADE_DESIGN)"))["files"])')
 CHECK_MODELS = sim/ICGx1_ASAP7_75t_L.sv sim/fakeram7_64x256.sv
 CHECK_CELLS = $(CHECKS_DIR)/cells.v
@@ -15,6 +15,8 @@ PORT_SKEW_DEF ?= $(FINAL_DEF)
 PORT_SKEW_SDC ?= $(FUNC_SDC)
 PORT_SKEW_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 SCAN_NETLIST ?= $(FINAL_NETLIST)
+SPARE_DEF ?= $(FINAL_DEF)
+SPARE_NETLIST ?= $(FINAL_NETLIST)
 
 .PHONY: checks $(CHECKS) xstate-rtl xstate-netlist
 
@@ -63,3 +65,8 @@ scan-shift: $(SCAN_NETLIST) $(CHECK_CELLS)
 remap-bound:
 	$(SIMULATE) $(CHECKS_DIR)/remap_bound compact_tb "BENCH PASS" $(GRADE_DEFINES) $(CHECK_RTL_FILES) sim/ICGx1_ASAP7_75t_L.sv tests/unit/compact_tb.sv
 	python3 scripts/remap_bound.py $(CHECKS_DIR)/remap_bound/sim.log --limit 6
+
+# Spare clusters of the routed block against the level's plan
+# It reads the files as they stand and builds nothing, so that a fault planted in them is judged as planted.
+spares:
+	python3 scripts/spares.py --plan flow/spares_$(GRADE).txt --def $(SPARE_DEF) --netlist $(SPARE_NETLIST)

@@ -142,6 +142,29 @@ command = "make check-views"
 says = "rst_n setup rise to clk: model"
 needs = ["build/views/mcp.lef", "build/views/mcp_SS.lib", "build/views/mcp_FF.lib", "build/views/mcp_final.v", "build/mcp/final.def", "build/mcp/final.v", "build/mcp/synth.v", "build/flow/results/asap7/mcp/base/6_final.spef"]
 
+# Faults of the spare check
+[[fault]]
+name = "spare_cluster_removed"
+build = "python3 tests/faults/remove_spare_cluster.py build/mcp/final.def c050"
+command = "make spares"
+says = "cluster c050: missing"
+needs = ["build/mcp/final.def", "build/mcp/final.v"]
+
+[[fault]]
+name = "spare_input_on_logic"
+build = "python3 tests/faults/spare_input_on_logic.py build/mcp/final.v"
+command = "make spares"
+says = "not on a tie cell"
+needs = ["build/mcp/final.def", "build/mcp/final.v"]
+
+# Fault of the footprint check
+[[fault]]
+name = "moved_footprint_pin"
+build = '''python3 -c "import pathlib; p = pathlib.Path('build/views/mcp.lef'); t = p.read_text(); j = t.index(' RECT ', t.index('PIN vtx_data[0]')) + 1; k = t.index(';', j); x = t[j:k].split(); x[1:4:2] = [f'{float(v) + 0.2:g}' for v in x[1:4:2]]; p.write_text(t[:j] + ' '.join(x) + ' ' + t[k:])"'''
+command = "make footprint"
+says = "footprint: FAIL (pins)"
+needs = ["build/views/mcp.lef"]
+
 # Hand-off views, committed as generated files
 [[rebuilt]]
 committed = "views/mcp.lef"

@@ -151,6 +151,21 @@ command = "make GRADE=mcp_1200 footprint"
 says = "footprint: FAIL (pins)"
 needs = ["build/mcp_1200/views/mcp.lef"]
 
+# Faults of the spare check
+[[fault]]
+name = "spare_cluster_removed"
+build = "python3 tests/faults/remove_spare_cluster.py build/mcp_1200/final.def c050"
+command = "make GRADE=mcp_1200 spares"
+says = "cluster c050: missing"
+needs = ["build/mcp_1200/final.def", "build/mcp_1200/final.v"]
+
+[[fault]]
+name = "spare_input_on_logic"
+build = "python3 tests/faults/spare_input_on_logic.py build/mcp_1200/final.v"
+command = "make GRADE=mcp_1200 spares"
+says = "not on a tie cell"
+needs = ["build/mcp_1200/final.def", "build/mcp_1200/final.v"]
+
 # Hand-off views, committed as generated files
 [[rebuilt]]
 committed = "views/mcp_1200/mcp.lef"

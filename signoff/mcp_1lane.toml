@@ -151,6 +151,29 @@ command = "make GRADE=mcp_1lane check-views"
 says = "rst_n setup rise to clk: model"
 needs = ["build/mcp_1lane/views/mcp.lef", "build/mcp_1lane/views/mcp_SS.lib", "build/mcp_1lane/views/mcp_FF.lib", "build/mcp_1lane/views/mcp_final.v", "build/mcp_1lane/final.def", "build/mcp_1lane/final.v", "build/mcp_1lane/synth.v", "build/flow_1lane/results/asap7/mcp/1lane/6_final.spef"]
 
+# Faults of the spare check
+[[fault]]
+name = "spare_cluster_removed"
+build = "python3 tests/faults/remove_spare_cluster.py build/mcp_1lane/final.def c050"
+command = "make GRADE=mcp_1lane spares"
+says = "cluster c050: missing"
+needs = ["build/mcp_1lane/final.def", "build/mcp_1lane/final.v"]
+
+[[fault]]
+name = "spare_input_on_logic"
+build = "python3 tests/faults/spare_input_on_logic.py build/mcp_1lane/final.v"
+command = "make GRADE=mcp_1lane spares"
+says = "not on a tie cell"
+needs = ["build/mcp_1lane/final.def", "build/mcp_1lane/final.v"]
+
+# Fault of the footprint check
+[[fault]]
+name = "moved_footprint_pin"
+build = '''python3 -c "import pathlib; p = pathlib.Path('build/mcp_1lane/views/mcp.lef'); t = p.read_text(); j = t.index(' RECT ', t.index('PIN vtx_data[0]')) + 1; k = t.index(';', j); x = t[j:k].split(); x[1:4:2] = [f'{float(v) + 0.2:g}' for v in x[1:4:2]]; p.write_text(t[:j] + ' '.join(x) + ' ' + t[k:])"'''
+command = "make GRADE=mcp_1lane footprint"
+says = "footprint: FAIL (pins)"
+needs = ["build/mcp_1lane/views/mcp.lef"]
+
 # Hand-off views, committed as generated files
 [[rebuilt]]
 committed = "views/mcp_1lane/mcp.lef"
