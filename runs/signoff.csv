@@ -1,19 +1,19 @@
 name,figure,value
 mcp,bench_cycles,3349
 mcp,bench_cycles_per_meshlet,76.81
-mcp,cell_area_um2,12113
+mcp,cell_area_um2,12367.8
 mcp,core_area_um2,60511.4
 mcp,die_area_um2,60511.4
 mcp,excepted_endpoints,7700
 mcp,exceptions,16
-mcp,hold_slack_ns,0.007205
+mcp,hold_slack_ns,0.010402
 mcp,max_delays_ns,0.889
 mcp,period_ns,0.889
-mcp,power_mw,76.9796
-mcp,setup_slack_ns,0.039257
+mcp,power_mw,78.3992
+mcp,setup_slack_ns,0.043523
 mcp,synth_cells,69289
-mcp,timed_endpoints,64146
-mcp,wire_length_um,722417
+mcp,timed_endpoints,64344
+mcp,wire_length_um,732045
 mcp_1200,bench_cycles,3374
 mcp_1200,bench_cycles_per_meshlet,76.81
 mcp_1200,cell_area_um2,12080.3
