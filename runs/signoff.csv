@@ -16,19 +16,19 @@ mcp,timed_endpoints,64344
 mcp,wire_length_um,732045
 mcp_1200,bench_cycles,3374
 mcp_1200,bench_cycles_per_meshlet,76.81
-mcp_1200,cell_area_um2,12080.3
+mcp_1200,cell_area_um2,12381
 mcp_1200,core_area_um2,60511.4
 mcp_1200,die_area_um2,60511.4
 mcp_1200,excepted_endpoints,7700
 mcp_1200,exceptions,16
-mcp_1200,hold_slack_ns,0.011115
+mcp_1200,hold_slack_ns,0.011026
 mcp_1200,max_delays_ns,0.833
 mcp_1200,period_ns,0.833
-mcp_1200,power_mw,82.1275
-mcp_1200,setup_slack_ns,0.02987
+mcp_1200,power_mw,82.8478
+mcp_1200,setup_slack_ns,0.031434
 mcp_1200,synth_cells,68949
-mcp_1200,timed_endpoints,64146
-mcp_1200,wire_length_um,727305
+mcp_1200,timed_endpoints,64344
+mcp_1200,wire_length_um,734464
 mcp_1lane,bench_cycles,5332
 mcp_1lane,bench_cycles_per_meshlet,138.22
 mcp_1lane,cell_area_um2,10820.6
