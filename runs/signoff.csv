@@ -31,16 +31,16 @@ mcp_1200,timed_endpoints,64344
 mcp_1200,wire_length_um,734464
 mcp_1lane,bench_cycles,5332
 mcp_1lane,bench_cycles_per_meshlet,138.22
-mcp_1lane,cell_area_um2,10820.6
+mcp_1lane,cell_area_um2,10928
 mcp_1lane,core_area_um2,45814.7
 mcp_1lane,die_area_um2,45814.7
 mcp_1lane,excepted_endpoints,7700
 mcp_1lane,exceptions,16
-mcp_1lane,hold_slack_ns,0.011758
+mcp_1lane,hold_slack_ns,0.011419
 mcp_1lane,max_delays_ns,0.889
 mcp_1lane,period_ns,0.889
-mcp_1lane,power_mw,50.8071
-mcp_1lane,setup_slack_ns,0.040839
+mcp_1lane,power_mw,50.9804
+mcp_1lane,setup_slack_ns,0.03302
 mcp_1lane,synth_cells,61973
-mcp_1lane,timed_endpoints,56896
-mcp_1lane,wire_length_um,581383
+mcp_1lane,timed_endpoints,57046
+mcp_1lane,wire_length_um,580524
