@@ -175,3 +175,38 @@ One reading review checked the derivative's plan and limits against the specific
      - medium
      - The derivative's work target is the 2.0% share, stated with its figure in the run record and the integration notes and listed where it is missed; the locked limit stays at the specification's 3%.
      - The derivative's ``ir`` figure against 2.0% in ``runs/one_lane.rst``
+
+Review of the spare-cell plan
+-----------------------------
+
+One reading review checked the plan for spare cells in every level's base (release 1.3), and for the first metal-only change after it, against the specification and the released implementation before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - The flow placed ``clk`` at the mean x of the ``clk`` scan flops after global placement. About 55 spare flops on a grid whose mean x lies near 133 um would move it by 0.07 to 0.12 um, two to three M5 tracks, and since release 1.3 commits every level's views again, a footprint check against the committed ``views/mcp.lef`` would compare with the moved pin and pass.
+     - high
+     - Every level places its signal pins, ``clk`` among them, from its own release 1.2 abstract, kept in ``views/release_1_2/`` as a copy that no build writes, and spare flops are left out of the centroid wherever it is still computed. ``make footprint`` compares each level's new abstract with that copy and runs for all three levels.
+     - ``make footprint`` on the three rebuilt abstracts, 567 pins each with no difference, and its moved-pin fault in each level's configuration (``runs/spares.rst``)
+   * - SP-2
+     - The locked testbench's APB run and the generated register cases read 0x004 and expect ``apb_pslverr``. An ID register there would return data with no error, so the bench, gate-level and mutant runs of every level after the change would fail.
+     - high
+     - The ID register takes 0x0F8, which neither list touches, and its own test is a patch on a copy of the bench in the change that adds it.
+     - The metal-only change's bench run of the patched copy, and the locked bench passing unchanged on every changed level; not run in release 1.3, which adds no register
+   * - SP-3
+     - The spare check first asked that every spare input be tied and no spare output loaded. A spare flop in a chain takes SI, SE and CK from the design and drives the next SI, so the check would fail every spare flop.
+     - medium
+     - The tie and load rules apply to spare gates and tie cells. A spare flop must have D on a tie cell and drive only scan inputs, its hold buffers or ``scan_out``.
+     - ``make spares`` on every level, and its two faults in each level's configuration (a cluster removed from the DEF, a spare input moved onto a logic net)
+   * - SP-4
+     - On a 25 um grid the centre of a square is already 25 um from its corners, and grid points inside an SRAM leave cells up to 28 um away. About 55 clusters left up to 32 um at the south edge, and about 45 in ``mcp_1lane`` up to 33 um.
+     - medium
+     - The plan lays a 20 um grid, moves points that fall on an SRAM to its edge, and adds clusters where a point of the rows is still more than 22 um from one, which leaves room for legalization. The bound stays 25 um.
+     - The largest distance that ``make spares`` gives for each level (``runs/spares.rst``)

@@ -138,8 +138,9 @@ Pins
      - x from 0.4 H to 1.4 H − 0.4 H
      - M5, M7
 
-The pin placer puts each port within its stretch after the power grid is built, so that it keeps clear of the straps.
-After the first global placement the flow moves ``clk`` along the south edge to the mean x of the core clock's flops, 110.6 um in the layout below.
+The pin placer put each port within its stretch after the power grid was built, so that it keeps clear of the straps, and release 1.0's flow then moved ``clk`` along the south edge to the mean x of the core clock's flops, 110.6 um in the layout below.
+From release 1.3 on, every level places each signal pin as its release 1.2 abstract has it, from a copy in ``views/release_1_2/`` that no build writes (``flow/pin_footprint.tcl``), so that the spare flops and any later netlist leave the pins and ``clk`` in place.
+Where the flow still computes the centroid of ``clk``'s flops, it leaves the spare flops out.
 
 Power grid
 ----------
@@ -208,6 +209,49 @@ Global placement is timing and routability driven, at a target density of 55%.
 During global placement a partial blockage holds the east arm to 40%, so that the renumbering network at the inner corner spreads into the arm's free area rather than packing against the notch.
 Detailed placement refuses the fixed taps under such a blockage, so the flow lifts it as soon as global placement ends.
 
+Spare cells
+-----------
+
+Every level holds spare clusters in its base, so that a later logic fix can be made in the metal and via layers alone.
+A grid cluster holds 2 INVx2, 1 BUFx2, 2 NAND2xp5, 2 NOR2xp33, 1 AND2x2, 2 OR2x2, 1 AO22x1, 1 OAI21xp5, 1 XOR2xp5, one ``SDFHx1`` scan flop, and one TIEHIx1 and one TIELOx1, all LVT, 16 cells and about 1.5 um² a cluster.
+Three APB clusters on the read path hold 7 OR2x2, 4 AND2x2, 1 NAND2xp5, 1 NOR2xp33, 3 INVx2 and a tie cell of each kind each.
+
+The plan of each level (``flow/spares_mcp.txt``, ``flow/spares_mcp_1200.txt``, ``flow/spares_mcp_1lane.txt``) was written by ``scripts/spare_plan.py`` from the level's release 1.2 placement, which has the same rows and SRAMs, and is an input of placement from then on.
+It lays a 20 um grid at x and y = 10 um + 20 um k over the rows, and keeps every point that lies on a row 3 um or more from the row's end, outside a keep-out of 2 um around each SRAM and 6 um beyond its pin edge.
+A point that falls inside a keep-out moves to the nearest edge of it, and is dropped within 10 um of a point already kept.
+The generator then adds a cluster wherever a point of the rows still lies more than 22 um (Manhattan) from the nearest cluster, which leaves 3 um of the 25 um bound for legalization and the cells' own size.
+The notch, the closed gaps between stacked copies and the SRAM keep-outs have no row, so they get no cluster.
+The APB clusters stand on cells of the read path, the drivers of ``apb_prdata`` and ``apb_pslverr`` and the cells one level before them, spread along their x order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid points on rows
+     - Moved to an SRAM edge
+     - Added where a point lay more than 22 um away
+     - APB clusters
+     - Spare cells
+   * - ``mcp``, ``mcp_1200``
+     - 64
+     - 10
+     - 25
+     - 3
+     - 1,638
+   * - ``mcp_1lane``
+     - 63
+     - 0
+     - 12
+     - 3
+     - 1,254
+
+The flow builds the clusters right after the first global placement (``flow/spares.tcl``), three rows high about the plan's point, and joins a cluster that falls inside a placement region to that region's group, since detailed placement keeps other cells out of a region.
+Each gate input is tied to its cluster's TIEHI (NOR2 and OR2) or TIELO (the rest), and every gate output is left open.
+The spare flop takes D from the TIELO, CK from ``clk`` and SE from ``scan_en``, so the chains and the scan enable tree that follow take it like any other flop, and the clock tree puts it on an ungated leaf.
+Gates, tie cells and tie nets are ``dont_touch``, so that no repair sizes, buffers or removes them; the flops are not, since the tree builder must reach them.
+Detailed placement legalizes the clusters with the rest, and the hook after it fixes every spare cell, so that they keep their places through the tree and routing.
+Every spare instance's name begins with ``spare_`` and the cluster's name (``spare_c012_nand2_1``, ``spare_a0_or2_6``), and the tie nets are ``spare_CLUSTER_hi`` and ``spare_CLUSTER_lo``.
+
 Scan
 ----
 
@@ -227,7 +271,7 @@ The order of every chain is written to ``scan_chains.txt`` in the flow's reports
 Once the clock tree stands, ``flow/scan_restitch.tcl`` orders each chain again, keeping its flops and its ends.
 It groups the chain's flops by the clock net at their clock pins, takes the groups in strips of about 40 um, up one and down the next, by their mean place, and follows one group's flops before the next group's.
 Consecutive flops then share a clock leaf, so that a shift path sees no skew and keeps the flop's own hold margin of about 12 ps at FF, and only a step between leaves may need a delay cell.
-Shift paths are repaired apart from the functional ones, at a hold margin of 10 ps within one leaf and of 15 ps, the functional margin, for a step between leaves, and the repair after global routing leaves them alone.
+Shift paths are repaired apart from the functional ones, at a hold margin of 10 ps within one leaf and of 15 ps, the functional margin, for a step between leaves, and the repair after global routing takes the steps between leaves again on the routed clock wires, at the functional margin, in every level from release 1.3 on.
 It writes the new order to ``scan_chains_cts.txt``, so that a clock tree run again on an unchanged placement still reads the chains that the placed database holds.
 A chain's end moves to the new last flop at the first net on the way to ``scan_out`` that also feeds logic, so that no logic on that net changes its driver; the flow then gives ``scan_out`` a buffer of its own.
 

@@ -613,42 +613,140 @@ Shift at 100 MHz on both clocks.
    * - Chain
      - Clock
      - Flops
+     - Spare flops among them
      - ``scan_out`` against ``scan_in``
    * - 0
      - ``clk``
-     - 1,988
+     - 2,002
+     - 15
      - same
    * - 1
      - ``clk``
-     - 1,988
-     - same
+     - 2,003
+     - 10
+     - inverted
    * - 2
      - ``clk``
-     - 1,989
-     - inverted
+     - 2,002
+     - 10
+     - same
    * - 3
      - ``clk``
-     - 1,988
-     - same
+     - 2,003
+     - 15
+     - inverted
    * - 4
      - ``clk``
-     - 1,989
-     - inverted
+     - 2,002
+     - 10
+     - same
    * - 5
      - ``clk``
-     - 1,988
-     - same
+     - 2,003
+     - 8
+     - inverted
    * - 6
      - ``clk``
-     - 1,989
+     - 2,003
+     - 31
      - inverted
    * - 7
      - ``pclk``
      - 962
+     - 0
      - same
 
-The lengths come from the final netlist of the layout that the closing sign-off run checked, on the tree of commit bc17148, traced by ``scripts/scan_chains.py``.
+The lengths come from ``mcp``'s final netlist of release 1.3, traced by ``scripts/scan_chains.py``, and count the 99 spare flops; the flow's reports of each level give its own chains.
 The scan flop has only an inverted output, so the data inverts at every flop, and a chain of odd length delivers its pattern inverted.
 Chains 0 to 6 each hold one stripe of the core clock's flops, taken from west to east, and chain 7 holds every flop on ``pclk``.
-Within a chain the flops follow each other by clock leaf, so that 94.6% of the steps between flops stay on one leaf.
+Within a chain the flops follow each other by clock leaf, so that 94.2% of the steps between flops stay on one leaf in release 1.3 (``make scan-hops``).
 The flow writes the order of every chain, from ``scan_in`` to ``scan_out``, to ``scan_chains_cts.txt`` among its reports, once the clock tree stands; ``scan_chains.txt`` holds the first order, after placement.
+
+Spare cells
+-----------
+
+From release 1.3 on, every level holds spare clusters in its base, so that a later logic fix can be made in the metal and via layers alone.
+They stand on a 20 um grid over the rows of the L, along the SRAM edges, and wherever a cell would otherwise lie more than 25 um from a cluster, and three more clusters stand on the APB read path near the south edge.
+The notch, the SRAMs and the gaps between stacked copies hold none.
+``runs/spares.png``, ``runs/spares_1200.png`` and ``runs/spares_1lane.png`` show them over each level's layout, and ``flow/spares_mcp.txt``, ``flow/spares_mcp_1200.txt`` and ``flow/spares_mcp_1lane.txt`` give each cluster's planned place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a grid cluster
+     - In an APB cluster
+     - ``mcp``, ``mcp_1200``
+     - ``mcp_1lane``
+   * - INVx2
+     - 2
+     - 3
+     - 207
+     - 159
+   * - BUFx2
+     - 1
+     - 0
+     - 99
+     - 75
+   * - NAND2xp5
+     - 2
+     - 1
+     - 201
+     - 153
+   * - NOR2xp33
+     - 2
+     - 1
+     - 201
+     - 153
+   * - AND2x2
+     - 1
+     - 4
+     - 111
+     - 87
+   * - OR2x2
+     - 2
+     - 7
+     - 219
+     - 171
+   * - AO22x1
+     - 1
+     - 0
+     - 99
+     - 75
+   * - OAI21xp5
+     - 1
+     - 0
+     - 99
+     - 75
+   * - XOR2xp5
+     - 1
+     - 0
+     - 99
+     - 75
+   * - SDFHx1 scan flop
+     - 1
+     - 0
+     - 99
+     - 75
+   * - TIEHIx1 and TIELOx1
+     - 1 each
+     - 1 each
+     - 102 each
+     - 78 each
+   * - Clusters, grid and APB
+     -
+     -
+     - 99 and 3
+     - 75 and 3
+   * - Cells
+     - 16
+     - 18
+     - 1,638
+     - 1,254
+
+All are LVT.
+Every spare instance's name begins with ``spare_`` and its cluster's name, such as ``spare_c012_nand2_1`` or ``spare_a0_or2_6``, and each cluster's tie nets are ``spare_CLUSTER_hi`` and ``spare_CLUSTER_lo``.
+Every gate input is tied to its cluster's TIEHI (NOR2 and OR2) or TIELO (the rest), every gate output is open, and the gates and tie cells are ``dont_touch``.
+The spare flops are stitched into the ``clk`` chains 0 to 6 like every other flop, with D on their cluster's TIELO, so a change that takes one keeps the chain and its length; the chain lengths in the Scan section count them.
+They are registers with a constant D, so they add no path to time, and they drive only the next scan input, its hold buffers or ``scan_out``.
+The spares move no pin: every level's signal pins, ``clk`` among them, stand where its release 1.2 abstract has them, and ``make footprint`` compares each level's abstract with a copy of that abstract in ``views/release_1_2/``.

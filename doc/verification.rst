@@ -183,7 +183,11 @@ The arrays now hold 128 meshlets, the case runs all 20 of its meshlets, and the 
 
 The derivative's first routed netlist culled two triangles of the first meshlet in the workload at gate level, in ``make gate-workload-1lane`` and in the sign-off's power run, while its placed netlist, which the equivalence check proves, passed.
 Restitching the scan chains after the clock tree had moved the input of a repair buffer that fed both ``scan_out[0]`` and the lane's logic to another flop.
-The flow was fixed (``runs/one_lane.rst``), and the equivalence check still proves the placed netlist only, so the gate-level runs are what checks the stages after placement.
+The flow was fixed (``runs/one_lane.rst``).
+The project's own equivalence proof, which CI runs, covers the placed netlist, so it could not see a fault made after placement.
+The sign-off's ``equiv`` check proves the final netlist equal to the synthesized netlist, and its ``rtl`` check matches the final netlist against the RTL, by proof and over random cycles where the proof is incomplete.
+Both passed on every level in release 1.2's release run, 6 of 6 and 7 of 7 items, and the gate-level runs check the same stages by simulation.
+From release 1.3 on, the placed netlist that CI proves and that the early sign-off reads already holds the spare cells, since they are added right after global placement.
 
 Not covered
 -----------
