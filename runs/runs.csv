@@ -32,3 +32,9 @@ release 1.1 from a clean clone of 0fd884b with --release: mcp_1200,sign-off,+29.
 release 1.2 from a clean clone of ce3b427 with --release: mcp,sign-off,+39.3,0,+7.2,0,0,24562,54.4,release_1_2.txt
 release 1.2 from a clean clone of ce3b427 with --release: mcp_1200,sign-off,+29.9,0,+11.1,4,0,24529,54.4,release_1_2.txt
 release 1.2 from a clean clone of ce3b427 with --release: mcp_1lane,sign-off,+40.8,0,+11.8,1,0,18601,54.1,release_1_2.txt
+"spares run 1, first plan, mcp placed alone (clusters kept out of VO's write-register region)",placement,,,,,,,,spares.rst
+"spares run 2, clusters join placement regions: mcp",detailed route,+29.4,0,,0,0,,,spares.rst
+"spares run 2, clusters join placement regions: mcp_1lane",detailed route,+32.4,0,,0,0,,,spares.rst
+"spares run 3, APB clusters sized, recorded: mcp",sign-off,+43.5,0,+10.4,0,0,24817,54.7,spares.rst
+"spares run 3, APB clusters sized, recorded: mcp_1200",sign-off,+31.4,0,+11.0,2,0,24830,54.7,spares.rst
+"spares run 3, APB clusters sized, recorded: mcp_1lane",sign-off,+33.0,0,+11.4,2,0,18708,54.4,spares.rst
