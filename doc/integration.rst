@@ -72,26 +72,26 @@ The figures on this page are those of ``mcp`` unless a row names the grade.
      - 889 ps
      - 833 ps
    * - Mean ``clk`` arrival at the registers from the pin, SS and FF
-     - 290.9 ps and 174.3 ps
-     - 279.2 ps and 169.4 ps
+     - 330.2 ps and 202.1 ps
+     - 299.3 ps and 178.7 ps
    * - Mean ``pclk`` arrival at the registers from the pin, SS and FF
-     - 214.0 ps and 127.3 ps
-     - 209.0 ps and 127.7 ps
+     - 210.1 ps and 126.1 ps
+     - 218.0 ps and 129.3 ps
    * - ``clk`` skew over every register, SS
-     - 45.8 ps
-     - 30.8 ps
+     - 30.5 ps
+     - 46.0 ps
    * - Largest skew within one port group's registers, SS (``make port-skew``)
-     - 23.1 ps
-     - 14.0 ps
+     - 15.5 ps
+     - 17.8 ps
    * - Hold at FF inside the block, both modes
-     - +7.2 ps
-     - +11.1 ps
+     - +10.4 ps
+     - +11.0 ps
    * - Power on the workload at TT, SRAMs included as the section Workload power explains
-     - 77.0 mW
-     - 82.1 mW
+     - 78.4 mW
+     - 82.8 mW
    * - Static drop, worst rail
-     - 1.78%
-     - 1.88%
+     - 1.80%
+     - 1.87%
    * - ``ms_ready`` leaves within, after the edge
      - 444 ps
      - 388 ps
@@ -99,9 +99,9 @@ The figures on this page are those of ``mcp`` unless a row names the grade.
      - 534 ps
      - 478 ps
 
-Your flat timing takes 4 to 6 ps of hold from a block's paths, so keep at least that much: the grade keeps +11.1 ps at FF, and ``mcp`` +7.2 ps.
-The grade's static drop of 1.88% stays within the 2.0% that the static drop section below gives the block.
-The grade's figures come from its whole sign-off with ``--record`` on the layout of commit 1eaec53, and the skew within a port group from the own check on the same layout; that of ``mcp`` from the own check on release 1.1's release-run layout, which equals release 1.0's.
+Your flat timing takes 4 to 6 ps of hold from a block's paths, so keep at least that much: the grade keeps +11.0 ps at FF, and ``mcp`` +10.4 ps.
+The grade's static drop of 1.87% stays within the 2.0% that the static drop section below gives the block.
+The figures of both grades come from each level's whole sign-off with ``--record`` on its release 1.3 layout (commit 24a5a30 for ``mcp``, 3a3eeb1 for ``mcp_1200``), and the skew within a port group from the own check on the same layouts.
 
 One-lane derivative
 -------------------
@@ -130,27 +130,27 @@ Never put views of two variants into one library: each of your libraries holds o
    * - ``clk`` period
      - 889 ps
    * - Mean ``clk`` arrival at the registers from the pin, SS and FF
-     - 259.4 ps and 155.0 ps
+     - 270.2 ps and 160.2 ps
    * - Mean ``pclk`` arrival at the registers from the pin, SS and FF
-     - 176.7 ps and 101.8 ps
+     - 177.9 ps and 102.3 ps
    * - ``clk`` skew over every register, SS
-     - 40.1 ps
+     - 38.6 ps
    * - Largest skew within one port group's registers, SS (``make port-skew-1lane``)
-     - 12.1 ps, the ``ms_*`` inputs' registers
+     - 18.6 ps, the ``ms_*`` inputs' registers
    * - Hold at FF inside the block, both modes
-     - +11.8 ps
+     - +11.4 ps
    * - Power on the workload at TT
-     - 50.8 mW, of which 35.9 mW in the SRAMs: 15.9 mW from the SRAM's typical model and 4 mW each that the power check adds from the limits
+     - 51.0 mW, of which 35.9 mW in the SRAMs: 15.9 mW from the SRAM's typical model and 4 mW each that the power check adds from the limits
    * - Static drop, worst rail, with 4 mW for each SRAM
-     - VSS 1.47% (10.3 mV) at VO, VDD 1.32% (9.3 mV) at the clock buffer of V0
+     - VSS 1.47% (10.3 mV) at VO, VDD 1.33% (9.3 mV) at the clock buffer of V0
    * - ``ms_ready`` leaves within, after the edge
      - 444 ps
    * - ``prim_*`` and ``vtx_*`` outputs leave within, after the edge
      - 534 ps
 
 Check that the tessellator's buffers fit into the smaller notch before you choose the derivative.
-Its drop of 1.47% stays within the block's share of 2.0% that the section Static drop gives, and its hold of +11.8 ps keeps more than the 4 to 6 ps that your flat timing takes.
-The figures come from the derivative's whole sign-off with ``--record`` on the layout of commit 5b4118b, and the skew within a port group from the own check on the same layout (``runs/one_lane.rst``).
+Its drop of 1.47% stays within the block's share of 2.0% that the section Static drop gives, and its hold of +11.4 ps keeps more than the 4 to 6 ps that your flat timing takes.
+The figures come from the derivative's whole sign-off with ``--record`` on its release 1.3 layout (commit 9a5dc07), and the skew within a port group from the own check on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +208,7 @@ The figures come from the derivative's whole sign-off with ``--record`` on the l
 
 The spans come from the final DEF of the recorded layout.
 The derivative's M9 supply straps follow ``mcp``'s pitch and offsets: 12 VSS straps at x = 2.7 + 21.6 k um and 12 VDD straps at x = 13.5 + 21.6 k um, k = 0 to 11, each 1.6 um wide, from y = 0 to 180.90 um west of the notch and to 89.45 um in the east arm.
-Its chains hold 1,786 flops each on ``clk`` (chains 0 to 5, ``scan_out`` as ``scan_in``), 1,787 (chain 6, inverted) and 962 on ``pclk`` (chain 7, as ``scan_in``).
+Its chains hold 1,796 flops on ``clk`` (chain 0, ``scan_out`` as ``scan_in``), 1,797 each (chains 1 to 6, inverted) and 962 on ``pclk`` (chain 7, as ``scan_in``), spare flops included, as ``scripts/scan_chains.py`` traces them in the final netlist of the same layout.
 
 Outline and notch
 -----------------
@@ -244,7 +244,7 @@ Pins
 ----
 
 Every signal pin is a rectangle on the die edge.
-The table gives the placed pins of the routed layout that the closing sign-off run checked, on the tree of commit bc17148.
+The table gives the placed pins of ``mcp``'s release 1.3 layout, which its whole sign-off with ``--record`` checked (commit 24a5a30).
 
 .. list-table::
    :header-rows: 1
@@ -388,13 +388,13 @@ The block's drop and your grid's drop add, so the 3% is shared out between the t
      - Measured
    * - Block, from its M9 pins to its cells
      - 2.0% (14 mV)
-     - VDD 1.78% (12.5 mV) at the clock buffer of V0, VSS 1.31% (9.2 mV) at VO
+     - VDD 1.80% (12.6 mV) at the clock buffer of V0, VSS 1.31% (9.2 mV) at VO
    * - Engine grid, from the supply to the block's M9 pins
      - 1.0% (7 mV)
      - yours to measure, with the eight blocks at the workload power below
 
 The block takes 2.0%, above its measured drop so that a rebuilt layout still fits, and leaves 1.0% to your grid.
-The measured drops come from the closing sign-off run, on the tree of commit bc17148, with the workload's activity, ideal supplies on the M9 pins and 4 mW for each SRAM.
+The measured drops come from each level's whole sign-off with ``--record`` on its release 1.3 layout (commit 24a5a30 for ``mcp``), with the workload's activity, ideal supplies on the M9 pins and 4 mW for each SRAM.
 The percentages are of the 0.70 V supply that the run used.
 
 Workload power
@@ -406,26 +406,26 @@ Workload power
    * - Part
      - Power
    * - Clock network
-     - 4.81 mW
+     - 5.91 mW
    * - Flops
-     - 9.57 mW
+     - 9.71 mW
    * - Logic
-     - 5.23 mW
+     - 5.41 mW
    * - SRAMs, an estimate
-     - 57.37 mW
+     - 57.38 mW
    * - Total
-     - 76.98 mW
+     - 78.40 mW
    * - Of the total, leakage
      - 1.17 mW
    * - Workload run, length and energy
-     - 2,977.7 ns, 229.2 nJ
+     - 2,977.7 ns, 233.4 nJ
 
-The figures come from the closing sign-off run, on the tree of commit bc17148, at the typical corner with the activity of the testbench's sustained workload run.
+The figures come from each level's whole sign-off with ``--record`` on its release 1.3 layout (commit 24a5a30 for ``mcp``), at the typical corner with the activity of the testbench's sustained workload run.
 The kit's SRAM has only an abstract model, so the SRAM share and the total are estimates.
 
 The SRAM share has two parts.
-The SRAM's typical Liberty model gives 25.37 mW on the workload, about 3.2 mW each, and the sign-off's power check adds to each SRAM the power that the level's limits name under ``macro_mw``, 4 mW, 32 mW for eight: 57.37 mW, about 7.2 mW each.
-For ``mcp_1200`` the model gives 27.01 mW, about 3.4 mW each, and the limits add 4.3 mW each, 34.4 mW: 61.41 mW, about 7.7 mW each (the grade's whole sign-off with ``--record`` on commit 1eaec53).
+The SRAM's typical Liberty model gives 25.38 mW on the workload, about 3.2 mW each, and the sign-off's power check adds to each SRAM the power that the level's limits name under ``macro_mw``, 4 mW, 32 mW for eight: 57.38 mW, about 7.2 mW each.
+For ``mcp_1200`` the model gives 27.01 mW, about 3.4 mW each, and the limits add 4.3 mW each, 34.4 mW: 61.41 mW, about 7.7 mW each (each level's whole sign-off with ``--record`` on its release 1.3 layout, commit 3a3eeb1).
 The 4 mW and 4.3 mW are the figures that the static drop analysis draws at each SRAM, not a measured power.
 
 Clocks
@@ -434,7 +434,7 @@ Clocks
 Drive ``clk`` at 1.125 GHz and ``pclk`` at 200 MHz from unrelated sources.
 Each clock's tree inside the block starts at its pin, and the block's registers take the edge after the insertion delay below.
 Balance your tree with each clock pin of the block as a sink whose insertion delay is that mean arrival.
-The block's ``clk`` pin then takes its edge 290.9 ps before the exporter's and the setup unit's registers at the slow corner, and 174.3 ps before them at the fast corner.
+The block's ``clk`` pin then takes its edge 330.2 ps before the exporter's and the setup unit's registers at the slow corner, and 202.1 ps before them at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -445,23 +445,23 @@ The block's ``clk`` pin then takes its edge 290.9 ps before the exporter's and t
      - ``pclk`` at SS
      - ``pclk`` at FF
    * - Mean clock arrival at the registers, from the pin
-     - 290.9 ps
-     - 174.3 ps
-     - 214.0 ps
-     - 127.3 ps
+     - 330.2 ps
+     - 202.1 ps
+     - 210.1 ps
+     - 126.1 ps
    * - Skew at the port registers
-     - 22.8 ps (739 registers)
-     - 16.8 ps (739 registers)
-     - 9.2 ps (963 registers)
-     - 10.0 ps (963 registers)
+     - 16.1 ps (739 registers)
+     - 11.0 ps (739 registers)
+     - 5.6 ps (963 registers)
+     - 6.9 ps (963 registers)
    * - Skew over every register of the clock
-     - 45.8 ps
+     - 30.5 ps
      -
      -
      -
 
-The figures come from the closing sign-off run, on the tree of commit bc17148, with parasitics extracted from the routed layout and a BUFx2 driving each clock pin, as the constraints assume.
-At the typical corner the mean arrivals are 215.9 ps on ``clk`` and 158.4 ps on ``pclk``.
+The figures come from each level's whole sign-off with ``--record`` on its release 1.3 layout (commit 24a5a30 for ``mcp``), with parasitics extracted from the routed layout and a BUFx2 driving each clock pin, as the constraints assume.
+At the typical corner the mean arrivals are 248.3 ps on ``clk`` and 156.5 ps on ``pclk``.
 The eight SRAM clocks are taken from the register tree ahead of the registers, so they add nothing that you need to balance.
 
 Timing at the boundary
@@ -527,7 +527,7 @@ The timing models give ``rst_n`` a setup arc against ``clk`` and against ``pclk`
 The block's own constraints bound both pins by one core period from the pin to those flops, clock latency left out, and a model cannot hold that bound, so time the reset pins against the setup arcs or keep the bound in your flat constraints.
 
 The constraints assume a BUFx2 (LVT) driving every input and 4 fF on every pin.
-In the closing sign-off run, on the tree of commit bc17148, the outputs kept 138.4 ps of setup margin at the slow corner (``ms_ready``) and 36.3 ps of hold margin at the fast corner (``apb_pready``).
+In each level's whole sign-off with ``--record`` on its release 1.3 layout (commit 24a5a30 for ``mcp``), the outputs kept 149.9 ps of setup margin at the slow corner (``ms_ready``) and 36.0 ps of hold margin at the fast corner (``apb_pready``).
 
 Resets
 ------
