@@ -60,8 +60,8 @@ APB read path
 
 The next change adds a read-only ID register at 0x0F8 by a metal-only change.
 A trial synthesis of that change, kept outside the repository, added the register to the view shadow with the same decode and error rules as the other words, and synthesized the base and changed RTL of ``mcp`` (level 0) and ``mcp_1lane`` (level 2) as the flow does.
-In synthesis's two-input gate stage, before technology mapping, the read cone of ``apb_prdata`` and ``apb_pslverr`` grew from 2,082 gates to 2,099 for ``mcp`` (17 more) and 2,100 for ``mcp_1lane`` (18 more), and the whole design grew by the same 17 and 18.
-The mapped netlists are no guide: the new decode made the mapper rebuild the 32-way read multiplexer, and units that the change does not touch moved by hundreds of cells.
+In synthesis's bit-level stage before technology mapping, whose gates are all two-input ANDs with free inversions, the read cone of ``apb_prdata`` and ``apb_pslverr`` grew from 2,082 gates to 2,099 for ``mcp`` (17 AND2) and 2,100 for ``mcp_1lane`` (18 AND2), and the whole design grew by the same 17 and 18.
+The mapped netlists are no guide: the new decode made the mapper rebuild the 32-way read multiplexer of ``mcp`` from OA332x1 into OA22x2 and OA331x1, so the view state unit grew by 123 cells (43 in ``mcp_1lane``), and units that the change does not touch moved by hundreds of cells.
 
 A metal-only change cannot reach into the mapped multiplexer, so it adds the register at the outputs, and the spares were sized for that form:
 
