@@ -4,6 +4,154 @@ Release notes
 Each release hands the Moncalieri-MCP block to the shader-engine integrator, who places eight copies of it.
 A release is named by its commit.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit b342490.
+
+Release 1.3 puts spare clusters into the base of every level, so that a logic fix after the base masks can be made in the metal and via layers alone.
+The RTL, the testbench, the limits, the level names, the pins and the outlines stay as release 1.2 has them; every level's netlist after placement, layout and views are new, and every level was signed off again with ``--record``.
+The limits did not change, so a clean clone of release 1.2's commit still passes its lock check and builds release 1.2.
+``runs/spares.rst`` records the cluster plan, the runs and the figures before and after.
+
+What changes
+~~~~~~~~~~~~
+
+* Spare clusters: 99 on a 20 um grid in ``mcp`` and ``mcp_1200`` and 75 in ``mcp_1lane``, each of 13 LVT gates, an ``SDFHx1`` scan flop and a TIEHI and a TIELO, and three clusters of 16 gates beside the APB read path for the next change, a read-only ID register at 0x0F8. No logic cell lies more than 22.3 um from a cluster. The floorplan page and the integration notes give the plan, the contents and the names (``spare_``).
+* The spare flops are in the ``clk`` chains 0 to 6, so the chains of ``mcp`` and ``mcp_1200`` hold 2,002 or 2,003 flops on ``clk``, and those of ``mcp_1lane`` 1,796 or 1,797.
+* Every level places its pins from its own release 1.2 abstract, kept in ``views/release_1_2/``, and ``make footprint`` compares each level's new abstract with it. Every level's 567 pins and outline are unchanged.
+* Every level repairs the steps between clock leaves again after global routing, as ``mcp_1200`` and ``mcp_1lane`` already did, so ``mcp`` keeps +10.4 ps of hold at FF where release 1.0 to 1.2 kept +7.2 ps.
+* ``make spares`` (``-1200``, ``-1lane``) checks the spares of a routed level against its plan and joins ``make checks``. Each level's sign-off configuration has two faults for it, and ``mcp`` and ``mcp_1lane`` a moved-pin fault for the footprint check.
+
+Figures
+~~~~~~~
+
+From each level's whole sign-off with ``--record`` on the layouts of this release (``runs/spares_signoff.txt``), against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mcp``
+     - ``mcp_1200``
+     - ``mcp_1lane``
+   * - Sign-off
+     - SIGNOFF PASS, faults 13 of 13
+     - SIGNOFF PASS, faults 13 of 13
+     - SIGNOFF PASS, faults 14 of 14, goals 3 of 3
+   * - Setup at SS
+     - +43.5 ps (+39.3)
+     - +31.4 ps (+29.9)
+     - +33.0 ps (+40.8)
+   * - Hold at FF, aim +6 ps
+     - +10.4 ps (+7.2)
+     - +11.0 ps (+11.1)
+     - +11.4 ps (+11.8)
+   * - Static drop, aim 2.0%
+     - 1.80% (1.78%)
+     - 1.87% (1.88%)
+     - 1.47% (1.47%)
+   * - Power on the workload at TT
+     - 78.4 mW (77.0)
+     - 82.8 mW (82.1)
+     - 51.0 mW (50.8)
+   * - ``clk`` mean arrival at the registers, SS
+     - 330 ps (291)
+     - 299 ps (279)
+     - 270 ps (259)
+   * - Cells placed
+     - 79,453 (77,162)
+     - 80,662 (77,160)
+     - 69,619 (68,326)
+   * - Spare cells, clusters
+     - 1,638, 99 and 3
+     - 1,638, 99 and 3
+     - 1,254, 75 and 3
+   * - Global-route overflow
+     - none (none)
+     - 2 tracks (4)
+     - 2 tracks (1)
+   * - Gate-level workload, cycles a meshlet
+     - 76.81
+     - 76.81
+     - 138.22
+
+The derivative's setup loss comes from one slow full adder on its worst lane path, and ``mcp``'s later clock from a deeper tree; ``runs/spares.rst`` traces both.
+The views of every level carry the new clock arrivals and port timing, so a parent reads its timing again from them.
+
+Building each level
+~~~~~~~~~~~~~~~~~~~
+
+The targets are those of release 1.2, with the footprint check now made for every level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``mcp``
+     - ``mcp_1200``
+     - ``mcp_1lane``
+   * - Layout with the spares, final netlist and DEF
+     - ``make final``
+     - ``make final-1200``
+     - ``make final-1lane``
+   * - Views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC
+     - ``make views``
+     - ``make views-1200``
+     - ``make views-1lane``
+   * - Spare check, own checks, view check, footprint against release 1.2
+     - ``make spares``, ``make checks``, ``make check-views``, ``make footprint``
+     - the same with ``-1200``
+     - the same with ``-1lane``
+   * - Committed LEF and Liberty
+     - ``views/``
+     - ``views/mcp_1200/``
+     - ``views/mcp_1lane/``
+   * - Pin and outline reference, never written by a build
+     - ``views/release_1_2/mcp.lef``
+     - ``views/release_1_2/mcp_1200.lef``
+     - ``views/release_1_2/mcp_1lane.lef``
+
+``make signoff`` rebuilds all three levels with their spares from a clean checkout and runs, for each, the whole sign-off, the own checks, the view check and the footprint check.
+
+Release run
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS="-j 8"`` ran from a clean clone of commit b342490, with an empty build folder and an empty home folder, and rebuilt all three levels in 131 minutes on 8 threads (``runs/release_1_3.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Own checks with ``make spares``, view check, footprint against release 1.2
+     - Gate-level workload
+   * - ``mcp``
+     - SIGNOFF PASS, 31 passed, record 17 of 17, faults 13 of 13
+     - pass, pass, pass
+     - 76.81 cycles a meshlet
+   * - ``mcp_1200``
+     - SIGNOFF PASS, 31 passed, record 17 of 17, faults 13 of 13
+     - pass, pass, pass
+     - 76.81 cycles a meshlet
+   * - ``mcp_1lane``
+     - SIGNOFF PASS, 31 passed, record 17 of 17, faults 14 of 14, goals 3 of 3
+     - pass, pass, pass
+     - 138.22 cycles a meshlet
+
+Every level's synthesized netlist, final DEF and final netlist equal those of its recorded run byte for byte, and its LEF and Liberty models at SS and FF equal the committed views.
+
+What is open in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty.
+The items of earlier releases stand, but for these changes:
+
+* ``mcp`` now keeps +10.4 ps of hold at FF, so the reserve for the parent's flat timing is met on every level.
+* ``mcp_1200`` and ``mcp_1lane`` end global routing with 2 tracks over the adjusted capacity each, in cells of the lower strip and the upper arm with free tracks, where release 1.2 had 4 and 1; detailed routing is clean on every level.
+* The project's own equivalence proof in CI covers the placed netlist, with the spares in, and the sign-off's ``equiv`` and ``rtl`` checks cover the final netlist.
+* The APB spares are sized for the ID register's metal-only change, which is not made in this release.
+
 Release 1.2
 -----------
 

@@ -38,3 +38,6 @@ release 1.2 from a clean clone of ce3b427 with --release: mcp_1lane,sign-off,+40
 "spares run 3, APB clusters sized, recorded: mcp",sign-off,+43.5,0,+10.4,0,0,24817,54.7,spares.rst
 "spares run 3, APB clusters sized, recorded: mcp_1200",sign-off,+31.4,0,+11.0,2,0,24830,54.7,spares.rst
 "spares run 3, APB clusters sized, recorded: mcp_1lane",sign-off,+33.0,0,+11.4,2,0,18708,54.4,spares.rst
+release 1.3 from a clean clone of b342490 with --release: mcp,sign-off,+43.5,0,+10.4,0,0,24817,54.7,release_1_3.txt
+release 1.3 from a clean clone of b342490 with --release: mcp_1200,sign-off,+31.4,0,+11.0,2,0,24830,54.7,release_1_3.txt
+release 1.3 from a clean clone of b342490 with --release: mcp_1lane,sign-off,+33.0,0,+11.4,2,0,18708,54.4,release_1_3.txt
