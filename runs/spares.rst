@@ -362,3 +362,8 @@ What failed or went unchecked
 * The APB spares were sized for the metal-only form of the ID register by a reading of its terms and by the trial synthesis's gate-stage count; the change itself was not routed onto them.
 * The spare check does not check that a spare flop's CK comes from an ungated leaf of ``clk`` or its SE from the ``scan_en`` tree, only that each has one driver that is not a tie cell.
 * No congestion map picture was drawn; the congestion was judged by the router's figures.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 89aad78, with an empty home folder, passed 21 steps with none failed in 20 min 35 s, placing every level with its spares and proving each placed netlist equal to the RTL.
