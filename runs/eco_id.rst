@@ -25,7 +25,7 @@ level        value        AND2  OR2   INV   total nets rewired     detailed rout
 ============ ============ ===== ===== ===== ===== ================ =================== ========
 ``mcp``      0x4D43_0201  7     17    2     26    57               1 (0 left)          17 s
 ``mcp_1200`` 0x4D43_1201  7     18    2     27    58               4 (154, 8, 1, 0)    70 s
-``mcp_1lane`` 0x4D43_2101 7     18    2     27    58               1 (0 left)          60 s
+``mcp_1lane`` 0x4D43_2101 7     18    2     27    59               1 (0 left)          60 s
 ============ ============ ===== ===== ===== ===== ================ =================== ========
 
 Every spare taken sits in the APB clusters a0, a1 and a2. On ``mcp`` the strobe tree took a2 (beside the address pins), the read data gates a0 and a1:
@@ -47,10 +47,21 @@ The first call of the detailed router on ``mcp_1200`` stopped with 154 violation
 The router reported that the count no longer fell and that a further call goes on from its wires, so the script now calls it up to four times and stops with an error if any violation is left.
 The second to fourth calls closed it (8, 1, 0).
 
-On ``mcp`` the components of the changed DEF equal the base's in name, master, orientation and place (209,976 components, fillers and taps included), and the worst setup slack of the flow's final report is unchanged at +35.67 ps.
+On every level the components of the changed DEF equal the base's in name, master, orientation and place, fillers and taps included (209,976 on ``mcp``, 209,830 on ``mcp_1200``, 175,182 on ``mcp_1lane``).
+The worst setup slack of the flow's final report is unchanged on each level (+35.67, +25.20 and +24.02 ps), since no path through the new gates is near critical at the 5 ns APB clock.
+That report is the flow's own, not the sign-off's.
+
+Testbench
+---------
+
+``eco/id_register_tb.patch`` adds the ID tests to the ``commit`` run after its APB phase tests.
+Run alone (``+test=commit``) on copies patched with both patches and each level's value, through a scratch sign-off configuration's bench check, it passed on all three levels with ``FIGURE id_register`` 1296237057, 1296241153 and 1296244993.
+It failed on the unpatched RTL, on a wrong value in the bench copy, on an RTL copy whose ID register accepts writes, and on one that decodes 0x0F9 to 0x0FB as the ID word.
+The run summary prints the figure rounded to five digits (1.2962e+09 on every level), so whether the goals check compares the exact value is not yet known.
+The longer ``commit`` run was not timed against the bench's 40 s budget, and coverage, mutants and gate-level simulation were not run with it.
 
 Open
 ----
 
-Not yet run or built: make rules for the metal revisions, the patched copies and their synthesis, the testbench patch, the sign-off configurations and their frozen check (layers M8, M9 and V8, nets rerouted), views, own checks, the spare check on the ECO's list, pictures, CI steps and release 1.4.
-The component comparison above was run on ``mcp`` only.
+Not yet run or built: make rules for the metal revisions, the patched copies and their synthesis, the sign-off configurations and their frozen check (layers M8, M9 and V8, nets rerouted), views, own checks, the spare check on the ECO's list, pictures, CI steps and release 1.4.
+The component comparison above is a one-off script, not a committed check; the sign-off's frozen check stands for it once configured.
