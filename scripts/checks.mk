@@ -68,5 +68,8 @@ remap-bound:
 
 # Spare clusters of the routed block against the level's plan
 # It reads the files as they stand and builds nothing, so that a fault planted in them is judged as planted.
+# Set SPARE_ECO_LIST to the list of spares that a metal-only change took, to check the changed layout.
+SPARE_ECO_LIST ?=
 spares:
-	python3 scripts/spares.py --plan flow/spares_$(GRADE).txt --def $(SPARE_DEF) --netlist $(SPARE_NETLIST)
+	python3 scripts/spares.py --plan flow/spares_$(GRADE).txt --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) \
+	    $(if $(SPARE_ECO_LIST),--eco-list $(SPARE_ECO_LIST))

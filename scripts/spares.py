@@ -26,12 +26,16 @@ TIE_CELL = re.compile(r"^TIE(HI|LO)x1_ASAP7_75t_(L|SL|R)$")
 SPARE_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_(L|SL|R)$")
 SCAN_FLOP = re.compile(r"^SDF[HL]\w*_ASAP7_75t_(L|SL|R)$")
 HOLD_BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(L|SL|R)$")
+CLOCK_TREE_CELL = re.compile(r"^(BUF|HB|INV)\w*_ASAP7_75t_(L|SL|R)$")
+CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(L|SL|R)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SRAM = re.compile(r"^fakeram")
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)(.*);$", re.S)
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", re.M)
 ROTATED = {"E", "W", "FE", "FW"}
+CLOCK_PORT = "clk"
+SCAN_ENABLE_PORT = "scan_en"
 SHOWN_PER_PART = 10
 SHOWN_IN_ALL = 20
 
@@ -89,6 +93,27 @@ def read_plan(path):
             else:
                 raise ValueError(f"{where}: unread line {line.strip()[:80]}")
     return contents, clusters
+
+
+def read_eco_list(path):
+    """Return the taken spares {instance: (master, label)} of an ECO list and the lines that could not be read."""
+    taken = {}
+    problems = []
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            where = f"{path} line {number}"
+            if len(words) != 3:
+                problems.append(f"{where}: unread line {line.strip()[:80]}")
+            elif words[0] in taken:
+                problems.append(f"{where}: {words[0]} listed a second time")
+            else:
+                taken[words[0]] = (words[1], words[2])
+    if not taken and not problems:
+        problems.append(f"{path}: lists no spare")
+    return taken, problems
 
 
 def read_lef(paths):
@@ -267,6 +292,48 @@ def tie_problem(connectivity, instances, name, pin, cluster):
     return None
 
 
+def tie_driver(connectivity, instances, name, pin):
+    """Return the tie cell that drives a pin's net, or None."""
+    root = connectivity.pins.get((name, pin))
+    for driver, driver_pin in connectivity.drivers.get(root, []) if root is not None else []:
+        if driver != "port" and TIE_CELL.match(instances[driver][0]):
+            return driver
+    return None
+
+
+def in_use(connectivity, instances, directions, name):
+    """Return whether a spare gate has an input off the tie cells or an output with loads."""
+    for pin, direction in directions[instances[name][0]].items():
+        if direction == "INPUT" and tie_driver(connectivity, instances, name, pin) is None:
+            return True
+        if direction == "OUTPUT" and connectivity.loads.get(connectivity.pins.get((name, pin)), []):
+            return True
+    return False
+
+
+def trace_back(connectivity, instances, directions, name, pin, passable):
+    """Follow a pin back through single-input cells that match passable; return the driver where it stops and a description."""
+    root = connectivity.pins.get((name, pin))
+    seen = set()
+    while True:
+        if root is None:
+            return None, "an unconnected pin"
+        drivers = connectivity.drivers.get(root, [])
+        if len(drivers) != 1:
+            return None, f"net {root} with {plural(len(drivers), 'driver')}"
+        driver, driver_pin = drivers[0]
+        if driver == "port":
+            return drivers[0], f"the port {driver_pin}"
+        cell = instances[driver][0]
+        inputs = [input_pin for input_pin, direction in directions[cell].items() if direction == "INPUT"]
+        if not passable.match(cell) or len(inputs) != 1:
+            return drivers[0], f"{driver} {driver_pin} ({cell})"
+        if driver in seen:
+            return drivers[0], f"a loop at {driver} ({cell})"
+        seen.add(driver)
+        root = connectivity.pins.get((driver, inputs[0]))
+
+
 def scan_ends(connectivity, instances, hold_buffers, root, seen):
     """Return the wrong loads met while following a scan output through hold buffers, and the right ends reached."""
     wrong = []
@@ -430,11 +497,11 @@ def check_clusters(expected, clusters, components, instances):
     return problems
 
 
-def check_gates(connectivity, instances, directions):
+def check_gates(connectivity, instances, directions, taken):
     problems = []
     for name, (cell, pins) in sorted(instances.items()):
         parsed = SPARE_NAME.match(name)
-        if not parsed or spare_kind(parsed.group(2)) != "gate":
+        if not parsed or spare_kind(parsed.group(2)) != "gate" or name in taken:
             continue
         for pin, direction in sorted(directions[cell].items()):
             if direction == "INPUT":
@@ -475,16 +542,29 @@ def check_flops(connectivity, instances, directions):
         if problem:
             problems.append(problem)
 
-        # Check the clock, scan enable and scan input
-        for pin in ("CLK", "SE", "SI"):
-            root = connectivity.pins.get((name, pin))
-            drivers = connectivity.drivers.get(root, []) if root is not None else []
-            if root is None:
-                problems.append(f"{name} {pin}: not connected")
-            elif len(drivers) != 1:
-                problems.append(f"{name} {pin}: net {root} has {plural(len(drivers), 'driver')}")
-            elif drivers[0][0] in instances and TIE_CELL.match(instances[drivers[0][0]][0]):
-                problems.append(f"{name} {pin}: net {root} is tied by {drivers[0][0]}")
+        # Trace the clock back through the tree to its port
+        end, where = trace_back(connectivity, instances, directions, name, "CLK", CLOCK_TREE_CELL)
+        if end and end[0] != "port" and CLOCK_GATE.match(instances[end[0]][0]):
+            problems.append(f"{name} CLK: on a gated clock, traced back to {where}")
+        elif end != ("port", CLOCK_PORT):
+            problems.append(f"{name} CLK: traced back to {where}, not the {CLOCK_PORT} port")
+
+        # Trace the scan enable back to its port
+        end, where = trace_back(connectivity, instances, directions, name, "SE", HOLD_BUFFER)
+        if end and end[0] != "port" and TIE_CELL.match(instances[end[0]][0]):
+            problems.append(f"{name} SE: on a tie cell, traced back to {where}")
+        elif end != ("port", SCAN_ENABLE_PORT):
+            problems.append(f"{name} SE: traced back to {where}, not the {SCAN_ENABLE_PORT} port")
+
+        # Check the scan input
+        root = connectivity.pins.get((name, "SI"))
+        drivers = connectivity.drivers.get(root, []) if root is not None else []
+        if root is None:
+            problems.append(f"{name} SI: not connected")
+        elif len(drivers) != 1:
+            problems.append(f"{name} SI: net {root} has {plural(len(drivers), 'driver')}")
+        elif drivers[0][0] in instances and TIE_CELL.match(instances[drivers[0][0]][0]):
+            problems.append(f"{name} SI: net {root} is tied by {drivers[0][0]}")
 
         # Follow the scan output to the next scan inputs
         root = connectivity.pins.get((name, "QN"))
@@ -497,6 +577,47 @@ def check_flops(connectivity, instances, directions):
             problems.append(f"{name} QN: reaches {wrong[0]}, not a scan input{others}")
         elif not ends:
             problems.append(f"{name} QN: net {root} reaches no scan input and no scan_out port")
+    return problems
+
+
+def check_eco_list(taken, expected, components, connectivity, instances, directions):
+    problems = []
+
+    # Check that every listed spare gate is wired into the logic
+    for name, (master, label) in sorted(taken.items()):
+        parsed = SPARE_NAME.match(name)
+        if not parsed or spare_kind(parsed.group(2)) != "gate":
+            problems.append(f"{name} ({label}): not a spare gate name")
+            continue
+        if name not in instances:
+            problems.append(f"{name} ({label}): listed, not in the netlist")
+            continue
+        cell = instances[name][0]
+        if cell != master:
+            problems.append(f"{name} ({label}): listed as {master}, the netlist has {cell}")
+            continue
+        if name not in expected:
+            problems.append(f"{name} ({label}): not a spare of the plan")
+        elif expected[name][1] != master:
+            problems.append(f"{name} ({label}): listed as {master}, the plan has {expected[name][1]}")
+        if name not in components:
+            problems.append(f"{name} ({label}): not in the DEF")
+        for pin, direction in sorted(directions[cell].items()):
+            if direction == "INPUT":
+                tie = tie_driver(connectivity, instances, name, pin)
+                if connectivity.pins.get((name, pin)) is None:
+                    problems.append(f"{name} {pin} ({label}): unconnected, the spare is not taken")
+                elif tie:
+                    problems.append(f"{name} {pin} ({label}): still tied by {tie}, the spare is not taken")
+            elif direction == "OUTPUT" and not connectivity.loads.get(connectivity.pins.get((name, pin)), []):
+                problems.append(f"{name} {pin} ({label}): drives nothing, the spare is not taken")
+
+    # Find the spare gates in use that the list leaves out
+    for name, (cell, pins) in sorted(instances.items()):
+        parsed = SPARE_NAME.match(name)
+        if parsed and spare_kind(parsed.group(2)) == "gate" and name not in taken \
+                and in_use(connectivity, instances, directions, name):
+            problems.append(f"{name} ({cell}): in use, not in the ECO list")
     return problems
 
 
@@ -537,20 +658,29 @@ def check_distance(places, components, sizes, units, limit):
     return problems
 
 
-def check_read_path(expected, clusters, components, sizes, units, connectivity, instances, directions, ports, limit):
+def check_read_path(expected, clusters, components, sizes, units, connectivity, instances, directions, ports, limit,
+                    taken=None):
     problems = []
+
+    def input_drivers(cells):
+        found = set()
+        for name in cells:
+            for pin, direction in directions[instances[name][0]].items():
+                root = connectivity.pins.get((name, pin))
+                if direction == "INPUT" and root is not None:
+                    found |= {driver for driver, driver_pin in connectivity.drivers.get(root, []) if driver != "port"}
+        return found
 
     # Find the read path's last two levels of logic
     apb_ports = [port for port in ports["output"] if port.startswith("apb_prdata[") or port == "apb_pslverr"]
     last_level = set()
     for port in apb_ports:
         last_level |= {name for name, pin in connectivity.drivers.get(connectivity.find(port), []) if name != "port"}
-    read_path = set(last_level)
-    for name in last_level:
-        for pin, direction in directions[instances[name][0]].items():
-            root = connectivity.pins.get((name, pin))
-            if direction == "INPUT" and root is not None:
-                read_path |= {driver for driver, driver_pin in connectivity.drivers.get(root, []) if driver != "port"}
+    read_path = last_level | input_drivers(last_level)
+
+    # See through the spares taken onto the path
+    # A spare wired in front of an output buffer pushes the old read logic one level back, and that logic still counts.
+    read_path |= input_drivers(read_path & set(taken or {}))
     say(f"APB read path: {len(apb_ports)} ports, {len(last_level)} driving cells, {len(read_path)} cells with one level back")
     read_places = {}
     for name in sorted(read_path):
@@ -559,7 +689,7 @@ def check_read_path(expected, clusters, components, sizes, units, connectivity, 
         else:
             problems.append(f"{name}: read path cell not placed in the DEF")
 
-    # Measure each apb spare's distance to the read path
+    # Measure each free apb spare's distance to the read path
     apb_spares = [name for name, (owner, master) in expected.items()
                   if clusters[owner][0] == "apb" and name in components and components[name][1] != "UNPLACED"]
     if not read_places:
@@ -568,12 +698,30 @@ def check_read_path(expected, clusters, components, sizes, units, connectivity, 
     if not apb_spares:
         problems.append("no apb spare is placed")
         return problems
-    distances = [nearest(centre(components[name], sizes, units), read_places) + (name,) for name in apb_spares]
-    distance, cell, name = max(distances)
-    say(f"largest distance from an apb spare to the read path: {distance:.3f} um ({name} to {cell}), limit {limit:g} um")
-    for distance, cell, name in sorted(distances, reverse=True):
-        if distance > limit:
-            problems.append(f"{name}: {distance:.3f} um from the read path (nearest {cell})")
+    free = [name for name in apb_spares if name not in (taken or {})]
+    if free:
+        distances = [nearest(centre(components[name], sizes, units), read_places) + (name,) for name in free]
+        distance, cell, name = max(distances)
+        spare = "a free apb spare" if taken is not None else "an apb spare"
+        say(f"largest distance from {spare} to the read path: {distance:.3f} um ({name} to {cell}), limit {limit:g} um")
+        for distance, cell, name in sorted(distances, reverse=True):
+            if distance > limit:
+                problems.append(f"{name}: {distance:.3f} um from the read path (nearest {cell})")
+    else:
+        say("every apb spare is taken")
+    if taken is None:
+        return problems
+
+    # Count the free spares left near the read path
+    near = Counter()
+    for name, (owner, master) in expected.items():
+        short = short_name(master)
+        if name in taken or spare_kind(short) == "tie" or name not in components or components[name][1] == "UNPLACED":
+            continue
+        if nearest(centre(components[name], sizes, units), read_places)[0] <= limit:
+            near[short] += 1
+    kinds = ", ".join(f"{near[short]} {short}" for short in SHORT_NAMES.values() if near[short])
+    say(f"free spares within {limit:g} um of the read path: {sum(near.values())}" + (f" ({kinds})" if kinds else ""))
     return problems
 
 
@@ -586,6 +734,7 @@ def main():
     parser.add_argument("--top", default="mcp")
     parser.add_argument("--distance", type=float, default=25.0, help="largest distance from a logic cell to a cluster, um")
     parser.add_argument("--apb-distance", type=float, default=20.0, help="largest distance from an apb spare to the read path, um")
+    parser.add_argument("--eco-list", help="list of the spares taken by a metal-only change, one '<instance> <master> <label>' a line")
     arguments = parser.parse_args()
     report = Report()
 
@@ -614,6 +763,10 @@ def main():
         say(f"reading {arguments.netlist}")
         aliases, instances = read_verilog(arguments.netlist, arguments.top)
         ports = read_ports(arguments.netlist, arguments.top)
+        taken, unread = None, []
+        if arguments.eco_list:
+            say(f"reading {arguments.eco_list}")
+            taken, unread = read_eco_list(arguments.eco_list)
     except (OSError, ValueError) as error:
         say(str(error))
         say("FAIL (inputs)")
@@ -638,8 +791,15 @@ def main():
     report.part("clusters", check_clusters(expected, clusters, components, instances))
 
     # Check the ties and the scan chain
-    report.part("gate inputs", check_gates(connectivity, instances, directions))
+    report.part("gate inputs", check_gates(connectivity, instances, directions, taken or {}))
     report.part("flops", check_flops(connectivity, instances, directions))
+
+    # Check the spares taken by the change
+    if taken is not None:
+        kinds = Counter(SPARE_NAME.match(name).group(2) if SPARE_NAME.match(name) else "other" for name in taken)
+        listed = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+        say(f"ECO list: {plural(len(taken), 'spare')} taken" + (f" ({listed})" if listed else ""))
+        report.part("eco list", unread + check_eco_list(taken, expected, components, connectivity, instances, directions))
 
     # Check the distances
     places, shift = locate_clusters(expected, clusters, components, sizes, units)
@@ -647,7 +807,7 @@ def main():
         say(f"largest shift of a cluster from its planned place: {shift[0]:.3f} um ({shift[1]})")
     report.part("distance", check_distance(places, components, sizes, units, arguments.distance))
     report.part("apb", check_read_path(expected, clusters, components, sizes, units, connectivity, instances,
-                                       directions, ports, arguments.apb_distance))
+                                       directions, ports, arguments.apb_distance, taken))
 
     # Count the spares
     spares = Counter(component[0] for name, component in components.items() if name.startswith("spare_"))
@@ -657,6 +817,8 @@ def main():
     kinds = Counter(kind for kind, x, y in clusters.values())
     say(f"{sum(spares.values())} spare cells in " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
         + " clusters")
+    if taken is not None:
+        say(f"{len(taken)} of them taken by {arguments.eco_list}")
     return report.finish()
 
 
