@@ -60,6 +60,23 @@ It failed on the unpatched RTL, on a wrong value in the bench copy, on an RTL co
 The run summary prints the figure rounded to five digits (1.2962e+09 on every level), so whether the goals check compares the exact value is not yet known.
 The longer ``commit`` run was not timed against the bench's 40 s budget, and coverage, mutants and gate-level simulation were not run with it.
 
+Spare check
+-----------
+
+The spare check now reads the change's list (``SPARE_ECO_LIST``). On each changed layout's DEF and netlist it passed, with the taken spares exactly those listed and the free spares within 20 um of the read path counted by kind:
+
+============= ===== ==== ==== ===== ===== ===== ==== ===== ===== ===== ===== =====
+level         total inv  buf  nand2 nor2  and2  or2  ao22  oai21 xor2  dff   taken
+============= ===== ==== ==== ===== ===== ===== ==== ===== ===== ===== ===== =====
+``mcp``       171   28   11   25    24    15    25   11    11    10    11    26
+``mcp_1200``  217   35   14   31    31    19    31   14    14    14    14    27
+``mcp_1lane`` 136   24   8    20    19    13    19   9     8     8     8     27
+============= ===== ==== ==== ===== ===== ===== ==== ===== ===== ===== ===== =====
+
+It also traces each spare flop's clock pin through buffers to ``clk`` without a clock gate, and its scan enable to ``scan_en``.
+Both new fault scripts make it fail on a copy of ``mcp``'s final netlist (``CLK: on a gated clock``, ``SE: on a tie cell``), and the three bases still pass.
+The trace passes inverters without counting them, so a spare flop on an inverted clock would pass.
+
 Open
 ----
 
