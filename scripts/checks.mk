@@ -71,5 +71,5 @@ remap-bound:
 # Set SPARE_ECO_LIST to the list of spares that a metal-only change took, to check the changed layout.
 SPARE_ECO_LIST ?=
 spares:
-	python3 scripts/spares.py --plan flow/spares_$(GRADE).txt --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) \
+	python3 scripts/spares.py --plan flow/spares_$(GRADE_BASE).txt --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) \
 	    $(if $(SPARE_ECO_LIST),--eco-list $(SPARE_ECO_LIST))

@@ -38,7 +38,7 @@ check-views: $(FUNC_SDC)
 
 # Footprint against release 1.2
 # Every level's abstract must keep the outline and every pin of the level's release 1.2 abstract, a committed copy that no build writes.
-FOOTPRINT_REFERENCE = views/release_1_2/$(GRADE).lef
+FOOTPRINT_REFERENCE = views/release_1_2/$(GRADE_BASE).lef
 
 footprint:
 	python3 scripts/footprint.py $(FOOTPRINT_REFERENCE) $(VIEW_DIR)/mcp.lef
