@@ -196,7 +196,7 @@ needs = ["build/mcp_1200_m1/final.def", "build/mcp_1200_m1/final.v", "build/mcp_
 
 [[fault]]
 name = "spare_input_on_logic"
-build = "python3 tests/faults/spare_input_on_logic.py build/mcp_1200_m1/final.v"
+build = "python3 tests/faults/spare_input_on_logic.py build/mcp_1200_m1/final.v --taken build/mcp_1200_m1/eco_spares.txt"
 command = "make GRADE=mcp_1200_m1 spares"
 says = "not on a tie cell"
 needs = ["build/mcp_1200_m1/final.def", "build/mcp_1200_m1/final.v", "build/mcp_1200_m1/eco_spares.txt"]

@@ -188,7 +188,7 @@ needs = ["build/mcp_m1/final.def", "build/mcp_m1/final.v", "build/mcp_m1/eco_spa
 
 [[fault]]
 name = "spare_input_on_logic"
-build = "python3 tests/faults/spare_input_on_logic.py build/mcp_m1/final.v"
+build = "python3 tests/faults/spare_input_on_logic.py build/mcp_m1/final.v --taken build/mcp_m1/eco_spares.txt"
 command = "make GRADE=mcp_m1 spares"
 says = "not on a tie cell"
 needs = ["build/mcp_m1/final.def", "build/mcp_m1/final.v", "build/mcp_m1/eco_spares.txt"]

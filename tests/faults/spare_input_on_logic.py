@@ -14,10 +14,17 @@ FLOP = re.compile(r"^SDF[HL]\w*_ASAP7_75t_(L|SL|R)$")
 def main():
     parser = argparse.ArgumentParser(description="Move the first spare gate input of a netlist onto a logic net, in place.")
     parser.add_argument("netlist")
+    parser.add_argument("--taken", help="list of the spares that a metal-only change took, one '<instance> <master> <label>' a line; "
+                        "they are passed over, since their inputs are on logic nets already")
     arguments = parser.parse_args()
     print(f"spare input on logic: reading {arguments.netlist}")
     with open(arguments.netlist) as netlist:
         text = netlist.read()
+    taken = set()
+    if arguments.taken:
+        with open(arguments.taken) as listed:
+            taken = {line.split()[0] for line in listed if line.strip() and not line.startswith("#")}
+        print(f"spare input on logic: passing over {len(taken)} taken spares of {arguments.taken}")
 
     # Find the first spare gate input and the first logic flop's data net
     gate = None
@@ -25,7 +32,7 @@ def main():
     for match in INSTANCE.finditer(text):
         cell, name, body = match.group(1), match.group(2).strip().lstrip("\\"), match.group(3)
         pins = CONNECTION.findall(body)
-        if gate is None and SPARE_GATE.match(name):
+        if gate is None and SPARE_GATE.match(name) and name not in taken:
             inputs = [(pin, net) for pin, net in pins if pin != "Y" and net.strip()]
             if inputs:
                 gate = (match, name, inputs[0])
