@@ -210,3 +210,43 @@ One reading review checked the plan for spare cells in every level's base (relea
      - medium
      - The plan lays a 20 um grid, moves points that fall on an SRAM to its edge, and adds clusters where a point of the rows is still more than 22 um from one, which leaves room for legalization. The bound stays 25 um.
      - The largest distance that ``make spares`` gives for each level (``runs/spares.rst``)
+
+Review of the metal-only change
+-------------------------------
+
+One reading review checked the plan for the first metal-only change, the ID register at 0x0F8 of release 1.4, against the specification's rule for changes after the base masks, the sign-off's checks and the released implementation, before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - The first plan put the decode gates on the APB port nets. The sign-off's electrical check wants a buffer at every switching port and nothing else on the port's net, so every metal revision would fail it.
+     - high
+     - The read strobe is built from the output nets of the input ports' buffers, and the OR2 of each one-bit of the value and the ``apb_pslverr`` AND2 sit on the input side of the existing output buffers. No port net, pin or port buffer changes.
+     - The electrical check of each metal revision's whole sign-off (``runs/eco_id.rst``)
+   * - ECO-2
+     - A define naming the level reaches the bench but not synthesis, whose script passes none, so the reference netlist would hold no level value and ``equiv`` and ``gatesim`` would fail on ``mcp_1200_m1`` and ``mcp_1lane_m1``.
+     - high
+     - Make writes each level's 32-bit value into its patched copies of the RTL and the bench as one generated localparam, and checks that each copy holds it once. No define is added.
+     - ``equiv``, ``rtl`` and ``gatesim`` of each metal revision, and its ``bench_id_register`` goal
+   * - ECO-3
+     - The bench's figure line was planned in hexadecimal, and the sign-off reads only decimal figures, so the bench check would stop on it.
+     - medium
+     - The bench prints ``FIGURE id_register`` in decimal, and the goals are 1296237057, 1296241153 and 1296244993.
+     - The goals check of each metal revision, and ``make id-tests`` in CI for each level
+   * - ECO-4
+     - A thirteenth bench run for the ID tests breaks the design check's bar of twelve runs.
+     - medium
+     - The ID tests join the ``commit`` run after its APB phase tests, so the bench keeps twelve runs.
+     - The design and bench checks of each metal revision
+   * - ECO-5
+     - CI builds no routed database, so it would judge nothing of a metal revision's constraints.
+     - low
+     - CI runs each metal revision's configuration with ``--early`` on its base's placed DEF, which it already builds, and ``--only lock,design`` on the patched copies; it runs no change on a layout.
+     - CI steps ``early-m1``, ``early-1200-m1`` and ``early-1lane-m1``, and ``design-check`` for each

@@ -380,6 +380,10 @@ They form the shadow bank, which software writes and which the commit copies int
      - Y_MIN, Y_MAX
      - RW
      - Screen edges in y, same format
+   * - 0x0F8
+     - ID
+     - RO
+     - Block, level and revision code, below; present from metal revision 1, refused as unmapped before
    * - 0x100
      - COMMIT
      - RW
@@ -409,10 +413,47 @@ They form the shadow bank, which software writes and which the commit copies int
 
 The reset value of every register is zero, so a bank of reset values culls nothing.
 
+ID is no shadow register: it is a constant, which the commit does not copy.
+It is present from metal revision 1 (release 1.4) of every level; in release 1.3 and earlier, 0x0F8 is an unmapped word, refused with ``apb_pslverr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID bits
+     - Field
+     - Value
+   * - 31:16
+     - Block code
+     - 0x4D43
+   * - 15:12
+     - Level
+     - 0 ``mcp``, 1 ``mcp_1200``, 2 ``mcp_1lane``
+   * - 11:8
+     - Lane count
+     - 2, or 1 for ``mcp_1lane``
+   * - 7:4
+     - Reserved
+     - 0
+   * - 3:0
+     - Metal revision
+     - 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ID
+   * - ``mcp_m1``, metal revision 1 of ``mcp``
+     - 0x4D43_0201
+   * - ``mcp_1200_m1``, metal revision 1 of ``mcp_1200``
+     - 0x4D43_1201
+   * - ``mcp_1lane_m1``, metal revision 1 of ``mcp_1lane``
+     - 0x4D43_2101
+
 APB accesses take no wait states.
 ``apb_pready`` is high in the access phase (``apb_psel`` and ``apb_penable`` high), except while the APB logic is in reset, when the access waits.
 ``apb_prdata`` holds the register's value during a read's access phase and is zero at all other times.
-``apb_pslverr`` is raised with ``apb_pready`` for an unmapped address, an address with bits 1:0 not zero, and a write to a shadow register or to COMMIT while a commit is pending.
+``apb_pslverr`` is raised with ``apb_pready`` for an unmapped address, an address with bits 1:0 not zero, a write to a shadow register or to COMMIT while a commit is pending, and, from metal revision 1, a write to ID.
 An access that raises ``apb_pslverr`` changes nothing.
 A write to COMMIT with bit 0 clear changes nothing, and raises no error unless a commit is pending.
 

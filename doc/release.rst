@@ -4,6 +4,63 @@ Release notes
 Each release hands the Moncalieri-MCP block to the shader-engine integrator, who places eight copies of it.
 A release is named by its commit.
 
+Release 1.4, in progress
+------------------------
+
+Release 1.4 adds a read-only ID register at 0x0F8 to every level by a metal-only change on its release 1.3 layout, and hands off the three metal revisions ``mcp_m1``, ``mcp_1200_m1`` and ``mcp_1lane_m1``.
+It is not released yet: its release run from a clean clone has not been made, and the figures below come from the runs that ``runs/eco_id.rst`` records.
+Release 1.3's RTL, testbench, views, limits and level names stay as they are, and its flow and scripts build the same results: the make includes only gained the metal revisions' rules, so make rebuilds each base byte for byte, and releases 1.0 to 1.3 stay buildable from their commits.
+
+What changes
+~~~~~~~~~~~~
+
+* The ID register: a read of 0x0F8 returns 0x4D43_0201 on ``mcp_m1``, 0x4D43_1201 on ``mcp_1200_m1`` and 0x4D43_2101 on ``mcp_1lane_m1`` (block code, level, lane count, metal revision 1) with ``apb_pslverr`` low; a write there is refused. The interface page's register map gives the fields.
+* The change is one RTL patch and one testbench patch in ``eco/``, which make applies to copies of ``rtl/`` and ``tb/`` in the revision's build folder with the level's value written in, and a script, ``eco/id_register.tcl``, that rewires 26 or 27 spare gates of the APB clusters on the base's routed database and routes the touched nets on M1 to M7.
+* Each revision is signed off as a level of its own (``signoff/mcp_m1.toml`` and its two siblings), with the base's limits, the patched copies as its design, their synthesis as the reference netlist, and a frozen check against the base's final DEF: no cell added, removed, resized or moved, the pins, outline, clock tree and M8, M9 and V8 as the base has them.
+* Only APB arcs of the views change, as the integration notes list; the pins and outline stay as release 1.2 and 1.3 have them.
+* The spare check traces each spare flop's clock to ``clk`` without a clock gate and its scan enable to ``scan_en``, and checks a changed layout against the list of spares that the change took.
+
+Building each metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``mcp_m1``
+     - ``mcp_1200_m1``
+     - ``mcp_1lane_m1``
+   * - Base rebuilt by its own rules and compared with release 1.3's hashes, then the change, its final report, DEF, netlist, SPEF and GDS
+     - ``make final-m1``
+     - ``make final-1200-m1``
+     - ``make final-1lane-m1``
+   * - Patched copies and their synthesis, the reference of ``equiv``
+     - ``make synth-m1``
+     - ``make synth-1200-m1``
+     - ``make synth-1lane-m1``
+   * - Views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC
+     - ``make views-m1``
+     - ``make views-1200-m1``
+     - ``make views-1lane-m1``
+   * - Own checks with the spare check on the change's list, view check, footprint, gate-level workload
+     - ``make checks-m1``, ``make check-views-m1``, ``make footprint-m1``, ``make gate-workload-m1``
+     - the same with ``-1200-m1``
+     - the same with ``-1lane-m1``
+   * - The patched bench's ID tests on the patched RTL
+     - ``make id-tests-m1``
+     - ``make id-tests-1200-m1``
+     - ``make id-tests-1lane-m1``
+   * - Rerouted nets, changed arcs, APB paths, picture
+     - ``make eco-report-m1``, ``make eco-apb-paths-m1``, ``make eco-picture-m1``
+     - the same with ``-1200-m1``
+     - the same with ``-1lane-m1``
+   * - Committed LEF and Liberty
+     - ``views/mcp_m1/``
+     - ``views/mcp_1200_m1/``
+     - ``views/mcp_1lane_m1/``
+
+``make signoff`` runs all six configurations, the three bases first, each with its own checks, view check and footprint check, and the metal revisions with the gate-level workload as well.
+
 Release 1.3
 -----------
 

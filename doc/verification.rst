@@ -127,6 +127,11 @@ Runs
 
 ``make ones-rtl`` runs every bench run on the RTL from an all-ones start, with the RTL's assertions on, which arm at the first core reset: 12 of 12 passed.
 
+The metal revisions of release 1.4 run the bench from a patched copy of ``tb/`` (``eco/id_register_tb.patch``), whose ``commit`` run goes on after its APB phase tests with the ID tests: it reads 0x0F8 idle and while a commit is pending and expects the level's value with ``apb_pslverr`` low, writes 0x0F8 three times and expects ``apb_pslverr``, then reads back 0x0F8 and every shadow word unchanged, expects 0x0F9 to 0x0FB and the neighbouring words 0x0F4 and 0x0FC refused with zero read data, and prints ``FIGURE id_register`` with the value read, in decimal.
+The locked ``tb/`` is unchanged, so the bases keep their twelve runs as they were, and so do the revisions, whose ID tests join an existing run.
+``make id-tests-m1`` and its level forms run that ``commit`` run alone on the patched RTL; the sign-off's ``bench_id_register`` goal holds each revision to its value.
+The ID tests were seen to fail on the unpatched RTL, on a wrong value in the bench copy, on a copy whose ID register accepts writes and on one that decodes 0x0F9 to 0x0FB as the ID word (``runs/eco_id.rst``).
+
 DR-7 is also covered by the four-state simulation and by the gate-level reruns of every run from random and all-ones starts, in which a bank that missed its reset would hold ``ms_ready`` low or cull wrongly.
 DR-9 and DR-10 concern timing and size, so no run covers them.
 The placed timing report and the cell count by unit cover them.

@@ -41,3 +41,6 @@ release 1.2 from a clean clone of ce3b427 with --release: mcp_1lane,sign-off,+40
 release 1.3 from a clean clone of b342490 with --release: mcp,sign-off,+43.5,0,+10.4,0,0,24817,54.7,release_1_3.txt
 release 1.3 from a clean clone of b342490 with --release: mcp_1200,sign-off,+31.4,0,+11.0,2,0,24830,54.7,release_1_3.txt
 release 1.3 from a clean clone of b342490 with --release: mcp_1lane,sign-off,+33.0,0,+11.4,2,0,18708,54.4,release_1_3.txt
+metal revision mcp_m1: ID register on the spares of release 1.3's mcp (--record; faults 12 of 14),sign-off,+43.5,0,+10.4,,0,24817,54.7,eco_id.rst
+metal revision mcp_1200_m1: ID register on the spares of release 1.3's mcp_1200 (--record; faults 13 of 14),sign-off,+31.4,0,+11.0,,0,24830,54.7,eco_id.rst
+metal revision mcp_1lane_m1: ID register on the spares of release 1.3's mcp_1lane (--record; SIGNOFF PASS),sign-off,+33.0,0,+11.4,,0,18708,54.4,eco_id.rst

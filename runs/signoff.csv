@@ -29,6 +29,22 @@ mcp_1200,setup_slack_ns,0.031434
 mcp_1200,synth_cells,68949
 mcp_1200,timed_endpoints,64344
 mcp_1200,wire_length_um,734464
+mcp_1200_m1,bench_cycles,3374
+mcp_1200_m1,bench_cycles_per_meshlet,76.81
+mcp_1200_m1,bench_id_register,1.29624e+09
+mcp_1200_m1,cell_area_um2,12381
+mcp_1200_m1,core_area_um2,60511.4
+mcp_1200_m1,die_area_um2,60511.4
+mcp_1200_m1,excepted_endpoints,7700
+mcp_1200_m1,exceptions,16
+mcp_1200_m1,hold_slack_ns,0.011026
+mcp_1200_m1,max_delays_ns,0.833
+mcp_1200_m1,period_ns,0.833
+mcp_1200_m1,power_mw,82.8531
+mcp_1200_m1,setup_slack_ns,0.0314
+mcp_1200_m1,synth_cells,69267
+mcp_1200_m1,timed_endpoints,64344
+mcp_1200_m1,wire_length_um,736420
 mcp_1lane,bench_cycles,5332
 mcp_1lane,bench_cycles_per_meshlet,138.22
 mcp_1lane,cell_area_um2,10928
@@ -44,3 +60,35 @@ mcp_1lane,setup_slack_ns,0.03302
 mcp_1lane,synth_cells,61973
 mcp_1lane,timed_endpoints,57046
 mcp_1lane,wire_length_um,580524
+mcp_1lane_m1,bench_cycles,5332
+mcp_1lane_m1,bench_cycles_per_meshlet,138.22
+mcp_1lane_m1,bench_id_register,1.29624e+09
+mcp_1lane_m1,cell_area_um2,10928
+mcp_1lane_m1,core_area_um2,45814.7
+mcp_1lane_m1,die_area_um2,45814.7
+mcp_1lane_m1,excepted_endpoints,7700
+mcp_1lane_m1,exceptions,16
+mcp_1lane_m1,hold_slack_ns,0.011419
+mcp_1lane_m1,max_delays_ns,0.889
+mcp_1lane_m1,period_ns,0.889
+mcp_1lane_m1,power_mw,50.9815
+mcp_1lane_m1,setup_slack_ns,0.03302
+mcp_1lane_m1,synth_cells,62273
+mcp_1lane_m1,timed_endpoints,57046
+mcp_1lane_m1,wire_length_um,581221
+mcp_m1,bench_cycles,3349
+mcp_m1,bench_cycles_per_meshlet,76.81
+mcp_m1,bench_id_register,1.29624e+09
+mcp_m1,cell_area_um2,12367.8
+mcp_m1,core_area_um2,60511.4
+mcp_m1,die_area_um2,60511.4
+mcp_m1,excepted_endpoints,7700
+mcp_m1,exceptions,16
+mcp_m1,hold_slack_ns,0.010402
+mcp_m1,max_delays_ns,0.889
+mcp_m1,period_ns,0.889
+mcp_m1,power_mw,78.4014
+mcp_m1,setup_slack_ns,0.043523
+mcp_m1,synth_cells,69218
+mcp_m1,timed_endpoints,64344
+mcp_m1,wire_length_um,733062
