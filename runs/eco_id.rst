@@ -23,13 +23,41 @@ No port net, pin or port buffer changes, so every port keeps its buffer (ECO-1),
 The script takes the nearest free spare of each kind, from the APB clusters first, and writes the list that it took (``build/LEVEL_m1/eco_spares.txt``).
 Every spare taken on every level lies in the APB clusters a0, a1 and a2:
 
-============== ============ ===== ===== ===== ===== ======================= ============================
-level          value        AND2  OR2   INV   total clusters a0 / a1 / a2 detailed route calls (left)
-============== ============ ===== ===== ===== ===== ======================= ============================
-``mcp_m1``     0x4D43_0201  7     17    2     26    8 / 7 / 11              1 (0)
-``mcp_1200_m1`` 0x4D43_1201 7     18    2     27    11 / 4 / 12             4 (154, 8, 1, 0)
-``mcp_1lane_m1`` 0x4D43_2101 7    18    2     27    11 / 8 / 8              1 (0)
-============== ============ ===== ===== ===== ===== ======================= ============================
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Value
+     - AND2
+     - OR2
+     - INV
+     - Total
+     - From clusters a0 / a1 / a2
+     - Detailed route calls
+   * - ``mcp_m1``
+     - 0x4D43_0201
+     - 7
+     - 17
+     - 2
+     - 26
+     - 8 / 7 / 11
+     - 1 (0 left)
+   * - ``mcp_1200_m1``
+     - 0x4D43_1201
+     - 7
+     - 18
+     - 2
+     - 27
+     - 11 / 4 / 12
+     - 4 (154, 8, 1 and 0 left)
+   * - ``mcp_1lane_m1``
+     - 0x4D43_2101
+     - 7
+     - 18
+     - 2
+     - 27
+     - 11 / 8 / 8
+     - 1 (0 left)
 
 ``mcp_m1``'s list, for example (instance, cell, role):
 
