@@ -91,7 +91,7 @@ Each run below is the make rule's, from the base's routed database (``6_1_fill.o
    The fault script now passes over the taken spares (commit f89c8cf), and a faults-only run of the configuration of that commit then passed 14 of 14.
 7. The whole sign-off of ``mcp_1lane_m1`` with ``--record`` ran on commit f89c8cf, with both fixes, and ended in SIGNOFF PASS: 31 checks passed, faults 14 of 14, goals 11 of 11.
 
-8. A second whole sign-off of ``mcp_m1``, without ``--record``, on commit f89c8cf, ended in SIGNOFF PASS: 32 checks passed, faults 14 of 14, and its record check compared 18 of 18 figures with the recorded run.
+8. Second whole sign-offs of ``mcp_m1`` and ``mcp_1200_m1``, without ``--record``, on commit f89c8cf, ended in SIGNOFF PASS: 32 checks passed, faults 14 of 14, and the record check compared 18 of 18 figures with the recorded run, on each.
 
 ``runs/eco_id_signoff.txt`` holds the verdict and figures of each of these runs.
 
@@ -213,7 +213,7 @@ The sign-off's ``gatesim`` ran every bench run, ``commit`` with its ID tests amo
 What failed or went unchecked
 -----------------------------
 
-* ``mcp_1200_m1`` has not yet ended a whole sign-off in SIGNOFF PASS: its recorded run failed only ``faults``, for the reason Runs gives, and passed it in a faults-only run after the fix. Its recorded figures stand in ``runs/signoff.csv``; the release run is to give it a whole pass.
+* The recorded runs of ``mcp_m1`` and ``mcp_1200_m1`` failed ``faults``, for the reasons Runs gives; their figures stand in ``runs/signoff.csv``, and the second whole runs after the fixes passed, comparing with them.
 * The spare check's clock trace passes inverters without counting them, so a spare flop on an inverted clock would pass; only gates can be listed as taken; and the read-path distance looks through one level of logic.
 * The change's run time is given for ``mcp_m1`` alone; the other two ran inside longer make calls.
 * No release run from a clean clone has been made for release 1.4.

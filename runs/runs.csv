@@ -45,3 +45,4 @@ metal revision mcp_m1: ID register on the spares of release 1.3's mcp (--record;
 metal revision mcp_1200_m1: ID register on the spares of release 1.3's mcp_1200 (--record; faults 13 of 14),sign-off,+31.4,0,+11.0,,0,24830,54.7,eco_id.rst
 metal revision mcp_1lane_m1: ID register on the spares of release 1.3's mcp_1lane (--record; SIGNOFF PASS),sign-off,+33.0,0,+11.4,,0,18708,54.4,eco_id.rst
 metal revision mcp_m1, second whole sign-off on f89c8cf (SIGNOFF PASS; record 18 of 18),sign-off,+43.5,0,+10.4,,0,24817,54.7,eco_id.rst
+metal revision mcp_1200_m1, second whole sign-off on f89c8cf (SIGNOFF PASS; record 18 of 18),sign-off,+31.4,0,+11.0,,0,24830,54.7,eco_id.rst
