@@ -597,13 +597,14 @@ Write only the registers that change, since the shadow bank keeps its contents, 
 
 Every meshlet whose descriptor is accepted after step 6 uses the new state.
 Meshlets accepted during the commit may use either the old or the new state, and switch once.
-With no meshlet in flight a commit completes within 20 ``clk`` and 10 ``pclk`` cycles.
+With no meshlet in flight, COMMIT bit 0 reads 0 from 20 ``clk`` periods plus 10 ``pclk`` periods after the write that requests the commit.
 A write to the shadow bank or to COMMIT while a commit is pending is refused with ``apb_pslverr`` and changes nothing.
 
 Scan
 ----
 
 Hold ``test_mode`` at 1 for any scan operation, which holds both internal resets inactive, and hold ``rst_n`` and ``presetn`` high while you shift.
+Lower ``test_mode`` only once both reset pins have been high for four cycles of their clocks, because the reset synchronizers keep sampling their pins while ``test_mode`` holds only their outputs.
 With ``scan_en`` at 1 every flop except the 18 of the reset and commit synchronizers shifts from its chain's ``scan_in`` to its ``scan_out``.
 Shift at 100 MHz on both clocks.
 

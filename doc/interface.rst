@@ -225,7 +225,7 @@ Malformed input
 ~~~~~~~~~~~~~~~
 
 After ``rst_n`` and after a malformed meshlet, the input stage discards beats until a descriptor beat arrives.
-Discarded beats are accepted (``ms_ready`` stays high) and have no other effect.
+Discarded beats are accepted in order, like any other beat, and have no other effect.
 
 A meshlet is malformed, and leaves nothing at either output, when any of these occurs before its last beat has been accepted:
 
@@ -387,7 +387,7 @@ They form the shadow bank, which software writes and which the commit copies int
    * - 0x100
      - COMMIT
      - RW
-     - Write 1 to bit 0 to request a commit; bit 0 reads 1 while a commit is pending
+     - Write 1 to bit 0 to request a commit; bit 0 reads 1 while a commit is pending; bits 31:1 read zero
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +467,7 @@ COMMIT bit 0 reads 1 from the write that requests the commit until at most eight
 
 Every meshlet whose descriptor is accepted after COMMIT bit 0 reads 0 again uses the committed values.
 Meshlets whose descriptors are accepted between the request and that read may use either bank, but once one meshlet uses the new bank every later one does.
-With no meshlet in flight, a commit completes within 20 ``clk`` cycles and 10 ``pclk`` cycles.
+With no meshlet in flight, COMMIT bit 0 reads 0 from 20 ``clk`` periods plus 10 ``pclk`` periods after the write that requests the commit.
 
 Resets
 ------
@@ -493,6 +493,7 @@ Resets
 
 Both resets
    While both internal resets are asserted, the shadow bank and the commit request are cleared whatever their state, so no commit is pending after a power-on reset and the active state culls nothing.
+   This needs the pins to overlap for at least 8 ``pclk`` cycles, as at power-up, and with a shorter overlap each reset may act as if alone.
 
 Shared resources and order
 --------------------------
@@ -521,5 +522,7 @@ Scan
 ----
 
 With ``test_mode`` high, both internal resets are held inactive.
+The reset synchronizers keep sampling their pins and only their outputs are held, so a pin released fewer than four of its clock's cycles before ``test_mode`` falls resets its domain then.
+Lower ``test_mode`` only once both reset pins have been high for four cycles of their clocks.
 With ``scan_en`` high as well, every flop except the reset synchronizers shifts from its chain's ``scan_in`` to its ``scan_out``.
 The chains invert, because the scan flops have only an inverted output.
