@@ -29,7 +29,7 @@ library_options=()
 for library in "${libraries[@]}"; do
     library_options+=(--lib "$library")
 done
-gatesyn ref --top mcp -G "LANES=${EQUIV_LANES:-2}" "${library_options[@]}" --remove-port scan_out \
+gatesyn ref --top mcp -G "LANES=${EQUIV_LANES:-2}" -G "LEVEL=${EQUIV_LEVEL:-0}" "${library_options[@]}" --remove-port scan_out \
     --findings "$work_dir/inputs/findings.txt" -o "$work_dir/inputs/reference.v" "${rtl_files[@]}"
 
 # Copy the netlist with the scan outputs made inner wires

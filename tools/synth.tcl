@@ -1,10 +1,10 @@
 # Moncalieri-MCP synthesis
 
-lassign $argv out_dir lanes sdc_file
-set rtl_files [lrange $argv 3 end]
+lassign $argv out_dir lanes level sdc_file
+set rtl_files [lrange $argv 4 end]
 file mkdir $out_dir
 set_thread_count 4
-puts "synthesis: LANES=$lanes, [llength $rtl_files] source files, results in $out_dir"
+puts "synthesis: LANES=$lanes, LEVEL=$level, [llength $rtl_files] source files, results in $out_dir"
 
 # Read the SS libraries, LVT first and the SRAM last
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -36,7 +36,7 @@ set_design_rules -same_polarity
 set_keep_hierarchy {mcp_input mcp_slot_control mcp_cluster_cull mcp_view_state mcp_triangle_fetch mcp_lane mcp_compact mcp_vertex_out}
 
 # Read the RTL and the functional constraints
-read_rtl -top mcp -parameter LANES=$lanes $rtl_files
+read_rtl -top mcp -parameter LANES=$lanes -parameter LEVEL=$level $rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Build the netlist
