@@ -14,7 +14,7 @@ foreach {level cell} $::env(SCAN_ENABLE_BUFFERS) {
 }
 
 # Collect the loads of scan_en
-# Port buffering, and the buffers and inverter pairs that repair may have put on the net during placement, stand between the pin and the loads.
+# Port buffering, and the buffers and inverter pairs (clock inverters among them) that repair may have put on the net during placement, stand between the pin and the loads.
 # They are taken out, since the root buffer stands beside the pin. A load behind an odd number of inverters would take the inverse of scan_en, and stops the run.
 proc collect_loads {net {inverted 0}} {
   set loads {}
@@ -24,14 +24,15 @@ proc collect_loads {net {inverted 0}} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master]} {
+    set inverter [expr {[string match INV* $master] || [string match CKINV* $master]}]
+    if {$inverter || [string match BUF* $master] || [string match CKBUF* $master]} {
       set output [[$inst findITerm Y] getNet]
-      lappend loads {*}[collect_loads $output [expr {$inverted ^ [string match INV* $master]}]]
+      lappend loads {*}[collect_loads $output [expr {$inverted ^ $inverter}]]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
       incr ::scan_enable_removed
     } elseif {$inverted} {
-      puts "scan enable: [$inst getName] takes scan_en through an odd number of inverters"
+      puts "scan enable: [$inst getName] ($master) takes scan_en through an odd number of inverters"
       exit 1
     } else {
       $iterm disconnect
