@@ -6,12 +6,9 @@
 # GRADE picks one, mcp by default; a target named TARGET-1200 or TARGET-1lane makes TARGET for the other two.
 # A level has its own design file, flow variant and build folders, a period file and a lane count, and shares the RTL and every other constraint.
 GRADES = mcp mcp_1200 mcp_1lane
-# Metal revision 1 of each level, release 1.4: the level's release 1.3 layout with the ID register on its spare cells
-# Each takes its base's layout folder, variant file and period, and a target named TARGET-m1, TARGET-1200-m1 or TARGET-1lane-m1 makes TARGET for it.
-ECO_GRADES = mcp_m1 mcp_1200_m1 mcp_1lane_m1
 GRADE ?= mcp
-ECO_BASE =
 GRADE_LANES = 2
+GRADE_LEVEL = 0
 GRADE_PERIOD = $(GRADE)
 GRADE_DEFINES =
 GRADE_RATE_LIMIT = 80
@@ -31,6 +28,8 @@ LAYOUT_WORK = $(CURDIR)/build/flow_1200
 LAYOUT_VARIANT = 1200
 LAYOUT_VARIANT_CONFIG = flow/variant_1200.mk
 GRADE_SUFFIX = _1200
+GRADE_LEVEL = 1
+GRADE_DEFINES = +define+MCP_LEVEL=1
 else ifeq ($(GRADE),mcp_1lane)
 GRADE_DESIGN = design_1lane.json
 GRADE_WORK = build/mcp_1lane
@@ -40,51 +39,16 @@ LAYOUT_VARIANT = 1lane
 LAYOUT_VARIANT_CONFIG = flow/variant_1lane.mk
 GRADE_SUFFIX = _1lane
 GRADE_LANES = 1
+GRADE_LEVEL = 2
 GRADE_PERIOD = mcp
-GRADE_DEFINES = +define+MCP_LANES=1
-GRADE_RATE_LIMIT = 140
-else ifeq ($(GRADE),mcp_m1)
-ECO_BASE = mcp
-ECO_BASE_VARIANT = base
-GRADE_PERIOD = mcp
-GRADE_DESIGN = design_m1.json
-GRADE_WORK = build/mcp_m1
-SYNTH_DIR = build/mcp_m1
-LAYOUT_WORK = $(CURDIR)/build/flow
-LAYOUT_VARIANT = base_m1
-LAYOUT_VARIANT_CONFIG =
-GRADE_SUFFIX = _m1
-else ifeq ($(GRADE),mcp_1200_m1)
-ECO_BASE = mcp_1200
-ECO_BASE_VARIANT = 1200
-GRADE_PERIOD = mcp_1200
-GRADE_DESIGN = design_1200_m1.json
-GRADE_WORK = build/mcp_1200_m1
-SYNTH_DIR = build/mcp_1200_m1
-LAYOUT_WORK = $(CURDIR)/build/flow_1200
-LAYOUT_VARIANT = 1200_m1
-LAYOUT_VARIANT_CONFIG = flow/variant_1200.mk
-GRADE_SUFFIX = _1200_m1
-else ifeq ($(GRADE),mcp_1lane_m1)
-ECO_BASE = mcp_1lane
-ECO_BASE_VARIANT = 1lane
-GRADE_DESIGN = design_1lane_m1.json
-GRADE_WORK = build/mcp_1lane_m1
-SYNTH_DIR = build/mcp_1lane_m1
-LAYOUT_WORK = $(CURDIR)/build/flow_1lane
-LAYOUT_VARIANT = 1lane_m1
-LAYOUT_VARIANT_CONFIG = flow/variant_1lane.mk
-GRADE_SUFFIX = _1lane_m1
-GRADE_LANES = 1
-GRADE_PERIOD = mcp
-GRADE_DEFINES = +define+MCP_LANES=1
+GRADE_DEFINES = +define+MCP_LANES=1 +define+MCP_LEVEL=2
 GRADE_RATE_LIMIT = 140
 else
-$(error GRADE is one of $(GRADES) $(ECO_GRADES), not $(GRADE))
+$(error GRADE is one of $(GRADES), not $(GRADE))
 endif
 SIGNOFF_CONFIG = signoff/$(GRADE).toml
-# The level whose plan, spares and release 1.2 abstract a grade keeps: its own, or a metal revision's base
-GRADE_BASE = $(or $(ECO_BASE),$(GRADE))
+# The level whose spare plan and release 1.2 abstract a grade keeps
+GRADE_BASE = $(GRADE)
 
 # Constraints of the grade: its period file ahead of each mode's constraints, joined into one file for the tools that read one
 PERIOD_SDC = constraints/$(GRADE_PERIOD)_period.sdc
@@ -95,7 +59,6 @@ FUNC_SDC_SOURCES = $(PERIOD_SDC) constraints/mcp_func.sdc
 
 include tools/tools.mk
 include flow/flow.mk
-include eco/eco.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/gate.mk
@@ -119,15 +82,6 @@ all: synth counts equiv final
 %-1lane:
 	$(MAKE) --no-print-directory GRADE=mcp_1lane $*
 
-%-m1:
-	$(MAKE) --no-print-directory GRADE=mcp_m1 $*
-
-%-1200-m1:
-	$(MAKE) --no-print-directory GRADE=mcp_1200_m1 $*
-
-%-1lane-m1:
-	$(MAKE) --no-print-directory GRADE=mcp_1lane_m1 $*
-
 # Joined constraints
 # Their content counts in the stamps of synthesis and placement, which list the sources.
 $(GRADE_SDC_DIR)/mcp_%.sdc: $(PERIOD_SDC) constraints/mcp_%.sdc
@@ -137,11 +91,8 @@ $(GRADE_SDC_DIR)/mcp_%.sdc: $(PERIOD_SDC) constraints/mcp_%.sdc
 
 # Content stamps of synthesis and placement
 # The stamp function and those of the later stages stand in the layout's include.
-# A metal revision's synthesis reads patched copies, so its stamp stands for the originals and the patches.
-SYNTH_STAMP := $(call stamp,$(SYNTH_DIR),synth,$(or $(ECO_SOURCES),$(RTL_FILES)) $(FUNC_SDC_SOURCES) $(SYNTH_SCRIPT))
-ifeq ($(ECO_BASE),)
+SYNTH_STAMP := $(call stamp,$(SYNTH_DIR),synth,$(RTL_FILES) $(FUNC_SDC_SOURCES) $(SYNTH_SCRIPT))
 PLACE_STAMP := $(call stamp,$(LAYOUT_WORK),place,$(FUNC_SDC_SOURCES) $(LAYOUT_PLACE_FILES))
-endif
 
 # Synthesis
 # A netlist equal to the last one keeps its date, so that the layout is not run again for it.
@@ -149,7 +100,7 @@ synth: $(SYNTH_DIR)/synth.v
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_STAMP) | $(FUNC_SDC)
 	if [ -f $@ ]; then cp -p $@ $@.last; fi
-	$(SYNTHESIZE) $(SYNTH_DIR) $(GRADE_LANES) $(FUNC_SDC) $(RTL_FILES)
+	$(SYNTHESIZE) $(SYNTH_DIR) $(GRADE_LANES) $(GRADE_LEVEL) $(FUNC_SDC) $(RTL_FILES)
 	if cmp -s $@ $@.last; then touch -r $@.last $@; touch -r $@ $<; fi
 	rm -f $@.last
 
@@ -165,7 +116,7 @@ $(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_DIR)/synth.v
 	cat $@
 else
 $(SYNTH_DIR)/lanes1/unit_cells.txt: $(SYNTH_STAMP) | $(FUNC_SDC)
-	$(SYNTHESIZE) $(SYNTH_DIR)/lanes1 1 $(FUNC_SDC) $(RTL_FILES)
+	$(SYNTHESIZE) $(SYNTH_DIR)/lanes1 1 $(GRADE_LEVEL) $(FUNC_SDC) $(RTL_FILES)
 
 $(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_DIR)/synth.v $(SYNTH_DIR)/lanes1/unit_cells.txt
 	printf "%-24s %8s %8s\n" unit LANES=1 LANES=2 > $@
@@ -187,8 +138,6 @@ mutants:
 # Layout through placement
 # The flow starts from the synthesized netlist, which make marks as up to date so that the flow keeps it.
 # Clear the earlier results first, so that every step runs again on the new netlist.
-# A metal revision is not placed: it starts from its base's routed layout.
-ifeq ($(ECO_BASE),)
 place: $(LAYOUT_PLACED_DEF)
 
 $(LAYOUT_PLACED_DEF): $(SYNTH_DIR)/synth.v $(PLACE_STAMP) | $(FUNC_SDC) $(SHIFT_SDC)
@@ -198,7 +147,6 @@ $(LAYOUT_PLACED_DEF): $(SYNTH_DIR)/synth.v $(PLACE_STAMP) | $(FUNC_SDC) $(SHIFT_
 	cp $(FUNC_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) $(LAYOUT_CONFIG) $(LAYOUT_ARGS) \
 	    -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc $(LAYOUT_GOALS)
-endif
 
 # Placed netlist
 PLACED_NETLIST = $(SYNTH_DIR)/placed.v
@@ -212,14 +160,11 @@ EQUIV_NETLIST = $(PLACED_NETLIST)
 equiv: $(SYNTH_DIR)/equiv/passed
 
 $(SYNTH_DIR)/equiv/passed: $(EQUIV_NETLIST) $(EQUIV_SCRIPT)
-	EQUIV_LANES=$(GRADE_LANES) $(PROVE_EQUAL) $(SYNTH_DIR)/equiv $(EQUIV_NETLIST) $(SYNTH_DIR) $(RTL_FILES)
+	EQUIV_LANES=$(GRADE_LANES) EQUIV_LEVEL=$(GRADE_LEVEL) $(PROVE_EQUAL) $(SYNTH_DIR)/equiv $(EQUIV_NETLIST) $(SYNTH_DIR) $(RTL_FILES)
 
 # Constraints before routing
-# A metal revision's rule, on its base's placed DEF, stands in the change's include.
-ifeq ($(ECO_BASE),)
 early: $(LAYOUT_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED_DEF) --out $(SIGNOFF_DIR)/$(GRADE).early $(SIGNOFF_JOBS)
-endif
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_PLACED_DEF)
@@ -249,12 +194,8 @@ unit:
 
 # Continuous integration
 # A step that fails is open, not failed, while signoff/pending lists it under its own name.
-# The metal revisions' steps run no change on a layout, whose start is a routed base: they test the patched copies and
-# judge each revision's constraints on its base's placed DEF, which the steps before them build.
 CI_STEPS = synth counts place equiv early check-floorplan synth-1200 place-1200 equiv-1200 early-1200 check-floorplan-1200 \
-    synth-1lane counts-1lane place-1lane equiv-1lane early-1lane check-floorplan-1lane unit equivalent ones-rtl mutants \
-    id-tests-m1 design-check-m1 early-m1 id-tests-1200-m1 design-check-1200-m1 early-1200-m1 \
-    id-tests-1lane-m1 design-check-1lane-m1 early-1lane-m1
+    synth-1lane counts-1lane place-1lane equiv-1lane early-1lane check-floorplan-1lane unit equivalent ones-rtl remap-bound remap-bound-1lane mutants
 
 ci:
 	@passed=0; failed=0; open=0; \
@@ -275,10 +216,10 @@ ci:
 # SIGNOFF_FLAGS takes --record after a change that moves the figures, or --release.
 SIGNOFF_FLAGS ?=
 
-# Every level and then every metal revision, one after the other, each into its own folder
+# Every level, one after the other, each into its own folder
 signoff:
 	@status=0; \
-	for grade in $(GRADES) $(ECO_GRADES); do \
+	for grade in $(GRADES); do \
 	    echo "signoff: grade $$grade"; \
 	    $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; \
 	done; \
@@ -290,5 +231,5 @@ signoff-grade: views
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory footprint || status=1; \
-	if [ -n "$(ECO_BASE)" ]; then $(MAKE) --no-print-directory gate-workload || status=1; fi; \
+	$(MAKE) --no-print-directory gate-workload || status=1; \
 	exit $$status

@@ -51,8 +51,6 @@ FINAL_NETLIST = $(CURDIR)/$(SYNTH_DIR)/final.v
 
 .PHONY: cts route final layout-picture unit-map route-picture
 
-# A metal revision has no stages of its own before the change: its final rule stands in the change's include.
-ifeq ($(ECO_BASE),)
 # Clock tree, timing and hold repair
 cts: $(LAYOUT_CTS)
 
@@ -69,7 +67,6 @@ $(LAYOUT_ROUTED): $(LAYOUT_CTS) $(ROUTE_STAMP)
 $(LAYOUT_FINAL): $(LAYOUT_ROUTED)
 	$(LAYOUT_FLOW) $(LAYOUT_CONFIG) do-finish
 	$(LAYOUT_FLOW) $(LAYOUT_CONFIG) do-gds
-endif
 
 final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
 

@@ -5,9 +5,17 @@ module mcp
   // Cull lanes, 1 or 2
   // A build sets the lane count through the define MCP_LANES, which the one-lane derivative's design file gives; without it the block has two.
 `ifdef MCP_LANES
-  parameter int LANES = `MCP_LANES
+  parameter int LANES = `MCP_LANES,
 `else
-  parameter int LANES = 2
+  parameter int LANES = 2,
+`endif
+
+  // Sign-off level in the ID register: 0 for mcp, 1 for mcp_1200, 2 for mcp_1lane
+  // The level's design file gives it through the define MCP_LEVEL, and synthesis as a parameter.
+`ifdef MCP_LEVEL
+  parameter int LEVEL = `MCP_LEVEL
+`else
+  parameter int LEVEL = 0
 `endif
 ) (
   // Clocks and resets
@@ -60,6 +68,9 @@ module mcp
 
   localparam int COPIES = 3 * LANES;
 
+  // ID register: block code, level, lanes and revision 2, the first layout of this RTL
+  localparam logic [31:0] ID_VALUE = {16'h4D43, 4'(LEVEL), 4'(LANES), 4'h0, 4'h2};
+
   // Resets
 
   logic rst;
@@ -110,6 +121,7 @@ module mcp
   logic req_bank;
   logic [255:0] req_descriptor;
   logic vertex_write;
+  logic vertex_claim;
   logic [5:0] vertex_address;
   logic [COPIES:0][255:0] vertex_data;
   logic index_write;
@@ -144,6 +156,7 @@ module mcp
     .req_slot(req_slot),
     .req_bank(req_bank),
     .req_descriptor(req_descriptor),
+    .vertex_claim(vertex_claim),
     .vertex_write(vertex_write),
     .vertex_address(vertex_address),
     .vertex_data(vertex_data),
@@ -251,7 +264,9 @@ module mcp
   view_t bank0;
   view_t bank1;
 
-  mcp_view_state u_view_state (
+  mcp_view_state #(
+    .ID_VALUE(ID_VALUE)
+  ) u_view_state (
     .pclk(pclk),
     .p_rst(p_rst),
     .p_core_rst(p_core_rst),
@@ -519,6 +534,7 @@ module mcp
     .vertex_slot(vertex_slot),
     .vertex_write(vertex_write),
     .vertex_address(vertex_address),
+    .vertex_claim(vertex_claim),
     .vo_ce(vo_ce),
     .vo_we(vo_we),
     .vo_addr(vo_addr),

@@ -156,6 +156,7 @@ module mcp_compact
   logic [3:0][25:0] beat_triangles;
   logic [2:0] beat_count;
   logic beat_last;
+  logic [3:0] held_slots;
 
   mcp_compact_packer packer (
     .clk(clk),
@@ -171,6 +172,7 @@ module mcp_compact
     .progress_valid(progress_valid),
     .progress_slot(progress_slot),
     .progress_half(progress_half),
+    .held_slots(held_slots),
     .pack_pass(pack_pass),
     .pack_slot(pack_slot),
     .pack_ready(pack_ready),
@@ -206,6 +208,7 @@ module mcp_compact
     .beat_last(beat_last),
     .beat_slot(pack_slot),
     .beat_room(beat_room),
+    .held_slots(held_slots),
     .prim_valid(prim_valid),
     .prim_ready(prim_ready),
     .prim_data(prim_data),

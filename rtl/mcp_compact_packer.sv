@@ -18,6 +18,9 @@ module mcp_compact_packer (
   input  logic [1:0] progress_slot,
   input  logic [5:0] progress_half,
 
+  // Slots of the beats that the renumbering stage holds
+  input  logic [3:0] held_slots,
+
   // Packer position
   output logic pack_pass,
   output logic [1:0] pack_slot,
@@ -72,16 +75,74 @@ module mcp_compact_packer (
   assign start = !active && pack_start[pack_slot];
   assign skip = !active && pack_drop[pack_slot];
 
-  // Word buffer
+  // Half words still to visit
+  // A final half word without survivors needs neither its index word nor a cycle of its own, so the packer passes
+  // over such runs at once and keeps level with the lanes on meshlets with few survivors.
+  logic [31:0] final_half;
+  logic [31:0] wanted_half;
+  logic [15:0] wanted_word;
+
+  always_comb begin
+    for (int h = 0; h < 32; h++) begin
+      final_half[h] = tested || (progress_valid && progress_slot == pack_slot && 6'(h) < progress_half);
+      wanted_half[h] = |mask[4 * h +: 4] || !final_half[h];
+    end
+    for (int w = 0; w < 16; w++)
+      wanted_word[w] = wanted_half[2 * w] || wanted_half[2 * w + 1];
+  end
+
+  // First set bit, or 32 when none, in groups of four to keep the search shallow
+  function automatic logic [5:0] first_set(logic [31:0] bits);
+    logic [7:0] group_any;
+    logic [2:0] group;
+    logic [3:0] group_bits;
+    logic [1:0] position;
+    for (int g = 0; g < 8; g++)
+      group_any[g] = |bits[4 * g +: 4];
+    group = '0;
+    for (int g = 7; g >= 0; g--)
+      if (group_any[g])
+        group = 3'(g);
+    group_bits = bits[4 * group +: 4];
+    position = '0;
+    for (int k = 3; k >= 0; k--)
+      if (group_bits[k])
+        position = 2'(k);
+    if (group_any == 8'd0)
+      return 6'd32;
+    return {1'b0, group, position};
+  endfunction
+
+  // Next half word to visit
+  // The packer stands at the first half word that was still wanted a cycle ago, and every half word before it is final
+  // and empty, since a half word never becomes wanted again.
+  logic [31:0] later_half;
+  logic [5:0] next_half;
+  logic here_wanted;
+  logic target_ready;
+
+  always_comb begin
+    for (int h = 0; h < 32; h++)
+      later_half[h] = wanted_half[h] && 6'(h) > half;
+  end
+
+  assign next_half = first_set(later_half);
+  assign here_wanted = !half[5] && wanted_half[half[4:0]];
+  assign target_ready = here_wanted && final_half[half[4:0]];
+
+  // Word buffer, each entry tagged with its word
 
   logic [1:0][255:0] word_data;
+  logic [1:0][3:0] word_tag;
   logic [1:0] word_count;
   logic word_write;
   logic word_read;
   logic word_pop;
+  logic head_match;
+  logic head_passed;
 
-  assign pack_read = active && read_word <= {1'b0, last_word} && 3'(word_count) + 3'(inflight) < 3'd2;
-  assign pack_address = {pack_slot, read_word[3:0]};
+  assign head_match = word_count != 2'd0 && !half[5] && word_tag[word_read] == half[4:1];
+  assign head_passed = word_count != 2'd0 && {1'b0, word_tag[word_read]} < half[5:1];
 
   for (genvar e = 0; e < 2; e++) begin : word_entry
     logic entry_clk;
@@ -101,12 +162,41 @@ module mcp_compact_packer (
     assign word_data[e] = data;
   end
 
+  // Index reads, ahead of the lanes and over the words still wanted
+  // The next word is chosen a cycle ahead, so a word may be read that has just become unwanted; the buffer then drops it.
+  logic read_valid;
+  logic [4:0] read_from;
+  logic read_found;
+  logic [3:0] read_next;
+
+  assign pack_read = active && read_valid && read_word[3:0] <= last_word && 3'(word_count) + 3'(inflight) < 3'd2;
+  assign pack_address = {pack_slot, read_word[3:0]};
+
+  logic [15:0] later_word;
+  logic [5:0] read_first;
+
+  always_comb begin
+    read_from = pack_read ? read_word + 5'd1 : read_word;
+    if (read_from < half[5:1])
+      read_from = half[5:1];
+    for (int w = 0; w < 16; w++)
+      later_word[w] = wanted_word[w] && 5'(w) >= read_from;
+  end
+
+  assign read_first = first_set({16'd0, later_word});
+  assign read_found = !read_first[5];
+  assign read_next = read_first[3:0];
+
+  always_ff @(posedge clk) begin
+    if (pack_read)
+      word_tag[word_write ^ inflight[0]] <= read_word[3:0];
+  end
+
   // Half-word register
 
   logic [3:0] nibble;
   logic [3:0][31:0] triangle;
   logic [3:0][25:0] incoming;
-  logic available;
   logic load_half;
   logic step;
   logic half_valid;
@@ -136,10 +226,9 @@ module mcp_compact_packer (
     end
   end
 
-  // Take the next half word once its survivor bits are final
-  assign available = active && !at_end && word_count != 2'd0 && half_final;
-  assign load_half = available && (!half_valid || step);
-  assign word_pop = load_half && half[0];
+  // Take the next half word with survivors once its survivor bits are final and its index word is at the head
+  assign load_half = active && !at_end && target_ready && head_match && (!half_valid || step);
+  assign word_pop = head_passed || (load_half && half[0]);
 
   mcp_clock_gate half_gate (
     .clk(clk),
@@ -189,8 +278,16 @@ module mcp_compact_packer (
   assign pack_pass = skip || pack_leave;
   assign prefix_request = active && tested && survivors[pack_slot];
 
-  // Let the fetch send the last triangles once the packer has caught up with the lanes
-  assign pack_ready = active && (emitted || !half_final);
+  // Let the fetch send the last triangles once the packer has caught up with the lanes and no older beat waits
+  // An older beat held behind a low prim_ready would delay this meshlet's prefix array and first beat past the bound.
+  logic [3:0] own_slot;
+
+  always_comb begin
+    own_slot = '0;
+    own_slot[pack_slot] = 1'b1;
+  end
+
+  assign pack_ready = active && (emitted || !half_final) && (held_slots & ~own_slot) == 4'd0;
 
   assign beat_push = (step && emit_full) || flush;
   assign beat_count = flush ? staged : 3'd4;
@@ -211,21 +308,23 @@ module mcp_compact_packer (
       half_valid <= 1'b0;
       staged <= '0;
       read_word <= '0;
+      read_valid <= 1'b0;
       emitted <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
       half <= '0;
       staged <= '0;
       read_word <= '0;
+      read_valid <= 1'b1;
       emitted <= 1'b0;
     end else if (skip || pack_leave) begin
       active <= 1'b0;
       pack_slot <= pack_slot + 2'd1;
     end else begin
-      if (pack_read)
-        read_word <= read_word + 5'd1;
-      if (load_half)
-        half <= half + 6'd1;
+      read_word <= read_found ? {1'b0, read_next} : read_from;
+      read_valid <= read_found;
+      if (active && (load_half || !here_wanted))
+        half <= next_half;
       half_valid <= load_half || (half_valid && !step);
       if (step)
         staged <= emit_full ? 3'(total - 4'd4) : 3'(total);

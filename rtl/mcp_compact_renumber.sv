@@ -17,6 +17,7 @@ module mcp_compact_renumber (
   input  logic beat_last,
   input  logic [1:0] beat_slot,
   output logic beat_room,
+  output logic [3:0] held_slots,
 
   // Primitive output
   output logic prim_valid,
@@ -270,6 +271,19 @@ module mcp_compact_renumber (
 
   always_ff @(posedge skid_clk) begin
     out_skid <= renumbered;
+  end
+
+  // Slots of the beats held here
+  always_comb begin
+    held_slots = '0;
+    if (head_valid)
+      held_slots[head.slot] = 1'b1;
+    if (tail_valid)
+      held_slots[tail.slot] = 1'b1;
+    if (out_valid[0])
+      held_slots[out_beat.slot] = 1'b1;
+    if (out_valid[1])
+      held_slots[out_skid.slot] = 1'b1;
   end
 
   assign prim_valid = out_valid[0];

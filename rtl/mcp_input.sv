@@ -37,7 +37,8 @@ module mcp_input
   output logic req_bank,
   output logic [255:0] req_descriptor,
 
-  // Vertex writes to every vertex copy
+  // Vertex writes to every vertex copy, held while the vertex output claims its copy
+  input  logic vertex_claim,
   output logic vertex_write,
   output logic [5:0] vertex_address,
   output logic [3*LANES:0][255:0] vertex_data,
@@ -163,7 +164,7 @@ module mcp_input
   assign req_bank = head.bank;
   assign req_descriptor = head.data;
 
-  assign vertex_write = head_valid && is_vertex && vertex_fits;
+  assign vertex_write = head_valid && is_vertex && vertex_fits && !vertex_claim;
   assign index_write = head_valid && is_triangle && triangle_fits;
 
   // End the open meshlet on a beat that breaks its framing

@@ -12,9 +12,10 @@ module mcp_vertex_out (
   output logic vertex_pass,
   output logic [1:0] vertex_slot,
 
-  // Vertex writes, which take the port first
+  // Vertex writes, which wait while the port is claimed for a read
   input  logic vertex_write,
   input  logic [5:0] vertex_address,
+  output logic vertex_claim,
 
   // Output copy
   output logic vo_ce,
@@ -67,43 +68,63 @@ module mcp_vertex_out (
   assign vertex_pass = skip || finish;
 
   // Word reads
+  // The port is claimed one cycle ahead of each read and the input stage holds its vertex write for that cycle, so
+  // that a burst of 16 vertex writes cannot starve the output.
 
   logic read_found;
   logic [3:0] read_target;
+  logic [4:0] search_from;
+  logic claim_next;
+  logic claim;
+  logic [3:0] claim_word;
   logic read_sent;
-  logic [3:0] sent_word;
   logic read_full;
   logic [3:0] read_word;
   logic move;
-  logic issue;
+
+  assign search_from = start ? 5'd0 : next_word;
 
   // Find the next word that holds a live vertex
   always_comb begin
     read_found = 1'b0;
     read_target = '0;
     for (int w = 15; w >= 0; w--) begin
-      if (word_live[w] && 5'(w) >= next_word) begin
+      if (word_live[w] && 5'(w) >= search_from) begin
         read_found = 1'b1;
         read_target = 4'(w);
       end
     end
   end
 
-  // Read while the read data register is free or being emptied
-  assign issue = active && read_found && !vertex_write && !read_sent && (!read_full || move);
+  // Claim the port while the memory output will be free when the data comes
+  assign claim_next = (active || start) && read_found && !claim && !read_sent && (!read_full || move);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      claim <= 1'b0;
+    else
+      claim <= claim_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (claim_next)
+      claim_word <= read_target;
+  end
+
+  assign vertex_claim = claim;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       vo_ce <= 1'b0;
       vo_we <= 1'b0;
     end else begin
-      vo_ce <= vertex_write || issue;
+      vo_ce <= vertex_write || claim;
       vo_we <= vertex_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    vo_addr <= vertex_write ? vertex_address : {vertex_slot, read_target};
+    vo_addr <= claim ? {vertex_slot, claim_word} : vertex_address;
   end
 
   // Follow the read until its data stands at the memory output
@@ -112,7 +133,7 @@ module mcp_vertex_out (
       read_sent <= 1'b0;
       read_full <= 1'b0;
     end else begin
-      read_sent <= issue;
+      read_sent <= claim;
       if (read_sent)
         read_full <= 1'b1;
       else if (move)
@@ -121,10 +142,8 @@ module mcp_vertex_out (
   end
 
   always_ff @(posedge clk) begin
-    if (issue)
-      sent_word <= read_target;
     if (read_sent)
-      read_word <= sent_word;
+      read_word <= claim_word;
   end
 
   // Word register
@@ -208,12 +227,15 @@ module mcp_vertex_out (
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start)
       last_index <= highest_live;
-      next_word <= '0;
-    end else if (issue) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (claim_next)
       next_word <= 5'(read_target) + 5'd1;
-    end
+    else if (start)
+      next_word <= '0;
   end
 
   // Output register and its skid entry
@@ -267,10 +289,12 @@ module mcp_vertex_out (
   end
 
   // Check the port and the read sequence
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) finish |-> !read_full && !read_sent)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) finish |-> !read_full && !read_sent && !claim)
     else $error("vertex output ended a meshlet with a word still read");
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) move |-> word_live[read_word])
     else $error("vertex output read a word without live vertices");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) claim |-> !vertex_write)
+    else $error("vertex write in a cycle claimed for a read");
 `endif
 
 endmodule

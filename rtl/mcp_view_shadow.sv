@@ -1,7 +1,9 @@
 // Shadow registers and APB slave
 module mcp_view_shadow
   import mcp_pkg::*;
-(
+#(
+  parameter logic [31:0] ID_VALUE = 32'h0000_0000
+) (
   input  logic pclk,
   input  logic p_rst,
   input  logic p_core_rst,
@@ -25,6 +27,7 @@ module mcp_view_shadow
   localparam int FIRST_CAMERA_WORD = 25;
   localparam int FIRST_EDGE_WORD = 28;
   localparam logic [9:0] COMMIT_ADDRESS = 10'h040;
+  localparam logic [9:0] ID_ADDRESS = 10'h03E;
 
   // Word address of each shadow word
   function automatic logic [9:0] word_address(int word);
@@ -48,6 +51,7 @@ module mcp_view_shadow
   logic aligned;
   logic [WORDS-1:0] hit;
   logic hit_commit;
+  logic hit_id;
   logic mapped;
 
   assign aligned = apb_paddr[1:0] == 2'b00;
@@ -58,7 +62,8 @@ module mcp_view_shadow
   end
 
   assign hit_commit = apb_paddr[11:2] == COMMIT_ADDRESS;
-  assign mapped = aligned && (|hit || hit_commit);
+  assign hit_id = apb_paddr[11:2] == ID_ADDRESS;
+  assign mapped = aligned && (|hit || hit_commit || hit_id);
 
   // Follow the commit handshake
   logic ack_seen;
@@ -86,7 +91,7 @@ module mcp_view_shadow
 
   assign access = apb_psel && apb_penable;
   assign refused = apb_pwrite && pending && (|hit || hit_commit);
-  assign error = !mapped || refused;
+  assign error = !mapped || refused || (apb_pwrite && hit_id);
   assign apb_pready = access && !p_rst;
   assign apb_pslverr = apb_pready && error;
   assign write_done = apb_pready && apb_pwrite && !error;
@@ -155,6 +160,8 @@ module mcp_view_shadow
     end
     if (hit_commit)
       read_value[0] = pending;
+    if (hit_id)
+      read_value = ID_VALUE;
   end
 
   assign apb_prdata = access && !apb_pwrite && mapped ? read_value : '0;

@@ -1,7 +1,9 @@
 // Per-view state
 module mcp_view_state
   import mcp_pkg::*;
-(
+#(
+  parameter logic [31:0] ID_VALUE = 32'h0000_0000
+) (
   input  logic pclk,
   input  logic p_rst,
   input  logic p_core_rst,
@@ -28,7 +30,9 @@ module mcp_view_state
   view_t shadow;
 
   // APB side
-  mcp_view_shadow shadow_side (
+  mcp_view_shadow #(
+    .ID_VALUE(ID_VALUE)
+  ) shadow_side (
     .pclk(pclk),
     .p_rst(p_rst),
     .p_core_rst(p_core_rst),
