@@ -12,6 +12,8 @@ GRADE_LEVEL = 0
 GRADE_PERIOD = $(GRADE)
 GRADE_DEFINES =
 GRADE_RATE_LIMIT = 80
+# ID register value that the interface gives the level, in decimal: 0x4D43_0202, 0x4D43_1202 or 0x4D43_2102
+GRADE_ID = 1296237058
 ifeq ($(GRADE),mcp)
 GRADE_DESIGN = design.json
 GRADE_WORK = build
@@ -29,6 +31,7 @@ LAYOUT_VARIANT = 1200
 LAYOUT_VARIANT_CONFIG = flow/variant_1200.mk
 GRADE_SUFFIX = _1200
 GRADE_LEVEL = 1
+GRADE_ID = 1296241154
 GRADE_DEFINES = +define+MCP_LEVEL=1
 else ifeq ($(GRADE),mcp_1lane)
 GRADE_DESIGN = design_1lane.json
@@ -40,6 +43,7 @@ LAYOUT_VARIANT_CONFIG = flow/variant_1lane.mk
 GRADE_SUFFIX = _1lane
 GRADE_LANES = 1
 GRADE_LEVEL = 2
+GRADE_ID = 1296244994
 GRADE_PERIOD = mcp
 GRADE_DEFINES = +define+MCP_LANES=1 +define+MCP_LEVEL=2
 GRADE_RATE_LIMIT = 140

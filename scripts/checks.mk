@@ -37,14 +37,14 @@ $(CHECK_CELLS): scripts/cell_models.py sim/ICGx1_ASAP7_75t_L.sv
 	python3 scripts/cell_models.py --keep sim/ICGx1_ASAP7_75t_L.sv $@.part
 	mv $@.part $@
 
-# Four-state reset on the RTL and on the synthesized netlist
+# Four-state reset on the RTL and on the synthesized netlist, with the level's ID register read on both
 xstate: xstate-rtl xstate-netlist
 
 xstate-rtl:
-	$(SIMULATE) $(CHECKS_DIR)/xstate_rtl xstate_tb "XSTATE PASS" $(GRADE_DEFINES) $(CHECK_RTL_FILES) $(CHECK_MODELS) tests/xstate/xstate_tb.sv
+	$(SIMULATE) $(CHECKS_DIR)/xstate_rtl xstate_tb "XSTATE PASS" $(GRADE_DEFINES) +define+EXPECTED_ID=$(GRADE_ID) $(CHECK_RTL_FILES) $(CHECK_MODELS) tests/xstate/xstate_tb.sv
 
 xstate-netlist: $(XSTATE_NETLIST) $(CHECK_CELLS)
-	$(SIMULATE) $(CHECKS_DIR)/xstate_netlist xstate_tb "XSTATE PASS" $(CHECK_CELLS) $(CHECK_MODELS) $(XSTATE_NETLIST) tests/xstate/xstate_tb.sv
+	$(SIMULATE) $(CHECKS_DIR)/xstate_netlist xstate_tb "XSTATE PASS" +define+EXPECTED_ID=$(GRADE_ID) $(CHECK_CELLS) $(CHECK_MODELS) $(XSTATE_NETLIST) tests/xstate/xstate_tb.sv
 
 # SLVT share of the standard cells
 slvt-share: $(SLVT_DESIGN)

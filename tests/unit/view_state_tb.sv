@@ -5,6 +5,8 @@ module view_state_tb;
   localparam realtime PCLK_PERIOD = 5.0;
   localparam realtime CLK_PERIOD = 0.889;
   localparam logic [11:0] COMMIT = 12'h100;
+  localparam logic [11:0] ID = 12'h0f8;
+  localparam logic [31:0] ID_VALUE = 32'h4d43_7a55;
   localparam logic [11:0] BAD_ADDRESSES [13] = '{12'h004, 12'h008, 12'h00c, 12'h07c, 12'h090, 12'h0fc, 12'h104, 12'h200, 12'hffc, 12'h001, 12'h012, 12'h103, 12'h082};
 
   // Clocks and resets
@@ -59,7 +61,9 @@ module view_state_tb;
   view_t bank0;
   view_t bank1;
 
-  mcp_view_state dut (
+  mcp_view_state #(
+    .ID_VALUE(ID_VALUE)
+  ) dut (
     .pclk(pclk),
     .p_rst(p_rst),
     .p_core_rst(p_core_rst),
@@ -186,7 +190,7 @@ module view_state_tb;
   task automatic read_register(logic [11:0] address, output logic [31:0] data);
     bit error;
     bit want_error;
-    want_error = !(address[1:0] == 2'b00 && (is_shadow(address) || address == COMMIT));
+    want_error = !(address[1:0] == 2'b00 && (is_shadow(address) || address == COMMIT || address == ID));
     apb(1'b0, address, $urandom(), data, error);
     if (error != want_error)
       fail($sformatf("read of %h: pslverr %0d, expected %0d", address, error, want_error));
@@ -196,6 +200,8 @@ module view_state_tb;
       fail($sformatf("read of %h returned %h, expected %h", address, data, model[address]));
     if (!error && address == COMMIT && data[31:1] != 0)
       fail($sformatf("COMMIT read %h", data));
+    if (!error && address == ID && data != ID_VALUE)
+      fail($sformatf("ID read %h, expected %h", data, ID_VALUE));
   endtask
 
   task automatic check_shadow(string when);
@@ -627,6 +633,26 @@ module view_state_tb;
     clear_model();
     model[12'h074] = 32'hcafe_f00d;
     check_shadow("after the first access");
+
+    $display("view_state_tb: ID register, idle, after a refused write and with a commit pending");
+    begin
+      logic [31:0] data;
+      read_register(ID, data);
+      write_register(ID, ~ID_VALUE);
+      read_register(ID, data);
+      for (int offset = 1; offset < 4; offset++)
+        read_register(ID + 12'(offset), data);
+      read_register(ID - 12'd4, data);
+      read_register(ID + 12'd4, data);
+      set_busy(2'b11);
+      write_register(COMMIT, 32'h1);
+      read_register(ID, data);
+      write_register(ID, 32'h0);
+      read_register(ID, data);
+      set_busy(2'b00);
+      wait_commit_done(200);
+      check_shadow("after the ID accesses");
+    end
 
     $display("view_state_tb: test_mode holds the resets inactive");
     test_mode = 1'b1;

@@ -187,7 +187,10 @@ module xstate_tb;
     end
   endtask
 
-  // Make one APB access
+  // Make one APB access, keeping what it returned
+  logic [31:0] read_data;
+  logic read_error;
+
   task automatic apb_access(logic write, logic [11:0] address, logic [31:0] data);
     int waited;
     @(posedge pclk);
@@ -208,6 +211,8 @@ module xstate_tb;
       $display("[%0t] ERROR APB access to %h not completed", $realtime, address);
       errors++;
     end
+    read_data = apb_prdata;
+    read_error = apb_pslverr;
     #0.1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -271,6 +276,20 @@ module xstate_tb;
     apb_access(1'b1, 12'h100, 32'h0000_0001);
     repeat (10) apb_access(1'b0, 12'h100, 32'h0);
     $display("[%0t] register accesses done, %0d errors", $realtime, errors);
+
+    // Read the level's ID, refuse a write to it, and read it again
+    for (int n = 0; n < 3; n++) begin
+      apb_access(n == 1, 12'h0f8, 32'hffff_ffff);
+      if (n != 1 && (read_error !== 1'b0 || read_data !== 32'(`EXPECTED_ID))) begin
+        $display("[%0t] ERROR ID read %h with pslverr %b, expected %h", $realtime, read_data, read_error, 32'(`EXPECTED_ID));
+        errors++;
+      end
+      if (n == 1 && read_error !== 1'b1) begin
+        $display("[%0t] ERROR write to ID accepted", $realtime);
+        errors++;
+      end
+    end
+    $display("FIGURE id_register %0d", read_data);
 
     // Send a meshlet under the committed view state
     send_meshlet(1);
