@@ -62,9 +62,11 @@ scan-shift: $(SCAN_NETLIST) $(CHECK_CELLS)
 	    tests/scan/scan_shift_tb.sv $$(cat $(CHECKS_DIR)/scan_shift/chains.txt)
 
 # Remap bound of the compaction unit
+# The log is read even when the simulation fails, so that every case's bound is shown.
 remap-bound:
-	$(SIMULATE) $(CHECKS_DIR)/remap_bound compact_tb "BENCH PASS" $(GRADE_DEFINES) $(CHECK_RTL_FILES) sim/ICGx1_ASAP7_75t_L.sv tests/unit/compact_tb.sv
-	python3 scripts/remap_bound.py $(CHECKS_DIR)/remap_bound/sim.log --limit 6
+	status=0; \
+	$(SIMULATE) $(CHECKS_DIR)/remap_bound compact_tb "BENCH PASS" $(GRADE_DEFINES) $(CHECK_RTL_FILES) sim/ICGx1_ASAP7_75t_L.sv tests/unit/compact_tb.sv || status=1; \
+	python3 scripts/remap_bound.py $(CHECKS_DIR)/remap_bound/sim.log --limit 6 && exit $$status
 
 # Spare clusters of the routed block against the level's plan
 # It reads the files as they stand and builds nothing, so that a fault planted in them is judged as planted.

@@ -1151,16 +1151,21 @@ module mcp_tb;
     finish_run();
   endtask
 
-  // Sustained rate: first primitive beats of the fifth and the last meshlet
+  // Sustained rate: first primitive beats from the middle of the run to the eighth last meshlet
+  // The input slots take a few dozen meshlets to fill behind the slowest unit, and the last meshlets leave faster, as no input follows them.
   task automatic report_rate();
     int count;
+    int first;
+    int last;
     real rate;
     count = scoreboard.first_beat_cycle.size();
-    if (count < 6) begin
-      fail($sformatf("only %0d meshlets sent primitive beats, too few to measure the rate", count));
+    if (count < 120) begin
+      fail($sformatf("only %0d meshlets sent primitive beats, too few for the sustained rate (120)", count));
       return;
     end
-    rate = real'(scoreboard.first_beat_cycle[count - 1] - scoreboard.first_beat_cycle[4]) / real'(count - 5);
+    first = count / 2;
+    last = count - 9;
+    rate = real'(scoreboard.first_beat_cycle[last] - scoreboard.first_beat_cycle[first]) / real'(last - first);
     $display("FIGURE cycles_per_meshlet %0.2f", rate);
   endtask
 

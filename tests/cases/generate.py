@@ -647,6 +647,92 @@ def search_cases(rng, candidate, correct, variant, variants, per_variant, tries)
 
 # Runs
 
+def workload_descriptor(rng, view):
+    """A bounding sphere and cone that pass both cluster tests of the view."""
+    while True:
+        center = [rng.uniform(-300, 300), rng.uniform(-300, 300), rng.uniform(-900, -100)]
+        apex = [c + rng.uniform(-3, 3) for c in center]
+        axis = [rng.randint(-40, 40), rng.randint(-40, 40), rng.randint(30, 127)]
+        descriptor = m.pack_descriptor([f32(c) for c in center], f32(rng.uniform(1, 20)), [f32(c) for c in apex],
+                                       axis, rng.randint(60, 127))
+        if not m.cluster_rejects(descriptor, view):
+            return descriptor
+
+
+def full_meshlet(rng):
+    """An on-screen 8 x 8 patch whose 124 front-facing triangles pass every triangle test and use all 64 vertices."""
+    spacing = rng.uniform(3, 12)
+    origin = (rng.uniform(0, 1918 - 8 * spacing), rng.uniform(0, 1078 - 8 * spacing))
+    return grid_meshlet(rng, origin, spacing, back_rows=0, extra=26, degenerate=0)
+
+
+def few_survivor_meshlet(rng, survivors):
+    """64 vertices and 124 triangles of which only the given number pass the triangle tests.
+
+    Vertices 0 to 15 form an on-screen 4 x 4 patch, 16 to 39 a cluster that covers no pixel center,
+    and 40 to 63 lie off screen. The survivors are front-facing triangles of the patch, and every other
+    triangle falls to one test: back-facing or zero-area in the patch, small in the cluster, off screen past the edges.
+    """
+    spacing = rng.uniform(4, 12)
+    origin = (rng.uniform(20, 1880), rng.uniform(20, 1020))
+    vertices = []
+    for r in range(4):
+        for c in range(4):
+            x = origin[0] + spacing * (c + rng.uniform(-0.2, 0.2))
+            y = origin[1] + spacing * (r + rng.uniform(-0.2, 0.2))
+            vertices.append(m.pack_vertex(pixels(x), pixels(y), rng.getrandbits(16), 0, rng.getrandbits(3)))
+    cell = (rng.randrange(1900), rng.randrange(1060))
+    for _ in range(24):
+        x = cell[0] + rng.uniform(0.6, 0.9)
+        y = cell[1] + rng.uniform(0.6, 0.9)
+        vertices.append(m.pack_vertex(pixels(x), pixels(y), rng.getrandbits(16), 0, rng.getrandbits(3)))
+    side = rng.choice([-1, 1])
+    for _ in range(24):
+        x = (-60 if side < 0 else 1980) + side * rng.uniform(0, 40)
+        y = rng.uniform(-40, 1120)
+        vertices.append(m.pack_vertex(pixels(x), pixels(y), rng.getrandbits(16), 0, rng.getrandbits(3)))
+    positions = [m.vertex_fields(vertex) for vertex in vertices]
+
+    def front(a, b, c):
+        """The triangle on a, b, c wound front-facing, or None when its area is zero."""
+        x = [positions[i]["x"] for i in (a, b, c)]
+        y = [positions[i]["y"] for i in (a, b, c)]
+        area = (x[1] - x[0]) * (y[2] - y[0]) - (y[1] - y[0]) * (x[2] - x[0])
+        if area == 0:
+            return None
+        return (a, b, c) if area > 0 else (a, c, b)
+
+    def random_front(low, high):
+        while True:
+            corners = front(*rng.sample(range(low, high), 3))
+            if corners:
+                return corners
+
+    # Survivors and back faces from the patch, then zero areas, small ones and off-screen ones
+    triangles = []
+    for _ in range(survivors):
+        triangles.append(m.pack_triangle(*random_front(0, 16), flags=rng.getrandbits(7)))
+    culled = []
+    for n in range(124 - survivors):
+        kind = n % 4
+        if kind == 0:
+            a, b, c = random_front(0, 16)
+            culled.append(m.pack_triangle(a, c, b, flags=rng.getrandbits(7)))
+        elif kind == 1:
+            a, b = rng.sample(range(16), 2)
+            culled.append(m.pack_triangle(a, a, b, flags=rng.getrandbits(7)))
+        elif kind == 2:
+            culled.append(m.pack_triangle(*random_front(16, 40), flags=rng.getrandbits(7)))
+        else:
+            culled.append(m.pack_triangle(*random_front(40, 64), flags=rng.getrandbits(7)))
+    rng.shuffle(culled)
+
+    # Scatter the survivors among the culled triangles
+    for triangle in triangles:
+        culled.insert(rng.randint(0, len(culled)), triangle)
+    return vertices, culled, triangles
+
+
 def run_workload():
     run = Run("workload", 101)
     rng = run.random
@@ -655,32 +741,45 @@ def run_workload():
     view = screen_view(control, planes=box_planes(1000.0), camera=(0.0, 0.0, 0.0))
     run.ready()
     run.switch(view)
-    number = 0
-    while number < 32:
-        spacing = rng.choice([rng.uniform(0.6, 1.5), rng.uniform(3, 12), rng.uniform(3, 12)])
-        origin = (rng.uniform(-40, 1880), rng.uniform(-40, 1040))
-        if number % 5 == 2:
-            origin = (rng.choice([-5 * spacing, 1920 - 3 * spacing]), origin[1])
-        vertices, triangles = grid_meshlet(rng, origin, spacing, back_rows=rng.randint(0, 3))
-        center = [rng.uniform(-300, 300), rng.uniform(-300, 300), rng.uniform(-900, -100)]
-        apex = [c + rng.uniform(-3, 3) for c in center]
-        axis = [rng.randint(-40, 40), rng.randint(-40, 40), rng.randint(30, 127)]
-        descriptor = m.pack_descriptor([f32(c) for c in center], f32(rng.uniform(1, 20)), [f32(c) for c in apex],
-                                       axis, rng.randint(60, 127))
 
-        # Keep only meshlets with some survivors and some culled triangles
-        trial = m.Meshlet(0, 0, descriptor, complete=True)
-        trial.vertex_beats = [sum(vertices[4 * w + k] << (64 * k) for k in range(4)) for w in range(16)]
-        trial.triangle_beats = [sum(t << (32 * j) for j, t in enumerate((triangles + [0] * 4)[8 * b:8 * b + 8])) for b in range(16)]
-        if 0 < len(m.survivors(trial, view)) < 124:
-            run.meshlet(descriptor, vertices, triangles)
-            number += 1
+    # Runs of full meshlets, and stretches where they alternate with few-survivor ones
+    # The bench measures the rate from the middle of the run, so its second half holds a run and a stretch.
+    plan = []
+    for alternate, count in ((False, 40), (True, 40), (False, 20), (True, 60)):
+        plan += ["few" if alternate and number % 2 == 1 else "full" for number in range(count)]
+
+    # Build each meshlet and check its survivors and live vertices with the model
+    for kind in plan:
+        while True:
+            if kind == "full":
+                vertices, triangles = full_meshlet(rng)
+                planned = triangles
+            else:
+                vertices, triangles, planned = few_survivor_meshlet(rng, rng.randint(2, 8))
+            trial = m.Meshlet(0, 0, workload_descriptor(rng, view), complete=True)
+            trial.vertex_beats = [sum(vertices[4 * w + k] << (64 * k) for k in range(4)) for w in range(16)]
+            trial.triangle_beats = [sum(t << (32 * j) for j, t in enumerate((triangles + [0] * 4)[8 * b:8 * b + 8]))
+                                    for b in range(16)]
+            kept = m.survivors(trial, view)
+            live = len(m.meshlet_output(trial, view)[1])
+            if kept == [t for t in triangles if t in planned] and (kind == "few" or live == 64):
+                break
+        run.meshlet(trial.descriptor, vertices, triangles)
     run.send()
     run.end()
     meshlets = run.write_files()
+
+    # Check the whole run as the bench will see it
     kept = [len(m.survivors(x, view)) for x in meshlets]
-    assert all(0 < count < 124 for count in kept) and all(x.complete and not m.cluster_rejects(x.descriptor, view) for x in meshlets)
-    print(f"  survivors per meshlet {min(kept)} to {max(kept)}, mean {sum(kept) / len(kept):.1f} of 124")
+    live = [len(m.meshlet_output(x, view)[1]) for x in meshlets]
+    assert len(meshlets) == len(plan) >= 120
+    assert all(x.complete and not m.cluster_rejects(x.descriptor, view) for x in meshlets)
+    assert all(x.vertex_count == 64 and len(x.triangles()) == 128 for x in meshlets)
+    for kind, count, vertices in zip(plan, kept, live):
+        assert (count == 124 and vertices == 64) if kind == "full" else 2 <= count <= 8
+    few = [count for kind, count in zip(plan, kept) if kind == "few"]
+    print(f"  {plan.count('full')} full meshlets of 124 survivors and 64 live vertices, "
+          f"{len(few)} with {min(few)} to {max(few)} survivors, measured from meshlet {len(plan) // 2}")
 
 
 def run_random(name, seed, prim, vtx, probability, holds=False):

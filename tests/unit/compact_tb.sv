@@ -11,7 +11,7 @@ module compact_tb;
   localparam int LANES = 2;
 `endif
   localparam int BOUND = 6;
-  localparam int MAX_MESHLETS = 128;
+  localparam int MAX_MESHLETS = 4096;
 
   // Cycles from an issue at the fetch to its lane result, as in the block
   localparam int RESULT_DELAY = 6;
@@ -107,8 +107,17 @@ module compact_tb;
   int worst = 0;
   int overall_worst = 0;
   int measured = 0;
+  int case_measured = 0;
+  int stall_measured = 0;
+  int last_low_cycle = -1;
   bit random_ready = 1'b0;
+  int ready_period = 0;
+  int ready_high = 0;
   int stall_percent = 20;
+  // Short bursts, which catch a meshlet behind queued older beats, then longer ones, which leave more meshlets
+  // whose whole wait has prim_ready high
+  int stall_high [12] = '{10, 9, 8, 9, 8, 9, 8, 20, 16, 24, 30, 12};
+  int stall_period [12] = '{50, 46, 46, 42, 42, 38, 38, 50, 40, 48, 60, 30};
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -157,6 +166,8 @@ module compact_tb;
     NONE,
     LAST_FOUR,
     SPARSE,
+    MOST,
+    LATE,
     RANDOM
   } pattern_t;
 
@@ -178,6 +189,8 @@ module compact_tb;
         NONE: survive[m][t] = 1'b0;
         LAST_FOUR: survive[m][t] = t >= size - 4;
         SPARSE: survive[m][t] = $urandom_range(0, 15) == 0;
+        MOST: survive[m][t] = $urandom_range(0, 7) != 0;
+        LATE: survive[m][t] = t >= 12 ? $urandom_range(0, 7) != 0 : $urandom_range(0, 7) == 0;
         default: survive[m][t] = $urandom_range(0, 1) == 1;
       endcase
       if (t >= size)
@@ -239,26 +252,50 @@ module compact_tb;
   lane_tag_t [RESULT_DELAY-1:0][LANES-1:0] delay_tag;
   logic [RESULT_DELAY-1:0][LANES-1:0] delay_survive;
 
+  // Intake stand-in, used when intake_latency is set
+  // The input stage takes each freed slot ahead of the fetch, and the cluster cull takes at most one meshlet in
+  // 8 cycles and answers 19 to 25 cycles later. The fetch may then take the meshlet intake_latency cycles, and up
+  // to 6 more, after its slot was taken. With intake_latency at 0 the fetch takes each slot itself once it is free.
+  int intake_latency = 0;
+  int intake_meshlet = 0;
+  int intake_cycle = -8;
+  int ready_cycle [MAX_MESHLETS];
+
+  // Take meshlet m's slot, fill its index words and clear its masks
+  task automatic take_slot(int m);
+    int slot;
+    slot = m % 4;
+    busy[slot] <= 1'b1;
+    slot_meshlet[slot] = m;
+    allocate <= 1'b1;
+    allocate_slot <= 2'(slot);
+    slot_triangle_beats[slot] <= 5'((places[m] + 7) / 8);
+    for (int w = 0; w < 16; w++)
+      for (int j = 0; j < 8; j++)
+        index_memory[16 * slot + w][32 * j +: 32] = triangle[m][8 * w + j];
+  endtask
+
   always @(posedge clk) begin
     logic issue;
     int slot;
     int last_pair;
     allocate <= 1'b0;
     issue = 1'b0;
+    if (!rst && intake_latency != 0 && intake_meshlet < meshlet_total && !busy[intake_meshlet % 4] && cycle >= intake_cycle + 8) begin
+      take_slot(intake_meshlet);
+      ready_cycle[intake_meshlet] = cycle + intake_latency + $urandom_range(0, 6);
+      intake_cycle = cycle;
+      intake_meshlet++;
+    end
     if (!rst && issue_meshlet < meshlet_total) begin
       slot = issue_meshlet % 4;
       last_pair = (places[issue_meshlet] - 1) / LANES;
       if (issue_pair == -2) begin
-        // Take the next slot, fill its index words and clear its masks
-        if (!busy[slot]) begin
-          busy[slot] <= 1'b1;
-          slot_meshlet[slot] = issue_meshlet;
-          allocate <= 1'b1;
-          allocate_slot <= 2'(slot);
-          slot_triangle_beats[slot] <= 5'((places[issue_meshlet] + 7) / 8);
-          for (int w = 0; w < 16; w++)
-            for (int j = 0; j < 8; j++)
-              index_memory[16 * slot + w][32 * j +: 32] = triangle[issue_meshlet][8 * w + j];
+        if (intake_latency != 0) begin
+          if (issue_meshlet < intake_meshlet && cycle >= ready_cycle[issue_meshlet])
+            issue_pair = -1;
+        end else if (!busy[slot]) begin
+          take_slot(issue_meshlet);
           issue_pair = -1;
         end
       end else if (issue_pair == -1) begin
@@ -309,8 +346,11 @@ module compact_tb;
 
   // Check the primitive beats and measure the bound
 
+  // Drive prim_ready high, at random, or high for ready_high cycles in every ready_period
   always @(posedge clk) begin
-    if (random_ready)
+    if (ready_period != 0)
+      prim_ready <= (cycle + 1) % ready_period < ready_high;
+    else if (random_ready)
       prim_ready <= $urandom_range(0, 2) != 0;
     else
       prim_ready <= 1'b1;
@@ -324,12 +364,14 @@ module compact_tb;
       end else begin
         int m;
         m = expect_meshlet[0];
+        // Measure a meshlet only if prim_ready stayed high from its last lane result to its first beat
         if (first_beat_cycle[m] < 0) begin
           first_beat_cycle[m] = cycle;
-          if (!random_ready) begin
+          if (last_low_cycle < last_result_cycle[m]) begin
             int latency;
             latency = cycle - last_result_cycle[m];
             measured++;
+            case_measured++;
             if (latency > worst)
               worst = latency;
             if (latency > overall_worst)
@@ -352,15 +394,32 @@ module compact_tb;
         end
       end
     end
+    if (!prim_ready)
+      last_low_cycle = cycle;
   end
 
+  // Pad a case name to a column
+  function automatic string padded(string text, int width);
+    string result;
+    result = text;
+    while (result.len() < width)
+      result = {result, " "};
+    return result;
+  endfunction
+
   // Run one case to its end
-  task automatic run_case(string name);
+  // A case with a minimum must measure that many meshlets, so that its stalls cannot hide the bound.
+  task automatic run_case(string name, int minimum = 1);
     int start_errors;
     int start_cycle;
+    int with_survivors;
     start_errors = errors;
     worst = 0;
+    case_measured = 0;
     start_cycle = cycle;
+    with_survivors = 0;
+    for (int m = issue_meshlet; m < meshlet_total; m++)
+      with_survivors += int'(has_survivors[m]);
     fork
       while (issue_meshlet != meshlet_total || expect_data.size() != 0 || busy != '0)
         @(posedge clk);
@@ -372,10 +431,12 @@ module compact_tb;
     join_any
     disable fork;
     repeat (10) @(posedge clk);
-    if (random_ready)
-      $display("case %-24s %4d cycles, %s", name, cycle - start_cycle, errors == start_errors ? "pass" : "FAIL");
-    else
-      $display("case %-24s %4d cycles, worst bound %0d cycles, %s", name, cycle - start_cycle, worst, errors == start_errors ? "pass" : "FAIL");
+    if (case_measured < minimum) begin
+      $display("ERROR %s: %0d meshlets measured with prim_ready high, fewer than %0d", name, case_measured, minimum);
+      errors++;
+    end
+    $display("case %s %4d cycles, %0d of %0d meshlets measured, worst bound %0d cycles, %s", padded(name, 30), cycle - start_cycle,
+             case_measured, with_survivors, worst, errors == start_errors ? "pass" : "FAIL");
   endtask
 
   initial begin
@@ -424,11 +485,40 @@ module compact_tb;
       add_meshlet($urandom_range(1, 128), RANDOM, $urandom_range(1, 64));
     run_case("random");
 
-    // Random sizes with output back-pressure, checked for content only
+    // Random sizes with output back-pressure, measured where prim_ready stayed high
     random_ready = 1'b1;
     for (int k = 0; k < 20; k++)
       add_meshlet($urandom_range(1, 128), k % 4 == 0 ? SPARSE : RANDOM, $urandom_range(1, 64));
-    run_case("back-pressure");
+    run_case("back-pressure", 0);
+    random_ready = 1'b0;
+
+    // Small meshlets behind short bursts of prim_ready, fed through the intake stand-in
+    // Dense meshlets fill the renumbering queue while prim_ready is low, and the meshlets between them complete
+    // their first beat only in their last half word. A burst that starts as the lanes deliver such a meshlet's
+    // last result must first let the older beats out, and each of the packer's half-word steps waits for room.
+    // The intake latency is the cluster cull's alone, then 6 cycles more for the input beats and index reads.
+    intake_meshlet = issue_meshlet;
+    stall_measured = measured;
+    foreach (stall_high[p])
+      for (int latency = 19; latency <= 25; latency += 6) begin
+        ready_high = stall_high[p];
+        ready_period = stall_period[p];
+        intake_latency = latency;
+        for (int k = 0; k < 80; k++) begin
+          add_meshlet($urandom_range(1, 2) * 8 - $urandom_range(0, 3), MOST, $urandom_range(3, 12));
+          add_meshlet(16 - $urandom_range(0, 3), k % 2 == 0 ? LATE : LAST_FOUR, $urandom_range(3, 12));
+        end
+        run_case($sformatf("stall %0d/%0d intake %0d", ready_high, ready_period, latency), 0);
+      end
+    intake_latency = 0;
+    ready_period = 0;
+
+    // Check that the stalls left some meshlets to measure, since a case can lock into a phase that leaves none
+    stall_measured = measured - stall_measured;
+    if (stall_measured < 8) begin
+      $display("ERROR stall cases: %0d meshlets measured with prim_ready high, fewer than 8", stall_measured);
+      errors++;
+    end
 
     $display("worst bound %0d cycles over %0d meshlets with prim_ready high", overall_worst, measured);
     $display("FIGURE remap_latency_cycles %0d", overall_worst);
