@@ -69,8 +69,11 @@ Runs
      - What it covers
      - Review items and sections
    * - ``+test=workload``
-     - 32 meshlets of 64 vertices and 124 triangles back to back, the last triangle beat half padding, both readies high, a view state that culls back-facing, off-screen, small and degenerate triangles and rejects no meshlet.
-       Prints ``FIGURE cycles_per_meshlet``, the interval between the first primitive beats of the fifth and the last meshlet over the meshlets between them.
+     - 160 meshlets of 64 vertices and 124 triangles back to back, the last triangle beat half padding, both readies high, under a view state with every cluster and triangle test on that rejects no meshlet.
+       110 are full meshlets, whose 124 triangles all survive and use all 64 vertices.
+       The other 50 keep 2 to 8 triangles and lose the rest to the facing, zero-area, small-primitive and screen-edge tests.
+       Runs of 40 and 20 full meshlets alternate with stretches of 40 and 60 in which full and few-survivor meshlets take turns, so the measured half holds both.
+       Prints ``FIGURE cycles_per_meshlet``, the interval between the first primitive beats of the middle meshlet and of the ninth from last over the meshlets between them, and fails when fewer than 120 meshlets send primitive beats.
        It is the power workload and runs at the given ``clk`` period.
      - DR-4, Performance
    * - ``+test=random_prim +seed=11``
@@ -162,14 +165,14 @@ Runs that fail on the current RTL are listed under Misses below.
 
 ``make gate-workload`` builds the testbench around the routed netlist in Verilator and runs ``+test=workload`` on it from a random start, in about six minutes.
 It takes the kit's cell models except for the flops, which ``tests/gate/flop_models.sv`` models with nonblocking assignments, because Verilator can pass a value through a chain of the kit's flops in one clock edge.
-It prints ``cycles_per_meshlet``, 76.81 on the current netlist, and fails when the figure is missing or above 80, or when the run does not pass.
+It prints ``cycles_per_meshlet``, which was 76.81 on the current netlist with the earlier workload of 32 meshlets, and fails when the figure is missing or above 80, or when the run does not pass.
 The clock period comes from the grade's design file, so ``make gate-workload-1200`` runs the 1.2 GHz grade's routed netlist at 833 ps, and gave 76.81 too.
 
 Both grades share the RTL and the testbench, which stays as it is for the 1.2 GHz grade.
 The sign-off of each grade runs every bench run on the RTL at its grade's clock, and the gate-level runs on its own synthesized and routed netlists.
 
 The one-lane derivative runs the same testbench, unchanged, on the RTL with ``MCP_LANES`` defined as 1, which its design file gives the sign-off.
-Every run passes with one lane, the workload at 138.22 cycles a meshlet against the derivative's bound of 140, and ``make gate-workload-1lane`` judges its routed netlist against 140 and gave 138.22 too.
+Every run passes with one lane, the workload at 140.00 cycles a meshlet against the derivative's bound of 140, and ``make gate-workload-1lane`` judges its routed netlist against 140 and gave 138.22 with the earlier workload.
 ``make remap-bound``, ``make xstate`` and ``make ones-rtl`` take the level's define, so that they run the one-lane RTL for the derivative.
 
 Misses
@@ -186,6 +189,14 @@ The compaction bench of ``make remap-bound`` queued 106 meshlets into arrays siz
 With two lanes such a meshlet still ended and the case passed; with one lane the bench's stand-in for the fetch never reached the meshlet's last issue and the case hung.
 The arrays now hold 128 meshlets, the case runs all 20 of its meshlets, and the bench passes with two lanes and with one.
 
+With its 160 meshlets of full and few-survivor content and the rate measured over the second half, the workload run passes for content on the current RTL.
+Its ``cycles_per_meshlet`` is 82.24 against the target of 80 with two lanes, and 140.00 with one lane, within its 140.
+
+The compaction bench's stall cases fail on the current RTL.
+A meshlet whose first beat needs its last half word waits up to 8 cycles after its last lane result, with ``prim_ready`` high throughout, when a burst starts while older beats fill the renumbering queue, because every half-word step of the packer waits for room in that queue.
+Four of the fourteen cases exceed the bound, seven meshlets at 7 or 8 cycles, and the RTL assertion fires for them too.
+With one lane every case stays within 5 cycles.
+
 The derivative's first routed netlist culled two triangles of the first meshlet in the workload at gate level, in ``make gate-workload-1lane`` and in the sign-off's power run, while its placed netlist, which the equivalence check proves, passed.
 Restitching the scan chains after the clock tree had moved the input of a repair buffer that fed both ``scan_out[0]`` and the lane's logic to another flop.
 The flow was fixed (``runs/one_lane.rst``).
@@ -201,7 +212,7 @@ Not covered
   The scan shift simulation covers the chains.
 * ``rst_n`` in the first cycles after the bank copy, before a meshlet that used the new bank can have come out.
   At the ports it looks like a reset before the copy, so ``+test=commit_window`` checks only how long COMMIT reads 1.
-* The 6-cycle bound from the last triangle result to the first primitive beat, which only RTL assertions can see.
+* The 6-cycle bound from the last triangle result to the first primitive beat, which the RTL assertions and the compaction unit bench of ``make remap-bound`` check.
   The bench measures the sustained rate alone.
 * ``apb_pready`` outside the access phase and outside the APB reset, which the Registers section leaves free.
 * Clock periods other than the ones given, and ``pclk`` at any period but 5 ns.

@@ -98,15 +98,22 @@ route-picture: $(FINAL_DEF)
 
 # Spare cluster plan
 # The plan is written once from the level's placed DEF of release 1.2, which has no spares, and is an input of placement from then on.
+# Release 1.5 moved the logic behind apb_prdata and the cells near the notch, so its APB and far-corner clusters were placed again from that release's first placement, with the grid kept.
 # The three APB clusters hold 48 gates, half as many again as the 28 that a metal-only ID register on the read path takes by the trial synthesis.
 SPARE_APB_CONTENTS = OR2x2_ASAP7_75t_L:7 AND2x2_ASAP7_75t_L:4 NAND2xp5_ASAP7_75t_L:1 NOR2xp33_ASAP7_75t_L:1 INVx2_ASAP7_75t_L:3 TIEHIx1_ASAP7_75t_L:1 TIELOx1_ASAP7_75t_L:1
 SPARE_APB_CLUSTERS = 3
 SPARE_PLAN_DEF ?= $(LAYOUT_PLACED_DEF)
 
-.PHONY: spare-plan spare-picture
+.PHONY: spare-plan spare-plan-kept spare-picture
 
 spare-plan:
 	python3 scripts/spare_plan.py $(SPARE_PLAN_DEF) $(GRADE) --apb "$(SPARE_APB_CONTENTS)" --apb-clusters $(SPARE_APB_CLUSTERS) > flow/spares_$(GRADE).txt.part
+	mv flow/spares_$(GRADE).txt.part flow/spares_$(GRADE).txt
+
+# Place the far-corner and APB clusters again on the placed DEF, keeping the grid of the level's release 1.3 plan
+spare-plan-kept:
+	python3 scripts/spare_plan.py $(SPARE_PLAN_DEF) $(GRADE) --apb "$(SPARE_APB_CONTENTS)" --apb-clusters $(SPARE_APB_CLUSTERS) \
+	    --keep-grid flow/spares_$(GRADE).txt > flow/spares_$(GRADE).txt.part
 	mv flow/spares_$(GRADE).txt.part flow/spares_$(GRADE).txt
 
 # Draw the spare clusters over the routed design
