@@ -178,6 +178,11 @@ foreach bterm [$block getBTerms] {
   set stem [string map {[ _ ] {}} [$bterm getName]]
   set port_net [odb::dbNet_create $block ${stem}_port]
   $bterm connect $port_net
+
+  # Rename the net left behind, since a net that keeps the port's name reads as the port's net in the DEF
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename ${stem}_driven
+  }
   set buffer [odb::dbInst_create $block $port_master ${stem}_buffer]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
@@ -188,6 +193,41 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "clock repair: [$bterm getName] buffered apart from the logic on [$net getName]"
+}
+
+# Buffer the inputs that meet logic
+# Placement's repair can take a port's input buffer out and leave the port's net on the logic, as on apb_paddr[11:2].
+# A scan input that feeds its chain's first flop alone stays as the chains leave it.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "SI"} {
+    continue
+  }
+  if {[llength $loads] == 1} {
+    set cell [get_lib_cells -of_objects [get_cells [[[lindex $loads 0] getInst] getName]]]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      continue
+    }
+  }
+  set stem [string map {[ _ ] {}} [$bterm getName]]
+  set logic_net [odb::dbNet_create $block ${stem}_buffered]
+  foreach iterm $loads {
+    $iterm connect $logic_net
+  }
+  set buffer [odb::dbInst_create $block $port_master ${stem}_input_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $logic_net
+  set box [$bterm getBBox]
+  set die [$block getDieArea]
+  set x [expr {min(max([$box xMin], [$die xMin] + round(2.0 * $dbu)), [$die xMax] - round(4.0 * $dbu))}]
+  set y [expr {min(max([$box yMin], [$die yMin] + round(2.0 * $dbu)), [$die yMax] - round(4.0 * $dbu))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "clock repair: [$bterm getName] buffered apart from [llength $loads] loads"
 }
 detailed_placement
 
