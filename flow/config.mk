@@ -26,6 +26,9 @@ export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/layer_rc.tcl
 
 # Floorplan
 export OUTLINE_UTILIZATION = 50
+# H is fixed at the first synthesis's 207.90 um, since the outline is frozen with the RTL and the pins stand where release 1.2 has them.
+# The mended RTL of release 1.5 has 0.5% more cell area, which alone would round H up to 210.60 um.
+export OUTLINE_HEIGHT ?= 207.9
 export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/floorplan.tcl
 export PRE_MACRO_PLACE_TCL = $(LAYOUT_DIR)/scan_swap.tcl

@@ -98,7 +98,7 @@ route-picture: $(FINAL_DEF)
 
 # Spare cluster plan
 # The plan is written once from the level's placed DEF of release 1.2, which has no spares, and is an input of placement from then on.
-# Release 1.5 moved the logic behind apb_prdata and the cells near the notch, so its APB and far-corner clusters were placed again from that release's first placement, with the grid kept.
+# Release 1.5 moved the logic behind apb_prdata, so its APB clusters were placed again from that release's first placement, with the grid kept.
 # The three APB clusters hold 48 gates, half as many again as the 28 that a metal-only ID register on the read path takes by the trial synthesis.
 SPARE_APB_CONTENTS = OR2x2_ASAP7_75t_L:7 AND2x2_ASAP7_75t_L:4 NAND2xp5_ASAP7_75t_L:1 NOR2xp33_ASAP7_75t_L:1 INVx2_ASAP7_75t_L:3 TIEHIx1_ASAP7_75t_L:1 TIELOx1_ASAP7_75t_L:1
 SPARE_APB_CLUSTERS = 3
