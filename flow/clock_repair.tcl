@@ -229,6 +229,15 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   puts "clock repair: [$bterm getName] buffered apart from [llength $loads] loads"
 }
+
+# Keep every input's net to its buffer
+# The repairs after this step rebuild logic and would otherwise hang gates on a port's net again, as on apb_paddr[11:8].
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+  }
+}
 detailed_placement
 
 # Time with the built tree
