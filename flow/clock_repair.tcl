@@ -232,11 +232,17 @@ foreach bterm [$block getBTerms] {
 
 # Keep every input's net to its buffer
 # The repairs after this step rebuild logic and would otherwise hang gates on a port's net again, as on apb_paddr[11:8].
+# A scan input's net stays open to hold repair, which buffers it to its chain's first flop.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-    $net setDoNotTouch 1
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
   }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "SI"} {
+    continue
+  }
+  $net setDoNotTouch 1
 }
 detailed_placement
 
