@@ -46,7 +46,7 @@ Review of the first plan
      - A 16-triangle meshlet behind a fully surviving 124-triangle one sees its first beat 29 cycles after its last survivor bit.
      - medium
      - The fetch holds a meshlet's last triangle pair until the previous meshlet's beats will leave within the bound, and the prefix array waits for the previous meshlet's last renumbered beat.
-     - RTL assertions on the bound, the compaction unit bench (``make remap-bound``), bench run ``order``
+     - RTL assertions on the bound, the compaction unit bench (``make remap-bound``) with its stall cases, bench run ``order``
    * - DR-7
      - A clock gate's enable powers up at 0, the bank behind it never sees its synchronous reset, and a slot that reads full holds ``ms_ready`` low.
      - medium
@@ -250,3 +250,49 @@ One reading review checked the plan for the first metal-only change, the ID regi
      - low
      - CI runs each metal revision's configuration with ``--early`` on its base's placed DEF, which it already builds, and ``--only lock,design`` on the patched copies; it runs no change on a layout.
      - CI steps ``early-m1``, ``early-1200-m1`` and ``early-1lane-m1``, and ``design-check`` for each
+
+Review of the rate and remap-bound mend
+---------------------------------------
+
+The mend of release 1.5 changes how VO and IX are shared and when the fetch may send a meshlet's last issue, so its cases were worked through the mended design before its layout.
+The first three rows are the misses of the earlier RTL that the mend removes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RB-1
+     - Meshlets of 64 live vertices back to back: the next meshlet's 16 vertex beats take VO for 16 cycles just as the vertex output starts a meshlet, with one word held and one read ahead, so 64 vertices take 81 cycles.
+     - high
+     - Each VO read claims the port a cycle ahead and the input stage holds its vertex write for that cycle.
+     - Bench run ``workload`` (``cycles_per_meshlet``), on RTL and routed netlist
+   * - RB-2
+     - A few-survivor meshlet behind one whose 124 triangles all survive: the packer reaches it about 40 cycles after its lanes started, walks one half word a cycle, and the fetch holds its last issue for about 20 cycles with the lanes idle.
+     - high
+     - The packer moves in one cycle to the next half word with a survivor or not yet passed by the lanes, and reads only those words.
+     - Bench run ``workload``, whose stretches alternate full and few-survivor meshlets
+   * - RB-3
+     - ``prim_ready`` rises as the lanes deliver a meshlet's last result while older beats fill the renumbering queue, so the first beat comes 7 or 8 cycles after that result.
+     - high
+     - ``pack_ready`` stays low while the queue, the output register or its skid entry holds a beat of an older slot.
+     - The stall cases of the compaction unit bench, and the RTL assertion on the bound
+   * - RB-4
+     - A claim is decided a cycle before its read, so a claim made while VO's output still holds an unread word would overwrite it.
+     - medium
+     - A claim needs no read in flight and VO's output free or being emptied in the cycle of the claim, and the read follows the claim by exactly one cycle.
+     - Assertions in ``mcp_vertex_out`` (no vertex write in a claimed cycle, no read left when a meshlet ends, no word without live vertices), bench run ``random_vtx``
+   * - RB-5
+     - The packer's next half word is found a cycle ahead, so it could load a half word whose survivor bits have since become final and empty, or miss a word that the reader passed over.
+     - medium
+     - A half word is loaded only if it is final with a survivor in that cycle, every buffered word carries its number and is dropped once passed, and a half word never becomes wanted again once final and empty.
+     - The compaction unit bench, every case, the packer's buffer assertions, and every bench run
+   * - RB-6
+     - With the hold of RB-3, a stall case of short ``prim_ready`` bursts can leave no meshlet whose whole wait has ``prim_ready`` high, so the bound check would pass by measuring nothing.
+     - medium
+     - The stall cases include bursts of 12 to 30 cycles, and the bench fails when the stall cases together measure fewer than 8 meshlets.
+     - ``make remap-bound``, which measured 883 meshlets with two lanes and 870 with one

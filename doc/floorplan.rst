@@ -41,6 +41,10 @@ The notch's corner at 0.7 H and 0.5 H and the width of 1.4 H then fall on the ro
    * - Utilization of the L when placed, with scan flops, taps and buffers, in the placement run
      - 53.4%
 
+The figures above are those of the first synthesis, at which the outline was frozen, and ``OUTLINE_HEIGHT = 207.9`` in the flow settings keeps H there.
+The mended RTL of release 1.5 has 10,289 um² of cells, which alone would round H up to 210.60 um, and fills 50.1% of the L at synthesis.
+``make check-floorplan`` fails its item ``outline_height`` on any other bounding box.
+
 The die is a polygon of six corners in the DEF, not the bounding rectangle.
 The floorplan step then makes rows only inside the L, and every later step and the DEF carry the true outline.
 Some steps still work in the bounding box, the grid generator and the router's tracks among them, so the notch is also a hard placement blockage and a routing obstruction on every metal layer from M1 to the pad layer.
@@ -217,6 +221,7 @@ A grid cluster holds 2 INVx2, 1 BUFx2, 2 NAND2xp5, 2 NOR2xp33, 1 AND2x2, 2 OR2x2
 Three APB clusters on the read path hold 7 OR2x2, 4 AND2x2, 1 NAND2xp5, 1 NOR2xp33, 3 INVx2 and a tie cell of each kind each.
 
 The plan of each level (``flow/spares_mcp.txt``, ``flow/spares_mcp_1200.txt``, ``flow/spares_mcp_1lane.txt``) was written by ``scripts/spare_plan.py`` from the level's release 1.2 placement, which has the same rows and SRAMs, and is an input of placement from then on.
+The RTL of release 1.5 moved the logic behind ``apb_prdata``, so ``make spare-plan-kept`` placed each level's APB clusters again on its first placement of that RTL and kept every other cluster where release 1.3 has it.
 It lays a 20 um grid at x and y = 10 um + 20 um k over the rows, and keeps every point that lies on a row 3 um or more from the row's end, outside a keep-out of 2 um around each SRAM and 6 um beyond its pin edge.
 A point that falls inside a keep-out moves to the nearest edge of it, and is dropped within 10 um of a point already kept.
 The generator then adds a cluster wherever a point of the rows still lies more than 22 um (Manhattan) from the nearest cluster, which leaves 3 um of the 25 um bound for legalization and the cells' own size.

@@ -752,66 +752,26 @@ The spare flops are stitched into the ``clk`` chains 0 to 6 like every other flo
 They are registers with a constant D, so they add no path to time, and they drive only the next scan input, its hold buffers or ``scan_out``.
 The spares move no pin: every level's signal pins, ``clk`` among them, stand where its release 1.2 abstract has them, and ``make footprint`` compares each level's abstract with a copy of that abstract in ``views/release_1_2/``.
 
-Metal revision 1 (release 1.4)
-------------------------------
+ID register
+-----------
 
-Release 1.4 hands off metal revision 1 of every level: ``mcp_m1``, ``mcp_1200_m1`` and ``mcp_1lane_m1``.
-Each is its level's release 1.3 layout with a read-only ID register at 0x0F8, made on the spare gates of the APB clusters and in the metal and via layers M1 to M7 alone.
-A read of 0x0F8 returns the level's value with ``apb_pslverr`` low; a write there is refused with ``apb_pslverr`` and changes nothing, and every other address behaves as in release 1.3.
+Every level has a read-only ID register at 0x0F8, which gives the block code, the level, the lane count and the revision.
+A read returns the level's value with ``apb_pslverr`` low, and a write is refused with ``apb_pslverr`` and changes nothing.
 The interface page's register map gives the fields.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Base
      - ID at 0x0F8
-   * - ``mcp_m1``
-     - ``mcp``, release 1.3
-     - 0x4D43_0201
-   * - ``mcp_1200_m1``
-     - ``mcp_1200``, release 1.3
-     - 0x4D43_1201
-   * - ``mcp_1lane_m1``
-     - ``mcp_1lane``, release 1.3
-     - 0x4D43_2101
+   * - ``mcp``
+     - 0x4D43_0202
+   * - ``mcp_1200``
+     - 0x4D43_1202
+   * - ``mcp_1lane``
+     - 0x4D43_2102
 
-Software can tell a level and its metal revision from this word: on release 1.3 and earlier the read is refused.
+Revision 2 marks the layouts of release 1.5, the first made from the RTL that meets the sustained rate and the remap bound under back-pressure.
+Revision 1 marks the metal revisions of release 1.4 (0x4D43_0201, 0x4D43_1201 and 0x4D43_2101), which were never released, and on release 1.3 and earlier the read is refused.
+Software that finds revision 1 or a refused read must allow 81 to 85 cycles a meshlet on a two-lane level, as the release notes explain.
 
-What stays as release 1.3 has it, by the sign-off's frozen check against the base's final DEF: every cell, its master, place and orientation, fillers, taps and decaps included (cells added, removed, resized and moved all 0), the pins and their order on each edge, the die and core outline, the clock tree's cells, places and sinks, and the wires and vias on M8, M9 and V8, which carry the power grid.
-The LEF keeps every pin and the outline, as ``make footprint`` checks against the level's release 1.2 abstract; its M1 to M4 obstructions change where the new wires run.
-The macro name stays ``mcp``, so a library holds one level's views.
-
-The views under ``views/mcp_m1/``, ``views/mcp_1200_m1/`` and ``views/mcp_1lane_m1/`` differ from the base's only in APB arcs, as ``make eco-report-m1`` and its level forms list (``runs/eco_id.rst``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Arcs, change at SS (at FF)
-     - ``mcp_m1``
-     - ``mcp_1200_m1``
-     - ``mcp_1lane_m1``
-   * - Combinational, ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite`` to ``apb_prdata``
-     - up to +170 ps (+83)
-     - up to +177 ps (+90)
-     - up to +180 ps (+90)
-   * - Combinational, the same inputs to ``apb_pslverr``
-     - +80 to +187 ps (+43 to +100)
-     - +92 to +155 ps (+50 to +83)
-     - +53 to +138 ps (+27 to +70)
-   * - Clock to output, ``pclk`` to ``apb_prdata`` and ``apb_pslverr``
-     - up to +80 ps (+46)
-     - up to +152 ps (+77)
-     - up to +80 ps (+43)
-   * - Combinational, ``apb_psel`` and ``apb_penable`` to ``apb_pready``
-     - about +1 ps
-     - up to +21 ps (+10)
-     - up to +5 ps (+2)
-   * - Setup and hold at ``pclk`` of ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite`` and ``apb_pwdata``
-     - -5 to +8.5 ps (-4 to +6.4)
-     - -31 to +49 ps (-12 to +23)
-     - -6 to +7 ps (-3 to +2.7)
-
-The core clock's arcs and every other port group's do not move by more than 1 ps; ``scan_in`` and ``scan_out`` of the ``pclk`` chain move by under 1 ps.
-``mcp_1200_m1`` moves most, since the router moved more of its APB neighbours to fit the new wires (1,298 nets rerouted, against 722 and 617).
-Read the APB timing again from the new views.

@@ -344,7 +344,8 @@ With both output readies high, the block sustains one meshlet of 64 vertices and
 The workload run of the testbench measures this as ``cycles_per_meshlet``.
 
 For a meshlet with survivors, the first primitive beat is presented no more than 6 cycles after the lanes deliver the meshlet's last triangle result, while ``prim_ready`` stays high.
-A meshlet without survivors is exempt, because it sends no beat.
+This holds whatever came before, also when ``prim_ready`` rises in the cycle of that result with beats of older meshlets still waiting.
+A meshlet whose wait sees ``prim_ready`` low is exempt, and so is a meshlet without survivors, because it sends no beat.
 The bound is checked by assertions in the RTL.
 
 Registers
@@ -383,7 +384,7 @@ They form the shadow bank, which software writes and which the commit copies int
    * - 0x0F8
      - ID
      - RO
-     - Block, level and revision code, below; present from metal revision 1, refused as unmapped before
+     - Block, level and revision code, below
    * - 0x100
      - COMMIT
      - RW
@@ -414,7 +415,7 @@ They form the shadow bank, which software writes and which the commit copies int
 The reset value of every register is zero, so a bank of reset values culls nothing.
 
 ID is no shadow register: it is a constant, which the commit does not copy.
-It is present from metal revision 1 (release 1.4) of every level; in release 1.3 and earlier, 0x0F8 is an unmapped word, refused with ``apb_pslverr``.
+Layouts of release 1.3 and earlier have no ID, and refuse 0x0F8 with ``apb_pslverr`` as an unmapped word.
 
 .. list-table::
    :header-rows: 1
@@ -435,25 +436,27 @@ It is present from metal revision 1 (release 1.4) of every level; in release 1.3
      - Reserved
      - 0
    * - 3:0
-     - Metal revision
-     - 1
+     - Revision
+     - 1 for the metal revisions of release 1.4, 2 for the layouts of release 1.5
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - ID
-   * - ``mcp_m1``, metal revision 1 of ``mcp``
-     - 0x4D43_0201
-   * - ``mcp_1200_m1``, metal revision 1 of ``mcp_1200``
-     - 0x4D43_1201
-   * - ``mcp_1lane_m1``, metal revision 1 of ``mcp_1lane``
-     - 0x4D43_2101
+   * - ``mcp``
+     - 0x4D43_0202
+   * - ``mcp_1200``
+     - 0x4D43_1202
+   * - ``mcp_1lane``
+     - 0x4D43_2102
+   * - ``mcp_m1``, ``mcp_1200_m1`` and ``mcp_1lane_m1`` of release 1.4
+     - 0x4D43_0201, 0x4D43_1201 and 0x4D43_2101
 
 APB accesses take no wait states.
 ``apb_pready`` is high in the access phase (``apb_psel`` and ``apb_penable`` high), except while the APB logic is in reset, when the access waits.
 ``apb_prdata`` holds the register's value during a read's access phase and is zero at all other times.
-``apb_pslverr`` is raised with ``apb_pready`` for an unmapped address, an address with bits 1:0 not zero, a write to a shadow register or to COMMIT while a commit is pending, and, from metal revision 1, a write to ID.
+``apb_pslverr`` is raised with ``apb_pready`` for an unmapped address, an address with bits 1:0 not zero, a write to a shadow register or to COMMIT while a commit is pending, and a write to ID.
 An access that raises ``apb_pslverr`` changes nothing.
 A write to COMMIT with bit 0 clear changes nothing, and raises no error unless a commit is pending.
 
@@ -513,6 +516,8 @@ Shared resources and order
      - The packer reads first, then the fetch, and the write waits with ``ms_ready`` low
    * - Vertex write and a lane's read of the same vertex copy
      - The write goes first and the lane stalls for the cycle
+   * - Vertex write and the vertex output's read of VO
+     - The read goes first and the write waits with ``ms_ready`` low
    * - Beat offered in the first cycle after the core reset is released
      - Accepted if it is a descriptor and discarded otherwise
    * - APB access in the first cycle after the APB reset is released

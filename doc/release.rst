@@ -4,62 +4,38 @@ Release notes
 Each release hands the Moncalieri-MCP block to the shader-engine integrator, who places eight copies of it.
 A release is named by its commit.
 
-Release 1.4, in progress
+Release 1.5, in progress
 ------------------------
 
-Release 1.4 adds a read-only ID register at 0x0F8 to every level by a metal-only change on its release 1.3 layout, and hands off the three metal revisions ``mcp_m1``, ``mcp_1200_m1`` and ``mcp_1lane_m1``.
-It is not released yet: its release run from a clean clone has not been made, and the figures below come from the runs that ``runs/eco_id.rst`` records.
-Release 1.3's RTL, testbench, views, limits and level names stay as they are, and its flow and scripts build the same results: the make includes only gained the metal revisions' rules, so make rebuilds each base byte for byte, and releases 1.0 to 1.3 stay buildable from their commits.
+Release 1.5 mends two misses that the RTL of every earlier release carries, lays out all three levels again from the mended RTL, and makes the ID register at 0x0F8 part of the RTL.
+The pins and outlines stay as release 1.2 has them, which ``make footprint`` checks for every level.
 
 What changes
 ~~~~~~~~~~~~
 
-* The ID register: a read of 0x0F8 returns 0x4D43_0201 on ``mcp_m1``, 0x4D43_1201 on ``mcp_1200_m1`` and 0x4D43_2101 on ``mcp_1lane_m1`` (block code, level, lane count, metal revision 1) with ``apb_pslverr`` low; a write there is refused. The interface page's register map gives the fields.
-* The change is one RTL patch and one testbench patch in ``eco/``, which make applies to copies of ``rtl/`` and ``tb/`` in the revision's build folder with the level's value written in, and a script, ``eco/id_register.tcl``, that rewires 26 or 27 spare gates of the APB clusters on the base's routed database and routes the touched nets on M1 to M7.
-* Each revision is signed off as a level of its own (``signoff/mcp_m1.toml`` and its two siblings), with the base's limits, the patched copies as its design, their synthesis as the reference netlist, and a frozen check against the base's final DEF: no cell added, removed, resized or moved, the pins, outline, clock tree and M8, M9 and V8 as the base has them.
-* Only APB arcs of the views change, as the integration notes list; the pins and outline stay as release 1.2 and 1.3 have them.
-* The spare check traces each spare flop's clock to ``clk`` without a clock gate and its scan enable to ``scan_en``, and checks a changed layout against the list of spares that the change took.
+* Sustained rate: the vertex output claims VO one cycle ahead of each read and the input stage holds its vertex write for that cycle, and the packer passes over half words without survivors in one cycle and reads only the index words that it needs. A two-lane level sustains a 64-vertex, 124-triangle meshlet every 78 cycles, the lanes' own schedule, also with every vertex live and with few-survivor meshlets between full ones.
+* Remap bound: the fetch holds a meshlet's last issue also while the renumbering stage holds a beat of an older meshlet, so the first beat follows the last lane result within 5 cycles whenever ``prim_ready`` is high from that result to the beat, whatever came before.
+* The ID register comes from the RTL, with revision 2: 0x4D43_0202 on ``mcp``, 0x4D43_1202 on ``mcp_1200`` and 0x4D43_2102 on ``mcp_1lane``. The design files give the level through the define ``MCP_LEVEL``.
+* The workload run has 160 meshlets of full and few-survivor content, and the testbench takes the rate over its second half. The compaction bench measures the remap bound under ``prim_ready`` stalls too.
+* Each level's spare plan keeps release 1.3's grid, with its far-corner and APB clusters placed again on the new placement.
+* Every level has new views under ``views/``, and its netlist, layout and views differ from release 1.3's.
 
-Building each metal revision
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The rate and bound of earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+Releases 1.0 to 1.3 and the metal revisions of release 1.4 give 76.81 cycles a meshlet with two lanes and 138.22 with one in their records.
+Those figures come from a 32-meshlet workload measured from the fifth meshlet to the last, while the slots were still filling.
+On their two-lane RTL, release 1.5's workload run reads 82.24 cycles a meshlet, a run of meshlets that all have every vertex live reads 81.00, and under short ``prim_ready`` bursts a first beat can come 8 cycles after the last lane result (``runs/rate_and_bound.rst``).
+The one-lane level meets its 140 cycles.
+Their layouts therefore miss two targets of the specification, and release 1.5 replaces them.
 
-   * - Step
-     - ``mcp_m1``
-     - ``mcp_1200_m1``
-     - ``mcp_1lane_m1``
-   * - Base rebuilt by its own rules and compared with release 1.3's hashes, then the change, its final report, DEF, netlist, SPEF and GDS
-     - ``make final-m1``
-     - ``make final-1200-m1``
-     - ``make final-1lane-m1``
-   * - Patched copies and their synthesis, the reference of ``equiv``
-     - ``make synth-m1``
-     - ``make synth-1200-m1``
-     - ``make synth-1lane-m1``
-   * - Views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC
-     - ``make views-m1``
-     - ``make views-1200-m1``
-     - ``make views-1lane-m1``
-   * - Own checks with the spare check on the change's list, view check, footprint, gate-level workload
-     - ``make checks-m1``, ``make check-views-m1``, ``make footprint-m1``, ``make gate-workload-m1``
-     - the same with ``-1200-m1``
-     - the same with ``-1lane-m1``
-   * - The patched bench's ID tests on the patched RTL
-     - ``make id-tests-m1``
-     - ``make id-tests-1200-m1``
-     - ``make id-tests-1lane-m1``
-   * - Rerouted nets, changed arcs, APB paths, picture
-     - ``make eco-report-m1``, ``make eco-apb-paths-m1``, ``make eco-picture-m1``
-     - the same with ``-1200-m1``
-     - the same with ``-1lane-m1``
-   * - Committed LEF and Liberty
-     - ``views/mcp_m1/``
-     - ``views/mcp_1200_m1/``
-     - ``views/mcp_1lane_m1/``
+Release 1.4, not released
+-------------------------
 
-``make signoff`` runs all six configurations, the three bases first, each with its own checks, view check and footprint check, and the metal revisions with the gate-level workload as well.
+Release 1.4 was to hand off metal revisions ``mcp_m1``, ``mcp_1200_m1`` and ``mcp_1lane_m1``, each its level's release 1.3 layout with the ID register made on the spare gates in M1 to M7 alone.
+Its release run was not made, because the base RTL misses the rate and the bound above.
+Its patches and scripts stay in ``eco/``, with ``signoff/*_m1.toml``, ``design_*_m1.json`` and ``views/*_m1/``, and they build and sign off at commit 456f71b (``make final-m1`` and its level forms there), which ``runs/eco_id.rst`` records.
+The Makefile of later commits no longer includes them.
 
 Release 1.3
 -----------

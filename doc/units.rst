@@ -150,6 +150,9 @@ The masks are cleared when the slot is allocated.
 
 The packer works on one meshlet at a time, in ring order, starting as soon as the fetch has taken it.
 It re-reads the meshlet's index words from IX into a two-word buffer and walks the meshlet four triangles at a time, behind the lanes, taking a half word once the lanes have passed it.
+A half word that the lanes have passed without a survivor needs neither its index word nor a cycle, so the packer moves in one cycle from a half word to the next one that has a survivor or that the lanes have not yet passed.
+It reads only the words that hold such a half word, each entry of the buffer is tagged with its word, and an entry whose half words have both been passed is dropped.
+On a meshlet with few survivors the packer therefore reaches the lanes within a few cycles of taking it, however far behind them it starts.
 A half word goes first into a register with its survivor bits and counts, and in the next cycle its survivors join up to four staged ones.
 Whenever more than four are staged and new together, the first four leave as a beat.
 Once the meshlet is tested and no survivor lies ahead, the staged survivors leave as its last beat.
@@ -181,7 +184,10 @@ With ``prim_ready`` high, the first beat of a meshlet leaves in this order after
      - ``prim_valid``
 
 The bound is 6 cycles, so a cycle is left in hand.
-An assertion in ``mcp_compact`` measures every meshlet with a survivor while ``prim_ready`` stays high.
+The table holds only if nothing older stands in the way, so the fetch holds a meshlet's last issue (``pack_ready`` low) until three things are true.
+The packer has taken the meshlet, it has sent a beat of it or caught up with the lanes, and the queue, the output register and its skid entry hold no beat of an older meshlet.
+An older beat held there by a low ``prim_ready`` would otherwise delay both the meshlet's prefix array and its first beat when ``prim_ready`` rises as its last result arrives.
+An assertion in ``mcp_compact`` measures every meshlet with a survivor while ``prim_ready`` stays high from its last lane result to its first beat.
 
 Vertex output
 -------------
@@ -189,6 +195,8 @@ Vertex output
 The vertex output takes tested meshlets in ring order, passing over dropped ones and those without a survivor.
 It reads from VO only the words that hold a live vertex, one read ahead of the word being sent.
 Read data waits at the SRAM output until the word register is free, so the unit needs one 256-bit register.
+Each read claims VO one cycle ahead (``vertex_claim``), and the input stage holds its vertex write for that cycle, so reads come before writes.
+With writes first, a meshlet's 16 vertex beats would block VO for 16 cycles in a row while the unit holds only two words, and the output would stall for most of them.
 It sends one live vertex a cycle through an output register and skid entry like the primitive output, and raises ``vtx_last`` on the meshlet's highest live vertex.
 
 Signals between the units
@@ -220,6 +228,10 @@ Events that name a slot carry it beside them.
      - input stage
      - fetch, vertex output
      - A vertex beat takes every vertex copy this cycle
+   * - ``vertex_claim``
+     - vertex output
+     - input stage
+     - VO is taken for a read this cycle, so the vertex beat waits
    * - ``index_write``, ``index_grant``
      - input stage, slot control
      - slot control, input stage
@@ -240,6 +252,10 @@ Events that name a slot carry it beside them.
      - packer
      - fetch
      - The packer's meshlet, and whether the fetch may send that meshlet's last issue
+   * - ``held_slots`` (level)
+     - renumbering stage
+     - packer
+     - The slots of the beats in the queue, the output register and its skid entry
    * - ``pack_pass``, ``prim_done``
      - packer, primitive output
      - slot control
@@ -260,7 +276,7 @@ The lane copies set the rate.
 A 64-vertex, 124-triangle meshlet writes 16 vertex words and issues 62 pairs, so each lane copy is busy for 78 of the 80 cycles that the target allows.
 The fetch must therefore issue in every cycle without a vertex write, across meshlet boundaries too.
 IX carries 16 writes, 16 fetch reads and up to 16 packer reads, 48 in all, and the four-word index buffer covers 16 issues, so the packer's reads never starve the lanes.
-VO carries 16 writes and 16 reads, and the vertex output sends 64 vertices in 64 of the 80 cycles.
+VO carries 16 writes and up to 16 reads, and since its reads come first the vertex output needs 64 cycles for 64 vertices and a few more at the start of each meshlet, well inside the 78 of the lane copies.
 The input takes 33 beats a meshlet and, with four slots, runs two meshlets ahead of the fetch.
 With one lane the issues double to 124 and the rate is about 140 cycles a meshlet.
 
@@ -272,13 +288,13 @@ With one lane the issues double to 124 and the rate is about 140 cycles a meshle
      - Measured
    * - Cycles per 64-vertex, 124-triangle meshlet, ``LANES = 2``
      - 80
-     - 76.8 in the workload run of the top-level testbench
+     - 77.82 in the workload run of the top-level testbench on the RTL
    * - Cycles per such meshlet, ``LANES = 1``
-     - about 140
-     - 138.5 in a bring-up run of back-to-back meshlets
+     - 140
+     - 140.00 in the same run with one lane
    * - Last lane result to first primitive beat
      - 6
-     - 5 in the compaction unit testbench, every case
+     - 5 in the compaction unit testbench, every case, stalls included
 
 The compaction unit testbench builds and runs with Verilator 5 from the repository's root.
 
@@ -290,7 +306,14 @@ The compaction unit testbench builds and runs with Verilator 5 from the reposito
    obj_dir/compact_tb
 
 Its cases are a long meshlet then a short one, a full meshlet then one whose only survivors are its last four, the last four alone, mixed sizes, a sustained run, random meshlets and random back-pressure.
-It prints the worst bound of each case and fails if any exceeds 6 cycles.
+Twenty-four stall cases follow, in which ``prim_ready`` is high for 8 to 10 cycles in every 38 to 50, or for 12 to 30 in every 30 to 60.
+Their meshlets hold 5 to 16 triangles on 3 to 12 vertices, and dense ones (7 in 8 kept) alternate with ones whose first beat is only complete in their last half word.
+A stand-in for the input stage and the cluster cull takes each freed slot ahead of the fetch, at most one every 8 cycles, and hands the meshlet to the fetch 19 to 25 cycles later, or 25 to 31 in the second case of each pattern.
+A burst of ``prim_ready`` can therefore start just as the lanes deliver the last result of the packer's meshlet while older beats still fill the renumbering queue.
+
+A meshlet is measured when ``prim_ready`` was high in every cycle from its last lane result up to its first beat, which is the assertion's rule, in every case including those with back-pressure.
+The bench prints for each case how many meshlets it measured and the worst bound, and it fails if any bound exceeds 6 cycles, if a case without back-pressure measures no meshlet, or if the stall cases together measure fewer than 8.
+``scripts/remap_bound.py`` reads the log, checks that the case lines, the summary and the figure agree, and fails on any line of the bench's report that it cannot place, including the RTL's assertion messages.
 
 Assertions
 ----------

@@ -130,11 +130,6 @@ Runs
 
 ``make ones-rtl`` runs every bench run on the RTL from an all-ones start, with the RTL's assertions on, which arm at the first core reset: 12 of 12 passed.
 
-The metal revisions of release 1.4 run the bench from a patched copy of ``tb/`` (``eco/id_register_tb.patch``), whose ``commit`` run goes on after its APB phase tests with the ID tests: it reads 0x0F8 idle and while a commit is pending and expects the level's value with ``apb_pslverr`` low, writes 0x0F8 three times and expects ``apb_pslverr``, then reads back 0x0F8 and every shadow word unchanged, expects 0x0F9 to 0x0FB and the neighbouring words 0x0F4 and 0x0FC refused with zero read data, and prints ``FIGURE id_register`` with the value read, in decimal.
-The locked ``tb/`` is unchanged, so the bases keep their twelve runs as they were, and so do the revisions, whose ID tests join an existing run.
-``make id-tests-m1`` and its level forms run that ``commit`` run alone on the patched RTL; the sign-off's ``bench_id_register`` goal holds each revision to its value.
-The ID tests were seen to fail on the unpatched RTL, on a wrong value in the bench copy, on a copy whose ID register accepts writes and on one that decodes 0x0F9 to 0x0FB as the ID word (``runs/eco_id.rst``).
-
 DR-7 is also covered by the four-state simulation and by the gate-level reruns of every run from random and all-ones starts, in which a bank that missed its reset would hold ``ms_ready`` low or cull wrongly.
 DR-9 and DR-10 concern timing and size, so no run covers them.
 The placed timing report and the cell count by unit cover them.
@@ -163,17 +158,19 @@ Add ``+trace`` to print every accepted beat.
 The twelve runs take about 4 s together once built.
 Runs that fail on the current RTL are listed under Misses below.
 
-``make gate-workload`` builds the testbench around the routed netlist in Verilator and runs ``+test=workload`` on it from a random start, in about six minutes.
+``make gate-workload`` builds the testbench around the routed netlist in Verilator and runs ``+test=workload`` on it from a random start, in about three minutes, most of it the build.
 It takes the kit's cell models except for the flops, which ``tests/gate/flop_models.sv`` models with nonblocking assignments, because Verilator can pass a value through a chain of the kit's flops in one clock edge.
-It prints ``cycles_per_meshlet``, which was 76.81 on the current netlist with the earlier workload of 32 meshlets, and fails when the figure is missing or above 80, or when the run does not pass.
-The clock period comes from the grade's design file, so ``make gate-workload-1200`` runs the 1.2 GHz grade's routed netlist at 833 ps, and gave 76.81 too.
+It prints ``cycles_per_meshlet`` and fails when the figure is missing or above 80, or when the run does not pass.
+On ``mcp``'s routed netlist of release 1.5 it read 77.82, as on the RTL.
+The clock period comes from the grade's design file, so ``make gate-workload-1200`` runs the 1.2 GHz grade's routed netlist at 833 ps.
 
 Both grades share the RTL and the testbench, which stays as it is for the 1.2 GHz grade.
 The sign-off of each grade runs every bench run on the RTL at its grade's clock, and the gate-level runs on its own synthesized and routed netlists.
 
 The one-lane derivative runs the same testbench, unchanged, on the RTL with ``MCP_LANES`` defined as 1, which its design file gives the sign-off.
-Every run passes with one lane, the workload at 140.00 cycles a meshlet against the derivative's bound of 140, and ``make gate-workload-1lane`` judges its routed netlist against 140 and gave 138.22 with the earlier workload.
-``make remap-bound``, ``make xstate`` and ``make ones-rtl`` take the level's define, so that they run the one-lane RTL for the derivative.
+Every run passes with one lane, the workload at 140.00 cycles a meshlet against the derivative's bound of 140, and ``make gate-workload-1lane`` judges its routed netlist against 140.
+``make remap-bound``, ``make xstate`` and ``make ones-rtl`` take the level's defines, so that they run the one-lane RTL for the derivative and each level's ID value.
+The four-state bench also reads the ID register at 0x0F8 on the RTL and on the netlist, refuses a write to it, and compares the value with the level's, which the Makefile gives as ``GRADE_ID``; the view state unit bench checks the register with a value of its own, idle, with a commit pending and after a refused write.
 
 Misses
 ------
@@ -188,14 +185,6 @@ Its Commit and Resets sections now give eight ``pclk`` cycles and both outcomes 
 The compaction bench of ``make remap-bound`` queued 106 meshlets into arrays sized for 96, so its back-pressure case ran its last ten meshlets with sizes and triangles of zero.
 With two lanes such a meshlet still ended and the case passed; with one lane the bench's stand-in for the fetch never reached the meshlet's last issue and the case hung.
 The arrays now hold 128 meshlets, the case runs all 20 of its meshlets, and the bench passes with two lanes and with one.
-
-With its 160 meshlets of full and few-survivor content and the rate measured over the second half, the workload run passes for content on the current RTL.
-Its ``cycles_per_meshlet`` is 82.24 against the target of 80 with two lanes, and 140.00 with one lane, within its 140.
-
-The compaction bench's stall cases fail on the current RTL.
-A meshlet whose first beat needs its last half word waits up to 8 cycles after its last lane result, with ``prim_ready`` high throughout, when a burst starts while older beats fill the renumbering queue, because every half-word step of the packer waits for room in that queue.
-Four of the fourteen cases exceed the bound, seven meshlets at 7 or 8 cycles, and the RTL assertion fires for them too.
-With one lane every case stays within 5 cycles.
 
 The derivative's first routed netlist culled two triangles of the first meshlet in the workload at gate level, in ``make gate-workload-1lane`` and in the sign-off's power run, while its placed netlist, which the equivalence check proves, passed.
 Restitching the scan chains after the clock tree had moved the input of a repair buffer that fed both ``scan_out[0]`` and the lane's logic to another flop.
