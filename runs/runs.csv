@@ -46,3 +46,9 @@ metal revision mcp_1200_m1: ID register on the spares of release 1.3's mcp_1200 
 metal revision mcp_1lane_m1: ID register on the spares of release 1.3's mcp_1lane (--record; SIGNOFF PASS),sign-off,+33.0,0,+11.4,,0,18708,54.4,eco_id.rst
 metal revision mcp_m1, second whole sign-off on f89c8cf (SIGNOFF PASS; record 18 of 18),sign-off,+43.5,0,+10.4,,0,24817,54.7,eco_id.rst
 metal revision mcp_1200_m1, second whole sign-off on f89c8cf (SIGNOFF PASS; record 18 of 18),sign-off,+31.4,0,+11.0,,0,24830,54.7,eco_id.rst
+"mended RTL of release 1.5, synthesis of mcp",synthesis,-120,,,,,22401,50.1,rate_and_bound.rst
+"release 1.5 run 1, mcp with release 1.3's spare plan (spare check failed on the APB clusters)",route,+38.0,0,,,0,,,rate_and_bound.rst
+"release 1.5 run 3, mcp, first whole sign-off (structure, equiv and electrical failed)",sign-off,,,,,0,,,rate_and_bound.rst
+"release 1.5 run 5, mcp, whole sign-off (SIGNOFF PASS, 30 passed)",sign-off,+45.8,0,+10.5,2,0,24868,41.3,rate_and_bound.rst
+"release 1.5 run 5, mcp_1200, whole sign-off (electrical failed)",sign-off,,,,,0,,,rate_and_bound.rst
+"release 1.5 run 6, mcp, whole sign-off (hold on scan_in failed)",sign-off,,,-60.1,,0,,,rate_and_bound.rst
