@@ -214,7 +214,7 @@ One reading review checked the plan for spare cells in every level's base (relea
 Review of the metal-only change
 -------------------------------
 
-One reading review checked the plan for the first metal-only change, the ID register at 0x0F8 of release 1.4, against the specification's rule for changes after the base masks, the sign-off's checks and the released implementation, before the work started.
+One reading review checked the plan for the first metal-only change, the ID register at 0x0F8 of release 1.4 (built at commit 456f71b, and not released), against the specification's rule for changes after the base masks, the sign-off's checks and the released implementation, before the work started.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +239,7 @@ One reading review checked the plan for the first metal-only change, the ID regi
      - The bench's figure line was planned in hexadecimal, and the sign-off reads only decimal figures, so the bench check would stop on it.
      - medium
      - The bench prints ``FIGURE id_register`` in decimal, and the goals are 1296237057, 1296241153 and 1296244993.
-     - The goals check of each metal revision, and ``make id-tests`` in CI for each level
+     - The goals check of each metal revision, and ``make id-tests`` in CI for each level, at commit 456f71b
    * - ECO-4
      - A thirteenth bench run for the ID tests breaks the design check's bar of twelve runs.
      - medium
@@ -249,7 +249,7 @@ One reading review checked the plan for the first metal-only change, the ID regi
      - CI builds no routed database, so it would judge nothing of a metal revision's constraints.
      - low
      - CI runs each metal revision's configuration with ``--early`` on its base's placed DEF, which it already builds, and ``--only lock,design`` on the patched copies; it runs no change on a layout.
-     - CI steps ``early-m1``, ``early-1200-m1`` and ``early-1lane-m1``, and ``design-check`` for each
+     - CI steps ``early-m1``, ``early-1200-m1`` and ``early-1lane-m1``, and ``design-check`` for each, at commit 456f71b
 
 Review of the rate and remap-bound mend
 ---------------------------------------
