@@ -126,7 +126,8 @@ The whole sign-off of ``mcp`` with ``--record`` on commit 8ecdf2f ended in SIGNO
 Setup is +51.4 ps at SS and hold +10.9 ps at FF, the drop 1.83%, the power on the workload 80.1 mW (an estimate, 57.4 mW of it in the SRAMs' typical model and load), 71,349 cells at synthesis and 80,849 placed.
 The bench's workload read 77.82 cycles a meshlet on the RTL and on the routed netlist (``make gate-workload``), and the own checks passed, with the view and footprint checks: the SLVT share 1.7%, the remap bound, the four-state reset with the ID read, the scan shift, the port skew and the spares.
 
-The whole sign-offs of ``mcp_1200`` and ``mcp_1lane`` on the same commit had not ended when this record was written.
+The whole sign-offs of ``mcp_1200`` and ``mcp_1lane`` that followed on the same commit also ended in SIGNOFF PASS with 30 checks passed, and their own checks, view checks, footprint checks and gate-level workloads passed.
+``mcp_1200`` keeps +7.6 ps of setup at SS and +11.4 ps of hold at FF with a drop of 2.00%, and ``mcp_1lane`` +43.3 ps and +10.2 ps with 1.47%; the gate-level workloads read 77.82 and 140.00.
 
 .. list-table::
    :header-rows: 1
@@ -155,5 +156,5 @@ What failed or went unchecked
 
 * The scratch runs of 200 meshlets of a single kind were not committed, and their content is not among the generated cases; the committed workload mixes the kinds, and its figure is a mean over the second half of the run.
 * The remap bound's stall cases depend on the phase of ``prim_ready`` against the meshlets: before the mend 4 of the 14 short-burst cases failed, and the others read 5 or 6.
-* ``mcp_1200``'s setup at SS fell from +31.4 ps in release 1.3 to about +13 ps in the flow's report; its worst paths were not read.
+* ``mcp_1200``'s setup at SS fell from +31.4 ps in release 1.3 to +7.6 ps; its worst paths were not read.
 * The release run from a clean clone was not made.

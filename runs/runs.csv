@@ -52,3 +52,6 @@ metal revision mcp_1200_m1, second whole sign-off on f89c8cf (SIGNOFF PASS; reco
 "release 1.5 run 5, mcp, whole sign-off (SIGNOFF PASS, 30 passed)",sign-off,+45.8,0,+10.5,2,0,24868,41.3,rate_and_bound.rst
 "release 1.5 run 5, mcp_1200, whole sign-off (electrical failed)",sign-off,,,,,0,,,rate_and_bound.rst
 "release 1.5 run 6, mcp, whole sign-off (hold on scan_in failed)",sign-off,,,-60.1,,0,,,rate_and_bound.rst
+"release 1.5 run 7, mcp, whole sign-off on 8ecdf2f (SIGNOFF PASS, 30 passed)",sign-off,+51.4,0,+10.9,2,0,,41.4,rate_and_bound.rst
+"release 1.5 run 7, mcp_1200, whole sign-off on 8ecdf2f (SIGNOFF PASS, 30 passed)",sign-off,+7.6,0,+11.4,,0,,,rate_and_bound.rst
+"release 1.5 run 7, mcp_1lane, whole sign-off on 8ecdf2f (SIGNOFF PASS, 30 passed)",sign-off,+43.3,0,+10.2,,0,,,rate_and_bound.rst
