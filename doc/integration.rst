@@ -773,5 +773,5 @@ The interface page's register map gives the fields.
 
 Revision 2 marks the layouts of release 1.5, the first made from the RTL that meets the sustained rate and the remap bound under back-pressure.
 Revision 1 marks the metal revisions of release 1.4 (0x4D43_0201, 0x4D43_1201 and 0x4D43_2101), which were never released, and on release 1.3 and earlier the read is refused.
-Software that finds revision 1 or a refused read must allow 81 to 85 cycles a meshlet on a two-lane level, as the release notes explain.
+Software that finds revision 1 or a refused read must allow more than 80 cycles a meshlet on a two-lane level, up to the figures that the release notes give in their section on the rate and bound of earlier releases.
 

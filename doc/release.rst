@@ -25,7 +25,7 @@ The rate and bound of earlier releases
 
 Releases 1.0 to 1.3 and the metal revisions of release 1.4 give 76.81 cycles a meshlet with two lanes and 138.22 with one in their records.
 Those figures come from a 32-meshlet workload measured from the fifth meshlet to the last, while the slots were still filling.
-On their two-lane RTL, release 1.5's workload run reads 82.24 cycles a meshlet, a run of meshlets that all have every vertex live reads 81.00, and under short ``prim_ready`` bursts a first beat can come 8 cycles after the last lane result (``runs/rate_and_bound.rst``).
+On their two-lane RTL, release 1.5's workload run reads 82.24 cycles a meshlet, a run of meshlets that all have every vertex live reads 81.00, and full meshlets alternating with ones that keep four triangles read 85.58, the worst rate measured on that RTL; under short ``prim_ready`` bursts a first beat can come 8 cycles after the last lane result (``runs/rate_and_bound.rst``).
 The one-lane level meets its 140 cycles.
 Their layouts therefore miss two targets of the specification, and release 1.5 replaces them.
 
